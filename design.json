@@ -69,7 +69,7 @@
       "+test=reset_core +seed=1",
       "+test=reset_ring +seed=1",
       "+test=marker +seed=1",
-      "+test=marker +seed=2"
+      "+test=enable"
     ]
   },
   "spec": "doc/specification.rst",

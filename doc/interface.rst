@@ -67,8 +67,9 @@ Bits       Field      Meaning
                       last record of this channel that was delivered
 58:43      amplitude  pulse amplitude in filter counts, unsigned
 42:23      integral   pulse integral in filter counts, unsigned, saturated
-22:0       time       time since the last revolution marker, in 1/64 sample,
-                      saturated at 8,388,607
+22:0       time       time since the newest revolution marker at or before
+                      the pulse, in 1/64 sample, at most 64 x 131,071 + 63
+                      (section Revolution marker)
 =========  =========  ==========================================================
 
 For example a single pulse on channel 2 of amplitude 1,000, integral 4,300 and
@@ -111,10 +112,13 @@ and so on up to 131,071, where the index stops. After a core reset every
 sample has index 131,071 until the first marker. ``REV_COUNT`` counts the
 markers.
 
-A record's time is 64 times the revolution index of the sample just before
-the pulse's first sample above threshold, plus the pulse's crossing time
-within the event in 1/64 sample (specification, section Hit finder). A marker
-inside a pulse does not change the reference of that pulse.
+A record's time counts from the newest marker at or before the pulse's
+crossing. It is 64 times the revolution index of the sample just before the
+crossing, plus the crossing's fraction of a sample in 1/64 (specification,
+section Hit finder). A pulse that crosses after a marker therefore counts
+from that marker, even when its event began before it, and the two pulses of
+a separated pile-up may count from different markers. The time travels with
+the record, so the wait in the separator's queue never changes it.
 
 Register ring
 -------------
@@ -233,6 +237,18 @@ other in some order, and the order is free. A read returns the count with or
 without that hit. A read that clears either returns the hit in its count or
 leaves it in the bin. A write either replaces the count including the hit or
 is followed by the hit's increment. No hit is counted twice or lost.
+
+Channel enable
+~~~~~~~~~~~~~~
+
+A write that clears a channel's ``CH_EN`` bit stops the channel at once. A hit
+whose record or event is not presented while the bit is still set is
+discarded, and the histogram and the hit stream never see it, although
+``CH_HIT_COUNT`` has counted it (specification, section Processing, gives
+the cycle). A record that has left is delivered as usual. A write that sets
+the bit again starts the channel with a cleared hit finder, which takes no
+hit in its first 16 samples (specification, section Processing), so nothing
+from before the write is ever completed or sent afterwards.
 
 Template table
 ~~~~~~~~~~~~~~

@@ -47,9 +47,16 @@ an *n*-bit two's-complement number. The Python reference model in
 ``model/`` implements exactly these rules.
 
 A channel processes the samples taken while its ``CH_EN`` bit is set. While
-it is cleared, the channel's clock is stopped and its state is held. Its
-hit finder ignores the first 16 samples after it is enabled, while the
-pipeline refills.
+it is cleared, the channel's clock is stopped and the filters hold their
+state. Clearing ``CH_EN`` abandons the hit in progress. The record or event of a
+hit that starts at *f[n]* is presented in the cycle that follows the capture
+of *x[n+23]*, and it is sent only if ``CH_EN`` is still set in that cycle,
+that is, if the channel also takes *x[n+24]*. Otherwise the hit is
+discarded, although ``CH_HIT_COUNT`` has counted it. We never keep a stopped
+record that the histogram would take again and again, or finish a hit with
+samples from after the next enable. Setting
+``CH_EN`` clears the hit finder, and it ignores the first 16 samples while
+the pipeline refills.
 
 Baseline tracker
 ~~~~~~~~~~~~~~~~
@@ -130,9 +137,18 @@ The hit is a pile-up when 16 *I* > (K + KTOL) *A*, with K and KTOL from
 ``CH_PILEUP``. This follows the reference's test on the ratio of integral to
 amplitude, which for a stable single pulse is the constant *k* = K / 16.
 
-The record's time is 64 times the revolution index of sample *n*-1 (the
-interface document, section Revolution marker) plus *t*, limited to
-2^23 - 1. A single hit leaves as kind 0 with amplitude *A* (negative values as
+The record's time counts from the newest revolution marker at or before the
+pulse's crossing. With *r[i]* the revolution index of *s[i]* (the interface
+document, section Revolution marker) and *j* = *t* div 64, the sample just
+before the crossing, the time is::
+
+    T(t) = 64 * r[j] + (t mod 64)
+
+The hit finder knows *r[0]* and which of *s[1]* to *s[7]* start a revolution
+(index 0). *r[j]* is *j* - *m* for the last such sample *m* <= *j*, and
+min(131071, *r[0]* + *j*) if there is none. For example, with *r[0]* = 998
+and a marker that gives *s[3]* index 0, *t* = 200 gives 8 and *t* = 150 gives
+64000 + 22. A single hit leaves as kind 0 with amplitude *A* (negative values as
 0), integral *I* and time *t*. A pile-up goes to the separator as an event
 when ``SEP_EN`` is set, and otherwise leaves as kind 3 with the same fields.
 
@@ -164,7 +180,8 @@ Separator
 ~~~~~~~~~
 
 An event carries the channel, the window index of *s[0]*, *A*, *A1*, *t1*,
-*I* and the revolution index of *s[0]*. The separator reads the nine samples
+*I*, the revolution index of *s[0]* and the samples *s[1]* to *s[7]* that
+start a revolution. The separator reads the nine samples
 *s* back from the channel's window and computes, with
 ``Q = (I * KINV) >> 12`` (the integral in units of a single pulse's
 amplitude, since KINV = 4096 / *k*)::
@@ -181,8 +198,8 @@ Pass 2 runs when ``SEP_CFG.TWO_PASS`` is set, so the largest pass count is
 two. Clearing ``SEP_EN`` stops new events from entering the queue, and the
 events already queued are finished and leave as separated records. The earlier pulse leaves as kind 1 with amplitude *A1*, integral
 *I1* = min(*I*, (*A1* K) >> 4) and time *t1*, and the later one as kind 2
-with *A2*, *I* - *I1* and *t2*, both times offset by 64 times the revolution
-index of *s[0]* as for a single hit. The products are exact, so *r* and *q*
+with *A2*, *I* - *I1* and *t2*, both times given by *T* as for a single hit,
+so a later pulse after a marker counts from that marker. The products are exact, so *r* and *q*
 need 19 bits.
 
 This is the reference's energy recovery, *A2* = *I* / *k* - *A1*, with the
@@ -349,6 +366,7 @@ Port                                 Dir   Function
 ``event_first_time[8:0]``            out   *t1*
 ``event_integral[19:0]``             out   *I*
 ``event_base_time[16:0]``            out   revolution index of *s[0]*
+``event_marks[6:0]``                 out   bit *i*-1 set: *s[i]* has index 0
 ``window_read_enable``               in    separator read of the window RAM, port 1
 ``window_read_address[7:0]``         in
 ``window_read_data[31:0]``           out   valid as for the SRAM wrapper
@@ -369,7 +387,8 @@ The revolution index is kept inside the channel. ``fex_timebase`` raises
 ``rev_start`` in the cycle that ends at the edge which captures index 0, and
 the channel starts a 17-bit count there, saturating at 131,071 and reset to
 131,071. The hit finder uses the count as delayed to the event's sample
-*s[0]*, so the fixed pipeline latency never shows in a time.
+*s[0]*, and ``rev_start`` as delayed along the samples for the marks, so the
+fixed pipeline latency never shows in a time.
 
 ``fex_histogram`` (inside the channel): ``test_mode``, ``shift[3:0]``,
 ``read_clear``, ``direct_valid``, ``direct_time[22:0]``, ``sep_valid``,

@@ -18,6 +18,7 @@ HIST_BINS = 512
 EVENT_SAMPLES = 9
 HIT_LENGTH = 8
 ARM_DELAY = 16
+RECORD_LEAVES = 23
 SETTLE_MINIMUM = 4096
 
 Y_MIN, Y_MAX = -(1 << 17), (1 << 17) - 1
@@ -99,8 +100,16 @@ def unpack_record(word):
                   amplitude=word >> 43 & 0xFFFF, integral=word >> 23 & INTEGRAL_MAX, time=word & TIME_MAX)
 
 
-def record_time(rev_index, crossing):
-    return min(TIME_MAX, 64 * rev_index + crossing)
+def revolution_time(rev_index, marks, crossing):
+    """T(t): 64 r[j] + (t mod 64) for j = t div 64, from r[0] and the samples s[1] to s[8] marked
+    as starting a revolution (bit i-1 of marks for s[i])."""
+    sample = crossing // 64
+    newest = None
+    for i in range(1, sample + 1):
+        if marks >> (i - 1) & 1:
+            newest = i
+    index = sample - newest if newest is not None else min(REV_INDEX_MAX, rev_index + sample)
+    return min(TIME_MAX, 64 * index + crossing % 64)
 
 
 # Registers
@@ -255,6 +264,10 @@ class Event:
     integral: int
     rev_index: int
     pileup: bool
+    marks: int = 0
+
+    def time_of(self, crossing):
+        return revolution_time(self.rev_index, self.marks, crossing)
 
 
 class Channel:
@@ -274,6 +287,7 @@ class Channel:
         self.armed_from = ARM_DELAY
         self.pending = None
         self.last_output = 0
+        self.found = 0
 
     def copy(self):
         twin = Channel(self.number, self.settings, self.taps)
@@ -282,6 +296,15 @@ class Channel:
         twin.f_history = list(self.f_history)
         twin.rev_history = list(self.rev_history)
         return twin
+
+    def restart(self, line):
+        """CH_EN set again from line on: the filters go on from their held state, and the hit finder
+        starts cleared. Samples keep the numbers of their lines."""
+        self.sample = line
+        self.pending = None
+        self.f_history = []
+        self.rev_history = []
+        self.armed_from = line + ARM_DELAY
 
     def state(self):
         return (self.baseline, self.d_previous, self.y_previous, tuple(self.g_line),
@@ -332,14 +355,15 @@ class Channel:
                 and f > threshold and history[-2] <= threshold):
             self.pending = n
             self.armed_from = n + HIT_LENGTH
+            self.found += 1
 
         if self.pending is not None and n == self.pending + HIT_LENGTH - 1:
             start = self.pending
             self.pending = None
-            return self.hit(start, history[-EVENT_SAMPLES:], self.rev_history[-EVENT_SAMPLES])
+            return self.hit(start, history[-EVENT_SAMPLES:], self.rev_history[-EVENT_SAMPLES:])
         return None
 
-    def hit(self, start, s, rev_index):
+    def hit(self, start, s, indices):
         amplitude = max(s[1:])
         integral = max(0, min(INTEGRAL_MAX, sum(s[1:])))
         first_amplitude = amplitude
@@ -351,16 +375,17 @@ class Channel:
         first_time = cfd(s, first_amplitude >> 1)
         k = self.settings.pileup_k
         tolerance = self.settings.pileup_tol
+        marks = sum(1 << (i - 1) for i in range(1, EVENT_SAMPLES) if indices[i] == 0)
         return Event(channel=self.number, start=start, samples=list(s), amplitude=amplitude,
                      first_amplitude=first_amplitude,
                      first_time=64 if first_time is None else first_time,
-                     time=64 if time is None else time, integral=integral, rev_index=rev_index,
-                     pileup=16 * integral > (k + tolerance) * amplitude)
+                     time=64 if time is None else time, integral=integral, rev_index=indices[0],
+                     pileup=16 * integral > (k + tolerance) * amplitude, marks=marks)
 
 
 def direct_record(event, kind):
     return Record(channel=event.channel, kind=kind, amplitude=max(0, event.amplitude),
-                  integral=event.integral, time=record_time(event.rev_index, event.time))
+                  integral=event.integral, time=event.time_of(event.time))
 
 
 def settle(channel, x):
@@ -388,9 +413,20 @@ def settle(channel, x):
 
 def separate(event, settings):
     """Split a pile-up event into its earlier (kind 1) and later (kind 2) records."""
+    first_amplitude, first_time, second_amplitude, second_time = separation(event, settings)
+    k = settings.channels[event.channel].pileup_k
+    first_integral = min(event.integral, (first_amplitude * k) >> 4)
+    earlier = Record(channel=event.channel, kind=KIND_EARLIER, amplitude=first_amplitude,
+                     integral=first_integral, time=event.time_of(first_time))
+    later = Record(channel=event.channel, kind=KIND_LATER, amplitude=second_amplitude,
+                   integral=event.integral - first_integral, time=event.time_of(second_time))
+    return earlier, later
+
+
+def separation(event, settings):
+    """A1, t1, A2 and t2 of a pile-up event, times in 1/64 sample from s[0]."""
     template = settings.template
     s = event.samples
-    k = settings.channels[event.channel].pileup_k
     q_units = (event.integral * settings.kinv) >> 12
 
     # pass 1
@@ -411,14 +447,7 @@ def separate(event, settings):
         if crossing is not None:
             first_time = crossing
         second_amplitude = min(SEPARATED_MAX, max(0, q_units - first_amplitude))
-
-    first_integral = min(event.integral, (first_amplitude * k) >> 4)
-    earlier = Record(channel=event.channel, kind=KIND_EARLIER, amplitude=first_amplitude,
-                     integral=first_integral, time=record_time(event.rev_index, first_time))
-    later = Record(channel=event.channel, kind=KIND_LATER, amplitude=second_amplitude,
-                   integral=event.integral - first_integral,
-                   time=record_time(event.rev_index, second_time))
-    return earlier, later
+    return first_amplitude, first_time, second_amplitude, second_time
 
 
 # Whole block
@@ -430,13 +459,16 @@ class Result:
     events: list
     histograms: list
     fixed_point: int
+    hits: list
 
 
-def run(registers, lines):
+def run(registers, lines, enables=()):
     """Run the block on stimulus lines [(samples of channels 0..3), marker].
 
     Channels enabled in CTRL start on a long run of line 0 (marker low) that brings their state
-    to its fixed point, as the settle period before the stimulus does.
+    to its fixed point, as the settle period before the stimulus does. enables holds later
+    changes of CTRL's channel bits as (line, bits): the sample of that line is the first one that
+    the new bits take or leave out.
     """
     settings = registers.settings()
     channels = [Channel(number, settings.channels[number], settings.taps) for number in range(CHANNELS)]
@@ -447,21 +479,44 @@ def run(registers, lines):
     histograms = [dict() for _ in range(CHANNELS)]
     fixed_point = max([settle(channels[number], lines[0][0][number])
                        for number in range(CHANNELS) if enabled[number]] + [0])
+    changes = dict(enables)
+    leaving = [deque() for _ in range(CHANNELS)]
+
+    def deliver(event):
+        events.append(event)
+        number = event.channel
+        if event.pileup and settings.sep_enable:
+            separated[number].extend(separate(event, settings))
+        else:
+            direct[number].append(direct_record(event, KIND_PILEUP if event.pileup else KIND_SINGLE))
 
     # stimulus
     indices = revolution_indices([marker for _, marker in lines])
     for line, (samples, _) in enumerate(lines):
+        if line in changes:
+            for number, channel in enumerate(channels):
+                bit = changes[line] >> number & 1
+                if enabled[number] and not bit:
+                    leaving[number].clear()
+                elif bit and not enabled[number]:
+                    channel.restart(line)
+                enabled[number] = bit
         for number, channel in enumerate(channels):
             if not enabled[number]:
                 continue
             event = channel.step(samples[number], indices[line])
-            if event is None:
-                continue
-            events.append(event)
-            if event.pileup and settings.sep_enable:
-                separated[number].extend(separate(event, settings))
-            else:
-                direct[number].append(direct_record(event, KIND_PILEUP if event.pileup else KIND_SINGLE))
+            if event is not None:
+                leaving[number].append(event)
+            # A record or event leaves with the capture of x[n+23] and is taken in the cycle after,
+            # so only a channel that still runs to capture x[n+24] delivers it.
+            while leaving[number] and leaving[number][0].start + RECORD_LEAVES + 1 < channel.sample:
+                deliver(leaving[number].popleft())
+
+    # the last line stays on the inputs
+    for number in range(CHANNELS):
+        if enabled[number]:
+            for event in leaving[number]:
+                deliver(event)
 
     for number in range(CHANNELS):
         for record in direct[number] + separated[number]:
@@ -469,7 +524,7 @@ def run(registers, lines):
             histograms[number][bin_index] = histograms[number].get(bin_index, 0) + 1
 
     return Result(direct=direct, separated=separated, events=events, histograms=histograms,
-                  fixed_point=fixed_point)
+                  fixed_point=fixed_point, hits=[channel.found for channel in channels])
 
 
 # Separator queue

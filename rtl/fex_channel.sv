@@ -33,6 +33,7 @@ module fex_channel #(
     output logic [8:0]                           event_first_time,
     output logic [19:0]                          event_integral,
     output logic [16:0]                          event_base_time,
+    output logic [6:0]                           event_marks,
     input  logic                                 window_read_enable,
     input  logic [7:0]                           window_read_address,
     output logic [31:0]                          window_read_data,
@@ -156,7 +157,8 @@ module fex_channel #(
         .event_first_amplitude (event_first_amplitude),
         .event_first_time      (event_first_time),
         .event_integral        (event_integral),
-        .event_base_time       (event_base_time)
+        .event_base_time       (event_base_time),
+        .event_marks           (event_marks)
     );
 
     logic        window_write;
@@ -174,10 +176,14 @@ module fex_channel #(
         .ram_write_data    (window_write_data)
     );
 
-    // Pulses from the front end last until its next edge, so they count only while it is enabled
-    assign hit_found = finder_hit & enable;
-    assign record_valid = finder_record_valid & enable;
-    assign event_valid = finder_event_valid & enable;
+    // Pulses from the front end last until its next edge, so they count only while it runs. In the
+    // first cycle after an enable they still hold their values from before the disable.
+    logic running;
+
+    assign running = enable & enable_previous;
+    assign hit_found = finder_hit & running;
+    assign record_valid = finder_record_valid & running;
+    assign event_valid = finder_event_valid & running;
 
     // Port 0 of the window RAM only writes and port 1 of the histogram RAM is not used. A window
     // write that is pending while the front end is stopped is masked, or it would repeat every cycle.

@@ -30,8 +30,38 @@ module fex_hit_finder #(
     output logic [15:0]        event_first_amplitude,
     output logic [8:0]         event_first_time,
     output logic [19:0]        event_integral,
-    output logic [16:0]        event_base_time
+    output logic [16:0]        event_base_time,
+    output logic [6:0]         event_marks
 );
+
+    // Time from the newest marker at or before the crossing: the index of the sample just before
+    // it, counted from the last sample of the event that starts a revolution, or from s[0]
+    function automatic logic [22:0] revolution_time(input logic [16:0] base_time, input logic [6:0] marks,
+                                                    input logic [8:0] crossing);
+        logic [2:0]  sample;
+        logic        marked;
+        logic [2:0]  newest;
+        logic [17:0] counted;
+        logic [16:0] index;
+        sample = crossing[8:6];
+        marked = 1'b0;
+        newest = 3'd0;
+        for (int i = 1; i <= 7; i++) begin
+            if (marks[i-1] && 3'(i) <= sample) begin
+                marked = 1'b1;
+                newest = 3'(i);
+            end
+        end
+        counted = {1'b0, base_time} + 18'(sample);
+        if (marked) begin
+            index = 17'(sample - newest);
+        end else if (counted[17]) begin
+            index = '1;
+        end else begin
+            index = counted[16:0];
+        end
+        return {index, crossing[5:0]};
+    endfunction
 
     // Revolution index of the sample in filtered_previous. It counts along with the samples and takes
     // the free-running count at the first sample after an enable, because the stopped front end
@@ -71,15 +101,20 @@ module fex_hit_finder #(
         end
     end
 
-    // Sample history, s[8] down to s[0] of the last event
+    // Sample history, s[8] down to s[0] of the last event, and which samples start a revolution
     logic signed [15:0] history [1:10];
+    logic [8:1]         mark_history;
 
     assign filtered_previous = history[1];
 
     always_ff @(posedge clk) begin
         history[1] <= filtered;
+        mark_history[1] <= sample_start;
         for (int i = 2; i <= 10; i++) begin
             history[i] <= history[i-1];
+        end
+        for (int i = 2; i <= 8; i++) begin
+            mark_history[i] <= mark_history[i-1];
         end
     end
 
@@ -106,14 +141,18 @@ module fex_hit_finder #(
             position <= '0;
             hit_found <= 1'b0;
         end else begin
-            if (sample_restart) begin
+            if (restart) begin
+                arm_count <= '0;
+            end else if (sample_restart) begin
                 arm_count <= 5'd1;
             end else if (arm_count != 5'd16) begin
                 arm_count <= arm_count + 5'd1;
             end
             above_previous <= above;
-            hit_found <= start_hit;
-            if (start_hit) begin
+            hit_found <= start_hit & ~restart;
+            if (restart) begin
+                collecting <= 1'b0;
+            end else if (start_hit) begin
                 collecting <= 1'b1;
                 position <= '0;
             end else if (collecting) begin
@@ -157,7 +196,7 @@ module fex_hit_finder #(
         if (!rst_n) begin
             step <= '0;
         end else begin
-            step <= {step[7:1], complete};
+            step <= restart ? '0 : {step[7:1], complete};
         end
     end
 
@@ -173,6 +212,9 @@ module fex_hit_finder #(
             integral <= total[18] ? 18'd0 : total[17:0];
             event_base_time <= start_index;
             event_window_index <= start_window;
+            for (int i = 1; i <= 7; i++) begin
+                event_marks[i-1] <= mark_history[9-i];
+            end
         end
     end
 
@@ -289,19 +331,11 @@ module fex_hit_finder #(
     end
 
     // Result
-    logic [17:0] time_whole;
     logic [22:0] time_value;
     logic [22:0] record_time;
     logic        record_piled_up;
 
-    always_comb begin
-        time_whole = {1'b0, event_base_time} + 18'(whole[0]);
-        if (time_whole[17]) begin
-            time_value = '1;
-        end else begin
-            time_value = {time_whole[16:0], quotient[0], fits[0]};
-        end
-    end
+    assign time_value = revolution_time(event_base_time, event_marks, {whole[0], quotient[0], fits[0]});
 
     always_ff @(posedge clk) begin
         if (step[8]) begin
@@ -316,8 +350,8 @@ module fex_hit_finder #(
             record_valid <= 1'b0;
             event_valid <= 1'b0;
         end else begin
-            record_valid <= step[8] & ~(piled_up & sep_enable);
-            event_valid <= step[8] & piled_up & sep_enable;
+            record_valid <= step[8] & ~restart & ~(piled_up & sep_enable);
+            event_valid <= step[8] & ~restart & piled_up & sep_enable;
         end
     end
 

@@ -22,6 +22,7 @@ module fex_separator (
     input  logic [3:0][8:0]  event_first_time,
     input  logic [3:0][19:0] event_integral,
     input  logic [3:0][16:0] event_base_time,
+    input  logic [3:0][6:0]  event_marks,
     output logic [3:0]       window_read_enable,
     output logic [3:0][7:0]  window_read_address,
     input  logic [3:0][31:0] window_read_data,
@@ -53,6 +54,7 @@ module fex_separator (
         logic [8:0]  first_time;
         logic [19:0] integral;
         logic [16:0] base_time;
+        logic [6:0]  marks;
     } queued_event_t;
 
     // Functions
@@ -200,10 +202,32 @@ module fex_separator (
         endcase
     endfunction
 
-    function automatic logic [22:0] record_time(input logic [16:0] base_time, input logic [8:0] crossing);
-        logic [23:0] total;
-        total = {1'b0, base_time, 6'd0} + {15'd0, crossing};
-        return total[23] ? 23'h7F_FFFF : total[22:0];
+    // Time from the newest marker at or before the crossing, as in the hit finder
+    function automatic logic [22:0] record_time(input logic [16:0] base_time, input logic [6:0] marks,
+                                                input logic [8:0] crossing);
+        logic [2:0]  sample;
+        logic        marked;
+        logic [2:0]  newest;
+        logic [17:0] counted;
+        logic [16:0] index;
+        sample = crossing[8:6];
+        marked = 1'b0;
+        newest = 3'd0;
+        for (int i = 1; i <= 7; i++) begin
+            if (marks[i-1] && 3'(i) <= sample) begin
+                marked = 1'b1;
+                newest = 3'(i);
+            end
+        end
+        counted = {1'b0, base_time} + 18'(sample);
+        if (marked) begin
+            index = 17'(sample - newest);
+        end else if (counted[17]) begin
+            index = '1;
+        end else begin
+            index = counted[16:0];
+        end
+        return {index, crossing[5:0]};
     endfunction
 
     // Signals
@@ -240,6 +264,9 @@ module fex_separator (
     logic                  ring_refuse;
 
     logic [31:0]           template_word;
+    logic [31:0]           template_word0;
+    logic [31:0]           template_word1;
+    logic                  word_from_port0;
     logic [15:0]           multiplier_amplitude;
     logic [31:0]           multiplier_sum_low;
     logic [31:0]           multiplier_carry_low;
@@ -260,6 +287,7 @@ module fex_separator (
     logic [8:0]            product1_time;
     logic [19:0]           product1_integral;
     logic [16:0]           product1_base;
+    logic [6:0]            product1_marks;
     logic [3:0]            product1_ceiling;
     logic [8:0]            product1_mask;
     logic [11:0]           product1_kinv;
@@ -280,6 +308,7 @@ module fex_separator (
     logic [8:0]            timing1_first_time;
     logic [19:0]           timing1_integral;
     logic [16:0]           timing1_base;
+    logic [6:0]            timing1_marks;
     logic [19:0]           timing1_units;
     logic [15:0]           timing1_second_amplitude;
     logic [8:0][15:0]      timing1_sample;
@@ -304,6 +333,7 @@ module fex_separator (
     logic [8:0]            product2_first_time;
     logic [19:0]           product2_integral;
     logic [16:0]           product2_base;
+    logic [6:0]            product2_marks;
     logic [19:0]           product2_units;
     logic [15:0]           product2_second_amplitude;
     logic [8:0]            product2_second_time;
@@ -324,6 +354,7 @@ module fex_separator (
     logic [8:0]            timing2_first_time;
     logic [19:0]           timing2_integral;
     logic [16:0]           timing2_base;
+    logic [6:0]            timing2_marks;
     logic [19:0]           timing2_units;
     logic [15:0]           timing2_second_amplitude;
     logic [8:0]            timing2_second_time;
@@ -352,6 +383,7 @@ module fex_separator (
     logic [8:0]            emit_second_time;
     logic [19:0]           emit_integral;
     logic [16:0]           emit_base;
+    logic [6:0]            emit_marks;
     logic [17:0]           emit_triple;
     logic [23:0]           emit_product;
     logic [31:0]           emit_multiple;
@@ -415,6 +447,7 @@ module fex_separator (
             arrival[c].first_time      = event_first_time[c];
             arrival[c].integral        = event_integral[c];
             arrival[c].base_time       = event_base_time[c];
+            arrival[c].marks           = event_marks[c];
         end
     end
 
@@ -565,6 +598,7 @@ module fex_separator (
             product1_time      <= head.first_time;
             product1_integral  <= head.integral;
             product1_base      <= head.base_time;
+            product1_marks     <= head.marks;
             product1_ceiling   <= time_ceiling(head.first_time);
             product1_mask      <= slot_mask(time_ceiling(head.first_time));
         end
@@ -586,13 +620,18 @@ module fex_separator (
     // Shared multipliers
     // The first pass multiplies in steps 2 to 5 and the second in steps 6 to 1 of the next frame, so
     // both passes use the same two multipliers, one for each point of a template word. The word and
-    // the amplitude are registered in the step before they are used.
+    // the amplitude are registered in the step before they are used. Each port's word is captured
+    // at its own pins, on opposite edges of the RAM, and the choice between them follows the capture.
     always_ff @(posedge gated_clk) begin
-        template_word <= (step >= 3'd1 && step <= 3'd4) ? template_read_data0 : template_read_data1;
+        template_word0 <= template_read_data0;
+        template_word1 <= template_read_data1;
+        word_from_port0 <= step >= 3'd1 && step <= 3'd4;
         multiplier_amplitude <= (step >= 3'd1 && step <= 3'd4) ? product1_amplitude : second_amplitude;
         {multiplier_sum_low, multiplier_carry_low}   <= multiply_compress(multiplier_amplitude, template_word[15:0]);
         {multiplier_sum_high, multiplier_carry_high} <= multiply_compress(multiplier_amplitude, template_word[31:16]);
     end
+
+    assign template_word = word_from_port0 ? template_word0 : template_word1;
 
     assign product_low  = multiplier_sum_low + multiplier_carry_low;
     assign product_high = multiplier_sum_high + multiplier_carry_high;
@@ -640,6 +679,7 @@ module fex_separator (
             timing1_first_time       <= product1_time;
             timing1_integral         <= product1_integral;
             timing1_base             <= product1_base;
+            timing1_marks            <= product1_marks;
             timing1_units            <= product1_units;
             timing1_second_amplitude <= product1_second_amplitude;
             timing1_sample           <= sample[8:0];
@@ -687,6 +727,7 @@ module fex_separator (
             product2_first_time       <= timing1_first_time;
             product2_integral         <= timing1_integral;
             product2_base             <= timing1_base;
+            product2_marks            <= timing1_marks;
             product2_units            <= timing1_units;
             product2_second_amplitude <= timing1_second_amplitude;
             product2_second_time      <= timing1_second_time;
@@ -743,6 +784,7 @@ module fex_separator (
             timing2_first_time       <= product2_first_time;
             timing2_integral         <= product2_integral;
             timing2_base             <= product2_base;
+            timing2_marks            <= product2_marks;
             timing2_units            <= product2_units;
             timing2_second_time      <= product2_second_time;
             timing2_mask             <= slot_mask(product2_ceiling);
@@ -825,6 +867,7 @@ module fex_separator (
             emit_second_time      <= timing2_second_time;
             emit_integral         <= timing2_integral;
             emit_base             <= timing2_base;
+            emit_marks            <= timing2_marks;
         end else if (timing2_tail && timing2_found && step == 3'd4) begin
             emit_first_time <= {timing2_index, timing2_quotient};
         end
@@ -857,10 +900,10 @@ module fex_separator (
     always_ff @(posedge gated_clk) begin
         if (emit_valid && step == 3'd5) begin
             record <= {emit_channel, 2'd1, 1'b0, emit_first_amplitude, emit_first_integral,
-                       record_time(emit_base, emit_first_time)};
+                       record_time(emit_base, emit_marks, emit_first_time)};
         end else if (emit_valid && step == 3'd6) begin
             record <= {emit_channel, 2'd2, 1'b0, emit_second_amplitude, emit_integral - record[42:23],
-                       record_time(emit_base, emit_second_time)};
+                       record_time(emit_base, emit_marks, emit_second_time)};
         end
     end
 

@@ -60,6 +60,7 @@ module hawaiite_fex #(
   logic [3:0][8:0]               event_first_time;
   logic [3:0][19:0]              event_integral;
   logic [3:0][16:0]              event_base_time;
+  logic [3:0][6:0]               event_marks;
   logic [3:0]                    hit_found;
   logic [3:0]                    hist_dropped;
   logic [3:0][13:0]              baseline_value;
@@ -161,6 +162,7 @@ module hawaiite_fex #(
     .event_first_time      (event_first_time[0]),
     .event_integral        (event_integral[0]),
     .event_base_time       (event_base_time[0]),
+    .event_marks           (event_marks[0]),
     .window_read_enable    (window_read_enable[0]),
     .window_read_address   (window_read_address[0]),
     .window_read_data      (window_read_data[0]),
@@ -208,6 +210,7 @@ module hawaiite_fex #(
     .event_first_time      (event_first_time[1]),
     .event_integral        (event_integral[1]),
     .event_base_time       (event_base_time[1]),
+    .event_marks           (event_marks[1]),
     .window_read_enable    (window_read_enable[1]),
     .window_read_address   (window_read_address[1]),
     .window_read_data      (window_read_data[1]),
@@ -255,6 +258,7 @@ module hawaiite_fex #(
     .event_first_time      (event_first_time[2]),
     .event_integral        (event_integral[2]),
     .event_base_time       (event_base_time[2]),
+    .event_marks           (event_marks[2]),
     .window_read_enable    (window_read_enable[2]),
     .window_read_address   (window_read_address[2]),
     .window_read_data      (window_read_data[2]),
@@ -302,6 +306,7 @@ module hawaiite_fex #(
     .event_first_time      (event_first_time[3]),
     .event_integral        (event_integral[3]),
     .event_base_time       (event_base_time[3]),
+    .event_marks           (event_marks[3]),
     .window_read_enable    (window_read_enable[3]),
     .window_read_address   (window_read_address[3]),
     .window_read_data      (window_read_data[3]),
@@ -334,6 +339,7 @@ module hawaiite_fex #(
     .event_first_time      (event_first_time),
     .event_integral        (event_integral),
     .event_base_time       (event_base_time),
+    .event_marks           (event_marks),
     .window_read_enable    (window_read_enable),
     .window_read_address   (window_read_address),
     .window_read_data      (window_read_data),

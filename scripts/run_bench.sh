@@ -3,6 +3,7 @@
 #
 #   scripts/run_bench.sh                      every run, built with Verilator
 #   scripts/run_bench.sh "+test=marker +seed=4"   chosen runs (each a quoted list of plusargs)
+#   BENCH_RTL_DIR=DIR scripts/run_bench.sh       the RTL from another folder, for example a changed copy
 #   BENCH_SIMULATOR=tools/bench_sim.sh scripts/run_bench.sh
 #       runs each run through that command instead, as: COMMAND FILELIST TOP PLUSARGS...
 #       (it compiles the files and defines of FILELIST and prints the bench's output)
@@ -12,6 +13,7 @@ cd "$(dirname "$0")/.."
 build_dir=${BENCH_BUILD_DIR:-build/bench}
 period_ns=${BENCH_PERIOD_NS:-12.5}
 threads=${BENCH_THREADS:-4}
+rtl_dir=${BENCH_RTL_DIR:-rtl}
 simulator=${BENCH_SIMULATOR:-}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref
 top=hawaiite_fex_tb
@@ -30,7 +32,7 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=reset_core +seed=1"
     "+test=reset_ring +seed=1"
     "+test=marker +seed=1"
-    "+test=marker +seed=2"
+    "+test=enable"
   )
 fi
 
@@ -45,7 +47,7 @@ filelist="$build_dir/bench.f"
   echo "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
   echo "$kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
   echo "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-  ls rtl/*.sv
+  ls "$rtl_dir"/*.sv
   echo "tb/fex_tb_pkg.sv"
   echo "tb/hawaiite_fex_tb.sv"
 } > "$filelist"

@@ -141,9 +141,10 @@ def test_pileup_threshold():
     assert not fm.run(identity_registers(pileup_tol=4), identity_lines(PULSE)).events[0].pileup
 
 
-def test_unseparated_pileup_is_kind_3_and_saturates_time_before_marker():
+def test_unseparated_pileup_is_kind_3_and_stops_at_index_131071_before_marker():
     result = fm.run(identity_registers(pileup_tol=2), identity_lines(PULSE))
-    assert result.direct[0] == [fm.Record(channel=0, kind=3, amplitude=500, integral=1320, time=fm.TIME_MAX)]
+    time = 64 * fm.REV_INDEX_MAX + 106 % 64
+    assert result.direct[0] == [fm.Record(channel=0, kind=3, amplitude=500, integral=1320, time=time)]
     assert result.histograms[0] == {511: 1}
 
 
@@ -167,6 +168,55 @@ def test_finder_is_armed_16_samples_after_enable(first_high, starts):
         if event is not None:
             found.append(event.start)
     assert found == starts
+
+
+# Record time against the revolution marker
+
+def test_revolution_time_example_of_the_specification():
+    assert fm.revolution_time(998, 1 << 2, 200) == 8
+    assert fm.revolution_time(998, 1 << 2, 150) == 64000 + 22
+
+
+def test_revolution_time_ignores_marks_after_the_crossing_sample():
+    assert fm.revolution_time(5, 1 << 1, 63) == 5 * 64 + 63
+    assert fm.revolution_time(5, 1 << 1, 64 + 10) == 64 * 6 + 10
+    assert fm.revolution_time(5, 1 << 1, 128 + 10) == 10
+    assert fm.revolution_time(5, 1 << 7, 7 * 64 + 63) == 64 * 12 + 63
+    assert fm.revolution_time(131070, 0, 3 * 64 + 1) == 64 * 131071 + 1
+
+
+# Marker edge at line k gives line k+4 index 0, and s[i] carries the index of line 12+i here
+@pytest.mark.parametrize("edge, time", [(7, 64 * 2 + 42), (8, 64 + 42), (9, 42), (10, 64 * 131071 + 42)])
+def test_single_hit_counts_from_a_marker_before_its_crossing(edge, time):
+    result = fm.run(identity_registers(pileup_tol=6), identity_lines(PULSE, marker_edge=edge))
+    [event] = result.events
+    assert event.time == 106
+    assert result.direct[0][0].time == time
+
+
+LATE_PULSE = [40, 150, 160, 170, 180, 190, 900, 1000, 300]
+
+
+@pytest.mark.parametrize("edges, time", [((9, 13), 27), ((9, 14), 64 * 4 + 27), ((9, 17), 64 * 4 + 27),
+                                         ((10, 15), 64 * 3 + 27), ((13, 17), 27)])
+def test_two_markers_inside_one_event(edges, time):
+    lines = identity_lines(LATE_PULSE)
+    for edge in edges:
+        for n in range(edge, edge + 3):
+            lines[n] = (lines[n][0], 1)
+    result = fm.run(identity_registers(pileup_tol=60), lines)
+    [event] = result.events
+    assert event.time == 5 * 64 + 27
+    assert event.marks == sum(1 << (edge + 4 - 12 - 1) for edge in edges if edge + 4 - 12 <= 8)
+    assert result.direct[0][0].time == time
+
+
+def test_record_time_is_the_index_of_the_sample_before_the_crossing():
+    for edge in range(2, 30):
+        lines = identity_lines(LATE_PULSE, marker_edge=edge)
+        [record] = fm.run(identity_registers(pileup_tol=60), lines).direct[0]
+        index = fm.revolution_indices([marker for _, marker in lines])[12 + 5]
+        assert record.time == 64 * index + 27
 
 
 # Template and separator
@@ -216,6 +266,61 @@ def test_separator_one_pass():
     assert later == fm.Record(channel=1, kind=2, amplitude=360, integral=570, time=128 + 212)
 
 
+def test_separated_pulses_count_from_their_own_markers():
+    event = pulse_event()
+    event.marks = 1 << 1
+    earlier, later = fm.separate(event, separator_settings(two_pass=1))
+    assert earlier.time == 64 * 3 + 4
+    assert later.time == 64 * 1 + 20
+    event.marks = 1 << 0
+    assert [record.time for record in fm.separate(event, separator_settings(two_pass=1))] == [4, 64 * 2 + 20]
+
+
+# Channel enable
+
+def enable_lines(starts, length=120):
+    """PULSE on channel 0 with its s[0] on each of the given lines."""
+    column = [0] * length
+    for first in starts:
+        column[first:first + len(PULSE)] = PULSE
+    return [((x, 0, 0, 0), 0) for x in column]
+
+
+@pytest.mark.parametrize("stop, kept", [(20, False), (36, False), (37, False), (38, True), (60, True)])
+def test_record_is_kept_only_if_it_left_before_the_disable(stop, kept):
+    # the hit starts at f[13], so its record leaves with the capture of x[36] and is taken while x[37] is
+    result = fm.run(identity_registers(pileup_tol=6), enable_lines([10]), enables=[(stop, 0), (80, 1)])
+    assert len(result.direct[0]) == int(kept)
+    assert result.hits[0] == int(stop > 13)
+
+
+@pytest.mark.parametrize("first, found", [(69, False), (70, False), (71, True)])
+def test_finder_takes_no_hit_in_the_first_16_samples_after_an_enable(first, found):
+    # enabled again at line 58, so f[74] is the 17th sample taken; a pulse from line first starts at first + 3
+    result = fm.run(identity_registers(pileup_tol=6), enable_lines([first]), enables=[(40, 0), (58, 1)])
+    assert [event.start for event in result.events] == ([first + 3] if found else [])
+
+
+def test_filters_hold_their_state_while_disabled():
+    registers = identity_registers(pileup_tol=6)
+    registers.write(0x0101, 700)
+    registers.write(0x0100, 0x0F08)
+    column = [300 + (7 * n) % 9 for n in range(200)]
+    for first in (20, 130):
+        column[first:first + len(PULSE)] = [x + 300 + v for x, v in zip(column[first:], PULSE)]
+    lines = [((x, 0, 0, 0), 0) for x in column]
+    skipped = lines[:60] + lines[95:]
+    held = fm.run(registers, lines, enables=[(60, 0), (95, 1)])
+    reference = fm.run(registers, skipped)
+    assert held.direct[0] == reference.direct[0] and len(held.direct[0]) == 2
+    assert [event.samples for event in held.events] == [event.samples for event in reference.events]
+
+
+def test_disabled_hit_leaves_nothing_after_the_enable():
+    result = fm.run(identity_registers(pileup_tol=6), enable_lines([10, 30]), enables=[(30, 0), (33, 1)])
+    assert result.direct[0] == [] and result.hits[0] == 1
+
+
 # Records, marker and histogram
 
 def test_record_packing_example_of_the_interface():
@@ -237,10 +342,10 @@ def test_revolution_index_stops_at_131071():
     assert indices[-1] == 131071
 
 
-def test_record_time_saturates_at_23_bits():
-    assert fm.record_time(131071, 63) == fm.TIME_MAX
-    assert fm.record_time(131071, 64) == fm.TIME_MAX
-    assert fm.record_time(131070, 100) == 64 * 131070 + 100
+def test_record_time_stops_at_23_bits():
+    assert fm.revolution_time(131071, 0, 7 * 64 + 63) == fm.TIME_MAX
+    assert fm.revolution_time(131065, 0, 7 * 64 + 10) == 64 * 131071 + 10
+    assert fm.revolution_time(131070, 0, 100) == 64 * 131071 + 36
 
 
 def test_separated_records_through_registers_and_histogram():
@@ -286,7 +391,7 @@ def test_queue_study():
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 RUNS = ["workload", "pileup", "histogram", "backpressure", "marker", "shapes", "testmode", "drain",
-        "overflow"]
+        "overflow", "revolution", "enable"]
 HEADER = "// generated by model/gen_cases.py, do not edit"
 
 
@@ -295,6 +400,20 @@ def read_words(run, name):
         lines = handle.read().splitlines()
     assert lines[0] == HEADER
     return [int(line, 16) for line in lines[1:]]
+
+
+def planned_enables(run):
+    """The CTRL writes of the enable run at the lines the bench aims them at."""
+    if run != "enable":
+        return ()
+    words = read_words(run, "enable.hex")
+    trials, period = words[:2]
+    enables = []
+    for trial in range(trials):
+        channel, _, stop = words[5 + 10 * trial:8 + 10 * trial]
+        enables.append((stop, 0xF & ~(1 << channel)))
+    enables.append((enables[-1][0] + period, 0xF))
+    return enables
 
 
 @pytest.mark.parametrize("run", RUNS)
@@ -315,7 +434,7 @@ def test_case_matches_the_model(run):
 
     lines = [(tuple(word >> (14 * channel) & 0x3FFF for channel in range(4)), word >> 56 & 1) for word in stim]
     assert all(word >> 57 == 0 for word in stim)
-    result = fm.run(registers, lines)
+    result = fm.run(registers, lines, planned_enables(run))
     words = []
     for channel in range(fm.CHANNELS):
         words += [record.word() for record in result.direct[channel] + result.separated[channel]]
@@ -371,3 +490,17 @@ def test_drain_layout_and_free_template_words():
         later = fm.separate(event, settings)[1]
         for time in (event.first_time, later.time - 64 * event.rev_index):
             assert 4 * ((64 - time) % 64) + 3 < free_word
+
+
+def test_enable_trials_sweep_the_disable_across_the_hit():
+    words = read_words("enable", "enable.hex")
+    trials, _, ramp, bins, leaves = words[:5]
+    assert leaves == fm.RECORD_LEAVES and len(words) == 5 + 10 * trials
+    offsets = {}
+    for trial in range(trials):
+        channel, start, stop, level, probe, later = words[5 + 10 * trial:11 + 10 * trial]
+        assert probe < later and later - probe >= 2 * fm.ARM_DELAY - 8 and level > ramp
+        offsets.setdefault(channel, []).append(stop - start)
+    for sweep in offsets.values():
+        assert sweep == sorted(sweep, reverse=True) and sweep[-1] < 0 and sweep[0] > fm.RECORD_LEAVES + 8
+        assert all(offset in sweep for offset in range(fm.RECORD_LEAVES - 3, fm.RECORD_LEAVES + 4))
