@@ -26,6 +26,12 @@ PNR_VERSION = $(LAYPNR) --version
 SIM = $(POPPY) sim
 SIM_RUN = $(SIM) -DFUNCTIONAL -DUNIT_DELAY= $(2) --top $(1) $(3)
 SIM_VERSION = $(POPPY) --version
+SIM_THREADS ?= 4
+# a routed netlist runs on the kit's cell models with their specify blocks off
+SIM_NETLIST = -nospecify --threads $(SIM_THREADS)
+# $(call SIM_ACTIVITY,SAIF,SCOPE,FROM_PS,TO_PS): net activity of SCOPE from FROM_PS on, in a run that stops at
+# TO_PS and so exits 1
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3) -timeout $(4)
 
 # libraries that synthesis and the reference read, the first one setting the units
 KIT_REF = $(PDK_ROOT)/sky130A/libs.ref
