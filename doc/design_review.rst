@@ -90,3 +90,39 @@ S5     The ring's pass-on in two cycles. Telling a          Passing on takes thr
        byte 1, which is not yet registered when byte 0
        must leave.
 =====  ===================================================  ===================================================  =====================================================
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements found four more cases,
+worked by hand without a run. Each was then given a directed test or a check
+and run on the design as it stood. All four held for the plan. Two also held
+for the design and were fixed, one was fixed in the layout, and one was
+already handled by the specification.
+
+=====  ===================================================  ========  ===================================================  =====================================================
+No.    Failing case                                         Severity  Fix or outcome                                       Covered by
+=====  ===================================================  ========  ===================================================  =====================================================
+V1     A core reset one cycle after the core acknowledged   serious   Already handled. The core's side of the handshake    Bench run ``reset_core``: the reset swept in
+       a ring write of ``CTRL``. If the acknowledge is                 (request synchronizer, acknowledge and response)     core-period steps across a write of ``CTRL``, held
+       reset, the access hangs for the whole reset and                 has no core reset. It answers CORE_IN_RESET while    long; one answer each, given during the reset, and
+       runs again after it, leaving channel 0 enabled.                 the core is in reset and holds a finished            ``CTRL`` at its default after every release.
+                                                                       access's acknowledge until the request falls.
+V2     ``CH_EN`` cleared while a hit's record is valid.     serious   Fixed. A channel's outputs count only while it       Bench run ``enable``: the disable swept across a
+       The stopped front end holds the record, and the                 runs (enabled in this cycle and the last), a         hit from before its start to after its record;
+       histogram takes it every cycle. A disable inside a              cleared ``CH_EN`` discards the hit in progress,      at most one record, equal to the model's, and
+       pulse leaves a partial integral that is finished                and setting it clears the hit finder, which takes    nothing stale after the enable.
+       with unrelated samples after the next enable.                   no hit for 16 new samples.
+V3     A marker inside an event. The plan gives no          serious   Fixed. A time already travelled with its sample,     Bench run ``marker`` with markers placed inside
+       reference marker for a hit that reaches the                     so a queue wait never changed it. Now each time      events (single hits and both pulses of pile-ups),
+       histogram after a new marker, and the later pulse               counts from the newest marker at or before the       against the reference model.
+       of a pile-up that straddles a marker needs a                    pulse's crossing, and events carry which samples
+       different marker from its earlier pulse.                        start a revolution.
+V4     One template read port for the separator. Pass 2     serious   The separator already reads 4 words a pass and       Bench run ``workload`` (two passes, no event
+       needs the template at a new shift, and three                    runs pass 2 on port 1 (S2), so both passes fit the   dropped at the full rate with four-channel
+       passes on one port take 18 cycles against 8. Port               8-cycle frame. The floorplan part held: port 1's     coincidences); sign-off ``electrical`` on the
+       1 faces the north core edge, where no rows are.                 outputs drove 131 fF to a register across the RAM    routed layout.
+                                                                       (run whole1). Fixed in the layout: each port's
+                                                                       word is captured at its own pins, and the
+                                                                       template RAM stands below a strip of rows.
+=====  ===================================================  ========  ===================================================  =====================================================

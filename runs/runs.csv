@@ -57,3 +57,5 @@ backend-groute-final,signoff,0.378,,0.091,,,771843,slack passes; electrical fail
 make-final-44d0d2a,route,0.140,0.000,0.068,2148,0,771135,make final from committed files on the current RTL; extracted
 make-final-44d0d2a,final,0.141,0.000,0.089,,0,773160,after the ECO round; GDS merged; whole sign-off run whole1 started on it
 whole1,signoff,0.243,,0.084,,26,773160,SIGNOFF FAIL: 24 passed; antenna 25 nets, electrical 34 pins, npc.2 26 markers
+review-cases-before,bench,,,,,,,RTL of 9fd8f75: 2 of 12 bench runs pass
+review-cases-after,bench,,,,,,,RTL of ad94170: 12 of 12 pass; model tests 66 of 66; 58480 cells

@@ -42,7 +42,7 @@ signoff_partial() {
 mkdir -p build/ci
 step model python3 -m pytest -q tests/test_model.py
 step cases cases_current
-step function signoff_partial build/ci/function.log signoff/hawaiite_fex.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step function signoff_partial build/ci/function.log signoff/hawaiite_fex.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 step synth make synth
 step place make floorplan place
 step check-place make check-place check-place-negative
