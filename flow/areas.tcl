@@ -14,6 +14,8 @@ foreach inst [$block getInsts] {
     lappend macro_boxes $corners
     if {[string match *u_window_ram* [$inst getName]]} {
       lappend window_boxes $corners
+    } elseif {[string match *u_template_ram* [$inst getName]]} {
+      set template_box $corners
     }
   }
 }
@@ -36,7 +38,8 @@ set floorplan_areas [dict create \
   "street 1" [list $core_x0 $middle_high $core_x1 $north_low] \
   "west strip" [list $core_x0 $middle_low $middle_west $middle_high] \
   "street 2" [list $core_x0 $south_high $core_x1 $middle_low] \
-  "south-west pocket" [list $core_x0 $core_y0 $south_west $south_high]]
+  "south-west pocket" [list $core_x0 $core_y0 $south_west $south_high] \
+  "template strip" [list [lindex $template_box 0] [lindex $template_box 3] [lindex $template_box 2] $core_y1]]
 
 proc area_of {x y} {
   if {$x < $::core_x0 || $x > $::core_x1 || $y < $::core_y0 || $y > $::core_y1} {

@@ -179,6 +179,26 @@ proc router_violations {report} {
   return $count
 }
 
+# Detailed route on met1 to met4, then repair and route again while antennas are left. Fillers make way for
+# the diodes each time.
+proc route_with_antenna_repair {folder} {
+  detailed_route -output_drc $folder/drc.rpt -droute_end_iter $::droute_end_iter -bottom_routing_layer met1 \
+    -top_routing_layer met4 -verbose 1
+  set antennas [check_antennas -report_file $folder/antenna.rpt]
+  for {set round 1} {$round <= $::antenna_rounds && $antennas > 0} {incr round} {
+    puts "antenna round $round: $antennas nets"
+    remove_fillers
+    repair_antennas $::diode_cell -iterations 5 -ratio_margin $::antenna_margin
+    filler_placement $::filler_cells
+    global_connect
+    detailed_route -output_drc $folder/drc.rpt -droute_end_iter $::droute_end_iter -bottom_routing_layer met1 \
+      -top_routing_layer met4 -verbose 1
+    set antennas [check_antennas -report_file $folder/antenna.rpt]
+  }
+  global_connect
+  return $antennas
+}
+
 # Cell area without fill and decap, over the core less the macros
 proc utilization {} {
   set area 0.0

@@ -34,7 +34,7 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 # Repair after the tree. Routed slew came out up to twice the placed estimate on the scan enable's tree.
 set setup_margin 0.05
 set hold_margin 0.10
-set slew_margin 30
+set slew_margin 50
 set cap_margin 20
 # The ECO's margins on extracted wires, which sign-off extracts again with its own via resistances
 set eco_limit_margin 10
@@ -47,6 +47,8 @@ set route_overflow_limit 8000
 # Antennas. The SRAMs' copies of their LEFs carry a gate area on every input, so their nets are repaired too.
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+# Rounds of repair and detailed route for antennas left after routing
+set antenna_rounds 3
 
 # Detailed routing stops after this many iterations with what is left. A clean route here takes under ten.
 set droute_end_iter 40

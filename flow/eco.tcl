@@ -7,6 +7,8 @@ source [file join $flow_dir backend_common.tcl]
 set reports $results/eco
 file mkdir $reports
 
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
 extract_corners $reports
 set summary {}
 foreach line [timing_lines] {
@@ -89,14 +91,11 @@ if {!$repaired} {
   global_route -end_incremental
   lappend summary "ECO round: $changed_insts cells new, resized or moved, [dict size $touched] nets routed again"
 
-  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
   filler_placement $filler_cells
   global_connect
-  detailed_route -output_drc $reports/drc.rpt -droute_end_iter $droute_end_iter -bottom_routing_layer met1 \
-    -top_routing_layer met4 -verbose 1
-  global_connect
-  lappend summary "router violations [router_violations $reports/drc.rpt]" \
-    "antenna violations [check_antennas -report_file $reports/antenna.rpt]"
+  set antennas [route_with_antenna_repair $reports]
+  lappend summary "router violations [router_violations $reports/drc.rpt]" "antenna violations $antennas"
 }
 
 write_db $reports/eco.odb

@@ -30,6 +30,20 @@ proc snap_up {value step} {
 # The scan flops are part of the area that the outline is sized for.
 source [file join $flow_dir scan_swap.tcl]
 
+# Cells whose implant breaks the kit's npc.2 spacing beside common neighbours, decap included, take a
+# twin of the same outline.
+foreach {from to} $npc_twins {
+  set twin [[ord::get_db] findMaster $to]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $from} {
+      $inst swapMaster $twin
+      incr count
+    }
+  }
+  puts "floorplan: $count cells of $from now $to"
+}
+
 # Macros by master, in the order of their instance names
 set db [ord::get_db]
 set macros {}
@@ -149,7 +163,17 @@ set core_width [expr {round($core_area / ($core_y1 - $core_y0) / $site_width) * 
 set core_x1 [expr {$core_x0 + $core_width}]
 set die_x1 [expr {$core_x1 + $die_margin}]
 set north_y [expr {$north_top - $hist_height}]
-set template_y [expr {$north_top - $small_height}]
+
+# The template RAM's second port has its read data on the top edge, so the RAM stands low enough for a
+# strip of rows above it, where that port's capture register goes. A shorter strip gets no taps.
+proc rows_above {y} {
+  expr {$::core_y1 - $::core_y0 - ceil(($y - $::core_y0) / $::row_height - 1e-9) * $::row_height}
+}
+set template_top $north_top
+while {[rows_above [expr {$template_top + $macro_halo}]] < $template_strip - 1e-6} {
+  set template_top [expr {$template_top - $sram_grid_step}]
+}
+set template_y [expr {$template_top - $small_height}]
 
 # Middle row halfway between the edge rows, lowered to give street 1 the room that the separator needs
 set middle_top [sram_top_nearest [expr {($south_top + $north_y + $small_height) / 2.0 - $middle_row_shift}]]
@@ -159,7 +183,7 @@ set middle_centre [expr {($middle_y + $middle_top) / 2.0}]
 # Rows of macros, east ends on the core's east edge
 set hist_x(1) [expr {$core_x1 - $hist_width}]
 set template_x [expr {$hist_x(1) - $edge_row_gap - $small_width}]
-set hist_x(0) [expr {$template_x - $edge_row_gap - $hist_width}]
+set hist_x(0) [expr {$template_x - $template_west_gap - $hist_width}]
 set hist_x(3) [expr {$core_x1 - $hist_width}]
 set hist_x(2) [expr {$hist_x(3) - $edge_row_gap - $hist_width}]
 set window_x(3) [expr {$core_x1 - $middle_row_gap - $small_width}]
@@ -185,6 +209,8 @@ puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f %.2f),
   $die_x1 $die_y1 $core_width [expr {$core_y1 - $core_y0}] $core_x0 $core_y0 $street1 $street2]
 puts [format "floorplan: pockets %.1f um (north-west), %.1f um (south-west), west strip %.1f um" \
   [expr {$hist_x(0) - $core_x0}] [expr {$hist_x(2) - $core_x0}] [expr {$window_x(0) - $core_x0}]]
+puts [format "floorplan: template RAM %.1f um below the core's top edge, %.2f um of rows above it" \
+  [expr {$core_y1 - $template_top}] [rows_above [expr {$template_top + $macro_halo}]]]
 
 initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
@@ -221,10 +247,12 @@ foreach {inst x y orientation} $placements {
     [$inst getName] $orientation [um [$box xMin]] [um [$box yMin]] $offset]
 }
 
-# Nothing crosses the narrow gaps of the edge rows
+# The narrow gaps of the edge rows carry routes only. Beside the template RAM they end at its halo, where the
+# strip's rows begin.
+set gap_top [expr {$template_top + $macro_halo}]
 set gaps [list \
-  [list [expr {$hist_x(0) + $hist_width}] $template_y $template_x $core_y1] \
-  [list [expr {$template_x + $small_width}] $template_y $hist_x(1) $core_y1] \
+  [list [expr {$hist_x(0) + $hist_width}] $template_y $template_x $gap_top] \
+  [list [expr {$template_x + $small_width}] $template_y $hist_x(1) $gap_top] \
   [list [expr {$hist_x(2) + $hist_width}] $core_y0 $hist_x(3) $south_top]]
 foreach gap $gaps {
   create_blockage -region $gap

@@ -25,6 +25,15 @@ SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEWS = $(foreach master,$(SRAM_MASTERS),$(VIEWS_DIR)/$(master).lef $(VIEWS_DIR)/$(master)_TT_1p8V_25C.lib)
 
+# Run-time copy of the cells' LEF, the antenna diode without a gate area
+CELL_KIT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CELL_VIEW = $(VIEWS_DIR)/sky130_fd_sc_hd.lef
+
+$(CELL_VIEW): $(CELL_KIT_LEF)
+	@mkdir -p $(@D)
+	sed '/^MACRO sky130_fd_sc_hd__diode_2$$/,/^END sky130_fd_sc_hd__diode_2$$/{/ANTENNAGATEAREA/d}' $< > $@
+	@grep -q "^MACRO sky130_fd_sc_hd__diode_2$$" $@ || { rm -f $@; echo "no diode in $<"; exit 1; }
+
 $(VIEWS_DIR)/%.lef: $(SRAM_KIT)/lef/%.lef scripts/sram_views.py
 	@mkdir -p $(@D)
 	python3 scripts/sram_views.py lef $< $@
@@ -36,9 +45,9 @@ $(VIEWS_DIR)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib scripts/sram_v
 # floorplan: outline, macros, pins, rows, taps, regions, scan flops and power grid
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
-$(FLOORPLAN_DIR)/inputs.stamp: FORCE $(LAYOUT_NETLIST) $(SRAM_VIEWS)
+$(FLOORPLAN_DIR)/inputs.stamp: FORCE $(LAYOUT_NETLIST) $(SRAM_VIEWS) $(CELL_VIEW)
 	@$(STAMP) $@ --text="$(PNR)" --text="$$($(PNR_VERSION))" --text="$(LAYOUT_ENV)" \
-		$(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_NETLIST) $(SRAM_VIEWS)
+		$(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_NETLIST) $(SRAM_VIEWS) $(CELL_VIEW)
 
 FLOORPLAN_OUTPUTS = $(addprefix $(FLOORPLAN_DIR)/,floorplan.odb floorplan.def power_sources.toml)
 

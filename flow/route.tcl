@@ -37,18 +37,15 @@ if {$overflow > $route_overflow_limit} {
 }
 
 # Antennas, SRAM inputs included
-repair_antennas $diode_cell -ratio_margin $antenna_margin
+repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
 check_placement
 
 # Decap and fill go in before the wires, so they can't break spacing to them.
 filler_placement $filler_cells
 global_connect
 
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter $droute_end_iter -bottom_routing_layer met1 \
-  -top_routing_layer met4 -verbose 1
+set antennas [route_with_antenna_repair $reports]
 set violations [router_violations $reports/drc.rpt]
-set antennas [check_antennas -report_file $reports/antenna.rpt]
-global_connect
 
 # The database is saved before extraction, which drops the router's patches.
 write_db $reports/route.odb

@@ -11,6 +11,9 @@ set views $::env(VIEWS)
 set kit_ref $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $kit_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef $kit_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The layout reads a copy without the diode's gate area. Counted as a gate, the diode hid antenna
+# violations from the router's own check and repair that sign-off then found.
+set layout_cell_lef [file join $views sky130_fd_sc_hd.lef]
 set tracks_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
 set site unithd
 set corners {ss ff}
@@ -24,7 +27,10 @@ set sram_masters [list $sram_hist $sram_small]
 set sram_lefs [lmap master $sram_masters { file join $views $master.lef }]
 set sram_libs [lmap master $sram_masters { file join $views ${master}_TT_1p8V_25C.lib }]
 
-set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# and2_0 keeps its implant 0.16 um inside its west edge, which breaks npc.2 against the implant of a
+# neighbour that reaches its own edge (decap, buf_1, o21ai_0 and others). and2_1 has the same outline.
+set npc_twins {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # Wire estimates before routing
 set signal_rc_layer met2
@@ -37,6 +43,10 @@ set placement_growth 0.07
 set aspect_ratio 1.5
 set die_margin 10.0
 set edge_row_gap 15.0
+# Rows above the template RAM, whose second port reads out on its top edge, and the wider gap west of it
+# that takes the read data down to street 1
+set template_strip 14.0
+set template_west_gap 25.0
 # The middle row's gaps carry every route between the streets east of the west strip.
 set middle_row_gap 60.0
 # The middle row stands this far below halfway, rounded to the SRAM grid, so street 1 has room for the

@@ -18,7 +18,7 @@ if {[info exists input_db]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 } else {
   read_lef $tech_lef
-  read_lef $cell_lef
+  read_lef $layout_cell_lef
   foreach lef $sram_lefs {
     read_lef $lef
   }

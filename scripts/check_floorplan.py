@@ -245,7 +245,9 @@ def check_outline(layout):
     return f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um ({ratio:.3f}:1), core margin at least {margin:.2f} um"
 
 
-def check_utilization(layout):
+def check_utilization(layout, routed=False):
+    if not layout.rows:
+        raise Failed("no rows")
     cells = 0.0
     for component in layout.design["components"].values():
         master = layout.masters[component["master"]]
@@ -256,12 +258,20 @@ def check_utilization(layout):
     macros = sum((box[2] - box[0]) * (box[3] - box[1]) for box in layout.macros.values())
     value = cells / ((core[2] - core[0]) * (core[3] - core[1]) - macros)
     goal = layout.number("utilization")
+    # The clock tree, the repairs and the antenna diodes add cells after the first placement, so a routed
+    # layout lies between that placement's goal and the density that every part of the floorplan keeps below.
+    if routed:
+        low = goal - UTILIZATION_TOLERANCE
+        high = layout.number("region_density_limit")
+        if not low <= value <= high:
+            raise Failed(f"{100 * value:.2f}% routed, outside {100 * low:.0f}% to {100 * high:.0f}%")
+        return f"{100 * value:.2f}% routed (from {100 * low:.0f}% to {100 * high:.0f}%)"
     if abs(value - goal) > UTILIZATION_TOLERANCE:
         raise Failed(f"{100 * value:.2f}% against {100 * goal:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f}")
     return f"{100 * value:.2f}% (goal {100 * goal:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f})"
 
 
-def check_row(layout, names, orient, gap, flush_edge):
+def check_row(layout, names, orient, gap, flush_edge, below_edge=()):
     boxes = [layout.macros[name] for name in names]
     for name in names:
         component = layout.design["components"][name]
@@ -269,12 +279,15 @@ def check_row(layout, names, orient, gap, flush_edge):
             raise Failed(f"{name} is {component['orient']}, not {orient}")
         if component["status"] not in ("FIXED", "FIRM"):
             raise Failed(f"{name} is {component['status']}, not fixed")
-    for left, right, name in zip(boxes, boxes[1:], names[1:]):
-        if abs(right[0] - left[2] - gap) > GAP_TOLERANCE:
-            raise Failed(f"{name} stands {right[0] - left[2]:.2f} um from its west neighbour, not {gap}")
+    gaps = gap if isinstance(gap, list) else [gap] * (len(names) - 1)
+    for left, right, name, wanted in zip(boxes, boxes[1:], names[1:], gaps):
+        if abs(right[0] - left[2] - wanted) > GAP_TOLERANCE:
+            raise Failed(f"{name} stands {right[0] - left[2]:.2f} um from its west neighbour, not {wanted}")
     # Whatever lies between a macro and the core's edge must fall in the halo, where no row stays.
     tolerance = layout.number("macro_halo")
     for name, box in zip(names, boxes):
+        if name in below_edge:
+            continue
         if flush_edge == "north" and abs(box[3] - layout.core[3]) > tolerance:
             raise Failed(f"{name} top edge {box[3]:.2f} um is not on the core edge {layout.core[3]:.2f}")
         if flush_edge == "south" and abs(box[1] - layout.core[1]) > tolerance:
@@ -287,7 +300,11 @@ def check_macros(layout):
     north = [layout.hist[0], layout.template, layout.hist[1]]
     south = [layout.hist[2], layout.hist[3]]
     middle = [layout.windows[index] for index in range(4)]
-    check_row(layout, north, "N", edge_gap, "north")
+    north_gaps = [layout.number("template_west_gap"), edge_gap]
+    check_row(layout, north, "N", north_gaps, "north", below_edge=[layout.template])
+    strip = template_strip(layout)
+    if strip < layout.number("template_strip") - 1e-6:
+        raise Failed(f"{layout.template} has {strip:.2f} um of rows above it, not {layout.setting('template_strip')}")
     check_row(layout, south, "FS", edge_gap, "south")
     check_row(layout, middle, "N", middle_gap, None)
     core_east = layout.core[2]
@@ -311,7 +328,18 @@ def check_macros(layout):
         if not inside(box, layout.die):
             raise Failed(f"{name} leaves the die")
     return (f"rows north {len(north)}, middle {len(middle)}, south {len(south)}; streets "
-            f"{street1_high - street1_low:.1f} and {street2_high - street2_low:.1f} um")
+            f"{street1_high - street1_low:.1f} and {street2_high - street2_low:.1f} um; "
+            f"{strip:.2f} um of rows above the template RAM")
+
+
+def template_strip(layout):
+    """Height of the rows that span the template RAM above it."""
+    box = layout.macros[layout.template]
+    rows = [row for row in layout.rows
+            if row[1] >= box[3] - 1e-6 and row[0] <= box[0] + 1e-6 and row[2] >= box[2] - 1e-6]
+    if not rows:
+        return 0.0
+    return max(row[3] for row in rows) - min(row[1] for row in rows)
 
 
 def check_keepouts(layout):
@@ -332,7 +360,7 @@ def check_keepouts(layout):
         for left, right in zip(names, names[1:]):
             a, b = layout.macros[left], layout.macros[right]
             if edge == "north":
-                gaps.append((a[2], max(a[1], b[1]), b[0], layout.core[3]))
+                gaps.append((a[2], max(a[1], b[1]), b[0], min(a[3], b[3])))
             else:
                 gaps.append((a[2], layout.core[1], b[0], min(a[3], b[3])))
     for gap in gaps:
@@ -355,6 +383,7 @@ def floorplan_areas(layout):
     windows = [layout.macros[layout.windows[index]] for index in range(4)]
     north = [layout.macros[name] for name in (layout.hist[0], layout.template, layout.hist[1])]
     south = [layout.macros[layout.hist[index]] for index in (2, 3)]
+    template = layout.macros[layout.template]
     x0, y0, x1, y1 = layout.core
     middle_low = min(box[1] for box in windows)
     middle_high = max(box[3] for box in windows)
@@ -366,6 +395,7 @@ def floorplan_areas(layout):
         "west strip": (x0, middle_low, min(box[0] for box in windows), middle_high),
         "street 2": (x0, south_high, x1, middle_low),
         "south-west pocket": (x0, y0, min(box[0] for box in south), south_high),
+        "template strip": (template[0], template[3], template[2], y1),
     }
 
 
@@ -654,6 +684,7 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the flow's SRAM LEF copies")
     parser.add_argument("--chains", help="chain order written by the stitch, compared with the layout")
     parser.add_argument("--only", nargs="+", choices=CHECKS, default=CHECKS)
+    parser.add_argument("--routed", action="store_true", help="hold utilization to the routed layout's range")
     args = parser.parse_args()
 
     results = []
@@ -673,7 +704,7 @@ def main():
 
     functions = {
         "outline": lambda: check_outline(layout),
-        "utilization": lambda: check_utilization(layout),
+        "utilization": lambda: check_utilization(layout, args.routed),
         "macros": lambda: check_macros(layout),
         "keepouts": lambda: check_keepouts(layout),
         "density": lambda: check_density(layout),
