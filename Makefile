@@ -43,6 +43,7 @@ LAYOUT_RESULTS =
 FINAL_NETLIST =
 -include flow/flow.mk
 -include flow/backend.mk
+-include scripts/checks.mk
 
 all: synth $(LAYOUT_RESULTS)
 

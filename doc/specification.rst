@@ -482,6 +482,14 @@ and hold is checked at ff_n40C_1v95 with 50 ps. Of the 12.5 ns period, about
 - Paths between a pocket and the far end of a street (up to 2.5 mm) are
   registered at both ends.
 
+Each clock gets its own tree after placement, with the architectural clock
+gates near its root and the SRAM clock pins balanced with the registers. The
+skew between any two sinks of one clock (registers, latches and SRAM clock
+pins) must stay within 0.625 ns, 5% of the core period, at ss, tt and ff.
+That is the share of the period that the placement gate allows the worst
+slack, and it keeps the hold repair at ff small. The project's own check
+reports skew and insertion delay per clock and corner (``make clock-skew``).
+
 Test
 ----
 

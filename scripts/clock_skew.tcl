@@ -1,0 +1,69 @@
+# Clock insertion delay at every sink of each clock, at one corner
+source [file join [file dirname [info script]] read_layout.tcl]
+set report [open $::env(REPORT) w]
+puts $report "corner $::env(CORNER)"
+puts $report "parasitics $::env(SPEF)"
+
+# The timer's own view, with the constraints' derates, uncertainty and pessimism removal
+set timer_file $::env(REPORT).timer
+foreach check {setup hold} {
+  report_clock_skew -$check -digits 3 > $timer_file
+  set handle [open $timer_file]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} {
+      set current $clock
+    } elseif {[regexp {^\s*(-?[\d.]+) (setup|hold) skew} $line -> value]} {
+      puts $report "timer $check $current $value"
+    }
+  }
+}
+
+# Drivers whose nets the parasitics leave out, wholly or in part
+report_parasitic_annotation > $timer_file
+set handle [open $timer_file]
+foreach {-> count kind} [regexp -all -inline {Found (\d+) (unannotated|partially unannotated) drivers} [read $handle]] {
+  puts $report "parasitics_missing [string map {" " _} $kind] $count"
+}
+close $handle
+
+# Sinks: register, latch and SRAM clock pins. A clock gate is a node of the tree, not a sink.
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if {![regexp {__sdlclkp_} [$master getName]]} {
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach name {clk0 clk1} {
+      dict set sinks [$inst getName]/$name [get_pins [$inst getName]/$name]
+    }
+  }
+}
+
+# Insertion delay is the propagated arrival of the rising edge without the derates. A sink under an odd
+# number of inverters sees its rise half a period late, so that half period is taken off.
+unset_timing_derate
+set inverted 0
+dict for {name pin} $sinks {
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    puts $report "unclocked $name"
+    continue
+  }
+  foreach clock $clocks {
+    set arrival [get_property $pin arrival_max_rise]
+    set half [expr {[get_property $clock period] / 2.0}]
+    if {$arrival >= $half} {
+      set arrival [expr {$arrival - $half}]
+      incr inverted
+    }
+    puts $report [format "sink %s %s %.4f" [get_name $clock] $name $arrival]
+  }
+}
+puts $report "inverted $inverted"
+close $report
+file delete $timer_file
