@@ -31,7 +31,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth cells equiv early ci fourstate fourstate-negative versions check-place check-place-negative FORCE
+.PHONY: all synth cells equiv early ci signoff fourstate fourstate-negative versions check-place check-place-negative FORCE
 
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
@@ -156,6 +156,14 @@ EARLY = $(SYNTH_NETLIST)
 
 early: $(EARLY)
 	signoff run signoff/$(TOP).toml --early $(EARLY)
+
+# every stage from the checkout to GDS and the hand-off views, the own checks of the routed layout, then
+# the whole sign-off run (about an hour), which must end in SIGNOFF PASS
+OWN_CHECKS = fourstate scan-shift clock-skew idle-ratio check-utilization
+
+signoff: final views
+	$(MAKE) $(OWN_CHECKS)
+	signoff run signoff/$(TOP).toml
 
 # landing checks, as CI runs them
 ci:

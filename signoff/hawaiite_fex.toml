@@ -113,70 +113,74 @@ to_ns = "workload_end_ns"
 # The chip's grid feeds the block at both ends of every met5 strap on the west and east edges. These points
 # are written by flow/pdn.tcl (floorplan/power_sources.toml in the build) and must follow the outline.
 sources.VPWR = [
+  ["met5", 1.600, 1585.880],
+  ["met5", 2395.800, 1585.880],
   ["met5", 1.600, 1485.880],
-  ["met5", 2385.220, 1485.880],
+  ["met5", 2395.800, 1485.880],
   ["met5", 1.600, 1385.880],
-  ["met5", 2385.220, 1385.880],
+  ["met5", 2395.800, 1385.880],
   ["met5", 1.600, 1285.880],
-  ["met5", 2385.220, 1285.880],
+  ["met5", 2395.800, 1285.880],
   ["met5", 1.600, 1185.880],
-  ["met5", 2385.220, 1185.880],
+  ["met5", 2395.800, 1185.880],
   ["met5", 1.600, 1085.880],
-  ["met5", 2385.220, 1085.880],
+  ["met5", 2395.800, 1085.880],
   ["met5", 1.600, 985.880],
-  ["met5", 2385.220, 985.880],
+  ["met5", 2395.800, 985.880],
   ["met5", 1.600, 885.880],
-  ["met5", 2385.220, 885.880],
+  ["met5", 2395.800, 885.880],
   ["met5", 1.600, 785.880],
-  ["met5", 2385.220, 785.880],
+  ["met5", 2395.800, 785.880],
   ["met5", 1.600, 685.880],
-  ["met5", 2385.220, 685.880],
+  ["met5", 2395.800, 685.880],
   ["met5", 1.600, 585.880],
-  ["met5", 2385.220, 585.880],
+  ["met5", 2395.800, 585.880],
   ["met5", 1.600, 485.880],
-  ["met5", 2385.220, 485.880],
+  ["met5", 2395.800, 485.880],
   ["met5", 1.600, 385.880],
-  ["met5", 2385.220, 385.880],
+  ["met5", 2395.800, 385.880],
   ["met5", 1.600, 285.880],
-  ["met5", 2385.220, 285.880],
+  ["met5", 2395.800, 285.880],
   ["met5", 1.600, 185.880],
-  ["met5", 2385.220, 185.880],
+  ["met5", 2395.800, 185.880],
   ["met5", 1.600, 85.880],
-  ["met5", 2385.220, 85.880],
+  ["met5", 2395.800, 85.880],
 ]
 sources.VGND = [
+  ["met5", 1135.920, 1575.900],
+  ["met5", 1734.320, 1575.900],
   ["met5", 1.600, 1535.880],
-  ["met5", 2385.220, 1535.880],
+  ["met5", 2395.800, 1535.880],
   ["met5", 1.600, 1435.880],
-  ["met5", 2385.220, 1435.880],
+  ["met5", 2395.800, 1435.880],
   ["met5", 1.600, 1335.880],
-  ["met5", 2385.220, 1335.880],
+  ["met5", 2395.800, 1335.880],
   ["met5", 1.600, 1235.880],
-  ["met5", 2385.220, 1235.880],
+  ["met5", 2395.800, 1235.880],
   ["met5", 1.600, 1135.880],
-  ["met5", 2385.220, 1135.880],
+  ["met5", 2395.800, 1135.880],
   ["met5", 1.600, 1035.880],
-  ["met5", 2385.220, 1035.880],
+  ["met5", 2395.800, 1035.880],
   ["met5", 1.600, 935.880],
-  ["met5", 2385.220, 935.880],
+  ["met5", 2395.800, 935.880],
   ["met5", 1.600, 835.880],
-  ["met5", 2385.220, 835.880],
+  ["met5", 2395.800, 835.880],
   ["met5", 1.600, 735.880],
-  ["met5", 2385.220, 735.880],
+  ["met5", 2395.800, 735.880],
   ["met5", 1.600, 635.880],
-  ["met5", 2385.220, 635.880],
+  ["met5", 2395.800, 635.880],
   ["met5", 1.600, 535.880],
-  ["met5", 2385.220, 535.880],
+  ["met5", 2395.800, 535.880],
   ["met5", 1.600, 435.880],
-  ["met5", 2385.220, 435.880],
+  ["met5", 2395.800, 435.880],
   ["met5", 1.600, 335.880],
-  ["met5", 2385.220, 335.880],
+  ["met5", 2395.800, 335.880],
   ["met5", 1.600, 235.880],
-  ["met5", 2385.220, 235.880],
+  ["met5", 2395.800, 235.880],
   ["met5", 1.600, 135.880],
-  ["met5", 2385.220, 135.880],
+  ["met5", 2395.800, 135.880],
   ["met5", 1.600, 35.880],
-  ["met5", 2385.220, 35.880],
+  ["met5", 2395.800, 35.880],
 ]
 
 # Lockup latches that scan stitching puts where a chain changes clock domain
