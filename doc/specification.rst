@@ -515,31 +515,37 @@ Sizes
 
 The outline follows from the utilization as we count it: the standard-cell
 area (taps, scan flops and clock gates included, fill and decap excluded)
-over the core area less the macros. With the scan netlist at 643,398 um2,
+over the core area less the macros. With the scan netlist at 656,586 um2,
 7% added for the port buffers and repairs of placement, and 2,091,717 um2 of
-SRAM, 44% needs a core of about 3.72 mm2. At 3:2 that is a core of
-2364.4 x 1572.2 um in a die of 2384.5 x 1593.0 um, with at least 10 um of
+SRAM, 44% needs a core of about 3.75 mm2. At 3:2 that is a core of
+2377.3 x 1577.6 um in a die of 2397.4 x 1598.5 um, with at least 10 um of
 margin round the core for the tie-offs of the SRAMs' second ports. The
-macros then cover 56% of the core.
+macros then cover 56% of the core, and the placement measures 43.1%.
 
 =================  ===================================================================
 Row                Contents
 =================  ===================================================================
-north (R0)         histogram RAMs 0 and 1 with the template RAM between them, flush
-                   with the north and east core edges, 15 um apart, port 0 facing
-                   street 1
+north (R0)         histogram RAMs 0 and 1, flush with the north and east core edges,
+                   port 0 facing street 1, and the template RAM between them, 21.4 um
+                   lower, 25 um from RAM 0 and 15 um from RAM 1
 middle (R0)        the four window RAMs, 60 um apart, ending at the east edge; port 1
                    (separator reads) faces street 1 and port 0 (writes) street 2
 south (MX)         histogram RAMs 2 and 3, flush with the south and east edges,
                    mirrored so that port 0 faces street 2
 =================  ===================================================================
 
-Street 1 is 197.6 um and street 2 140.7 um high. The middle row stands
+Street 1 is 197.6 um and street 2 147.6 um high. The middle row stands
 27.6 um below halfway, so that street 1 has room for the separator and the
-window reads it gathers. The west strip beside the middle row is 205.3 um
-wide, the north-west pocket 488.4 um and the south-west pocket 983.2 um. The
-gaps in the edge rows are blocked for cells, since no signal crosses them,
-and every macro has a 4 um halo. The middle row's 60 um gaps and the west
+window reads it gathers. The west strip beside the middle row is 218.2 um
+wide, the north-west pocket 491.3 um and the south-west pocket 996.1 um.
+
+The template RAM's second port, which pass 2 of the separator reads, has its
+read data on the RAM's top edge. Six rows of cells (16.3 um) above the RAM
+hold the registers that capture it, and the read data then runs down the
+25 um gap west of the RAM to street 1. Flush with the core edge, that port
+drove 131 fF to a register across the RAM (runs/whole1.rst). The gaps in the
+edge rows are blocked for cells but open for routes, and every macro has a
+4 um halo. The middle row's 60 um gaps and the west
 strip carry every route between the streets. Every SRAM's top edge lies
 0.8 um above a multiple of 6.9 um, where the kit's SRAM rows route clean.
 

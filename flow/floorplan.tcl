@@ -248,11 +248,13 @@ foreach {inst x y orientation} $placements {
 }
 
 # The narrow gaps of the edge rows carry routes only. Beside the template RAM they end at its halo, where the
-# strip's rows begin.
+# strip's rows begin. They reach down to the first row boundary in the halos, because the row pieces that
+# the halos leave between the RAMs are too short for a tap cell.
 set gap_top [expr {$template_top + $macro_halo}]
+set gap_bottom [expr {$core_y0 + ceil(($template_y - $macro_halo - $core_y0) / $row_height - 1e-9) * $row_height}]
 set gaps [list \
-  [list [expr {$hist_x(0) + $hist_width}] $template_y $template_x $gap_top] \
-  [list [expr {$template_x + $small_width}] $template_y $hist_x(1) $gap_top] \
+  [list [expr {$hist_x(0) + $hist_width}] $gap_bottom $template_x $gap_top] \
+  [list [expr {$template_x + $small_width}] $gap_bottom $hist_x(1) $gap_top] \
   [list [expr {$hist_x(2) + $hist_width}] $core_y0 $hist_x(3) $south_top]]
 foreach gap $gaps {
   create_blockage -region $gap
