@@ -39,8 +39,8 @@ R6     West region too small. With 7 taps and the           serious   Narrow edg
        restorer the channel 3 strip reaches 64% placed                 pocket, pockets of about 0.58 mm2, each region       revision and final drop.
        and 71 to 74% routed.                                           below 55% placed with the restorer counted.
 R7     SRAM address and mask pins carry a 0.04 ns           serious   wmask0 tied high, a strong buffer at each address    Sign-off ``electrical`` on the routed layout, with
-       transition limit that no cell meets (about 112                  pin, an SDC transition limit those buffers meet,     the pins under ``[[timing.macro_pin]]``.
-       pins in every run).                                             the pins listed with the reason.
+       transition limit that no cell meets (about 112                  pin, an SDC transition limit those buffers meet,     the pins under ``[[timing.macro_pin]]``; passes in
+       pins in every run).                                             the pins listed with the reason.                     run whole3 (worst 0.571 ns against 0.75 ns).
 R8     Pole-zero loop margin. Plain carry-save, a 28-bit    serious   Radix-4 Booth recoding of the coefficient when it    The placed timing report of the loop at ss with
        adder and saturation need 10.3 to 11.2 ns against               is written, negation bits folded into p.             OCV, which must show positive slack.
        about 10.8 ns.
@@ -51,15 +51,15 @@ R10    The ring node's delayed copy of the core reset can   minor     The outcom
        miss a short core reset or report a failure for an              core's side of the handshake answers                 accesses at several phases, and the reset release
        access that ran.                                                CORE_IN_RESET while the core is in reset.            swept across a request.
 R11    In shift mode ``test_mode`` passes the raw resets    serious   Shift constraints hold ``rst_n`` and ``ring_rst_n``  Sign-off ``crossings`` and ``constrained`` in mode
-       to every flop, so the reset scheme fails and                    inactive by case analysis; reset crossings listed    ``shift``.
+       to every flop, so the reset scheme fails and                    inactive by case analysis; reset crossings listed    ``shift``; both pass in run whole3.
        recovery paths are unconstrained.                               for each mode.
 R12    The restorer's hold-off comes at least 8 cycles      serious   The restorer averages a copy of its input delayed    The final drop's bench, pulses at the full rate
        after a pulse's first samples, so its rise leaks                by the detection latency; room for the delay line    against the reference model.
        into the average (about 6% low).                                kept in the base floorplan.
 R13    A marker minimum of 3 core cycles that the           minor     The minimum is the synchronizer's own: each phase    Bench run ``marker``: markers of exactly 14 ns
        requirements do not give.                                       at least 14 ns, stated in the interface document.    high and low at random phase.
-R14    IR drop could not be checked without a strap width   minor     met4 straps 1.6 um and met5 straps 3.2 um at about   Sign-off ``ir``, fed at the met5 strap ends.
-       or pitch.                                                       100 um pitch; about 10 mV of the 54 mV estimated.
+R14    IR drop could not be checked without a strap width   minor     met4 straps 1.6 um and met5 straps 3.2 um at about   Sign-off ``ir``, fed at the met5 strap ends: 0.61%
+       or pitch.                                                       100 um pitch; about 10 mV of the 54 mV estimated.    on VPWR and 0.56% on VGND in run whole3.
 =====  ===================================================  ========  ===================================================  =====================================================
 
 Changes made while writing the specification

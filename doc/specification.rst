@@ -315,6 +315,17 @@ barred in synthesis, because their scan versions are slow, so every held
 register costs a multiplexer. None of this is padding, and no function was
 cut to reach the plan's figure.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``ad94170``, with ``FIR_TAPS`` = 3 and 58,480
+cells after synthesis (11,835 registers). The freeze fixes the outline: a die
+of 2397.40 x 1598.48 um and a core of 2377.28 x 1577.60 um at (10.12, 10.88),
+with the pins and macro places of section Floorplan, at a placed utilization
+of 43.09% as the floorplan counts it (``make check-floorplan``). A later RTL
+change needs a reason from a report, a review or a failing test, and the
+final revision must fit this outline and these pins.
+
 Wrappers
 ~~~~~~~~
 

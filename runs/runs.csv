@@ -59,3 +59,10 @@ make-final-44d0d2a,final,0.141,0.000,0.089,,0,773160,after the ECO round; GDS me
 whole1,signoff,0.243,,0.084,,26,773160,SIGNOFF FAIL: 24 passed; antenna 25 nets, electrical 34 pins, npc.2 26 markers
 review-cases-before,bench,,,,,,,RTL of 9fd8f75: 2 of 12 bench runs pass
 review-cases-after,bench,,,,,,,RTL of ad94170: 12 of 12 pass; model tests 66 of 66; 58480 cells
+closure-run1,route,0.957,0.000,0.097,2748,0,814845,template RAM lowered under a 16.3 um strip; gaps 15/15 um; west gap over by 1 track on 30 edges
+closure-run1,signoff,1.260,,0.074,,,814845,--only slack electrical antenna: pass
+closure-run2,route,0.420,0.000,0.065,647,0,810466,west gap 25 um; and2_0 swapped; antenna rounds; slew margin 50
+closure-run2,signoff,0.622,,0.049,,0,810466,--only slack electrical antenna drc: pass
+whole2,signoff,,,,,,,stopped after the placement check failed: 3 cells on a row piece without a tap beside the template RAM
+make-final-b6b530d,final,0.323,0.000,0.094,,0,817136,make final views from committed files; gap blockages reach into the halos
+whole3,signoff,0.591,,0.031,,0,790636,SIGNOFF PASS: 29 passed; own checks pass (skew 0.555 ns at ss; idle ratio 4.57%)
