@@ -89,3 +89,12 @@ window 39,420 of 82,699 nets stay unknown throughout, most of them behind
 clock gates that stay closed, on registers without a reset. In the workload
 window 41,668 nets are unknown for part of the time and 2,584 for all of it.
 Both bench runs pass on the routed netlist.
+
+Rebuilt from a clean clone
+--------------------------
+
+A clean clone of ``b6b530d`` rebuilt ``make final`` in 4 minutes 13 seconds.
+Its final DEF and netlist are byte for byte the ones whole3 judged. The GDS
+differs in 3,408 bytes, all of them in the time stamps of its library and
+structure headers (records BGNLIB and BGNSTR), which the merge writes at
+the time of the run.
