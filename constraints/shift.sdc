@@ -25,8 +25,20 @@ set_output_delay {*}$core -max 20.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # core and ring crossings
-# The tester pulses both clocks from one edge, so paths between them are timed for setup. Their hold is
-# not checked: chains change domain only through a lockup latch, which holds the data for half a period
-# whatever the skew between the two trees, and the functional crossings carry nothing while shifting.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The tester pulses both clocks from one edge, so paths between them are timed for setup, and every scan
+# hop between the domains is timed for hold through its lockup latch.
+proc functional_data_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -data_pins] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Hold is not checked where a path between the clocks ends on a register's functional data pin (D),
+# because scan_en selects the scan input while shifting and those crossings carry nothing.
+set_false_path -hold -from [get_clocks ring_clk] -to [functional_data_pins clk]
+# Hold is not checked on functional data pins of the ring domain, for the same reason.
+set_false_path -hold -from [get_clocks clk] -to [functional_data_pins ring_clk]
