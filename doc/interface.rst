@@ -185,7 +185,7 @@ Global registers
 =======  ================  ====  =========================================================
 Address  Name              Type  Fields (default)
 =======  ================  ====  =========================================================
-0x0000   ID                RO    31:16 0x4658, 11:8 FIR_TAPS, 7:0 revision 0x01
+0x0000   ID                RO    31:16 0x4658, 11:8 FIR_TAPS, 7:0 revision (0x01, final 0x02)
 0x0001   CTRL              RW    3:0 CH_EN (0), 4 SEP_EN (0), 5 HIST_READ_CLEAR (0)
 0x0002   SEP_CFG           RW    0 TWO_PASS (1)
 0x0003   SEP_KINV          RW    11:0 KINV, 4096/k (0x400)
@@ -215,13 +215,19 @@ Offset  Name               Type  Fields (default)
 0x0A    CH_HIT_COUNT       RO    31:0 hits found, pile-ups included, write clears
 0x0B    CH_DROP_COUNT      RO    15:0 records lost, saturating, write clears
 0x0C    CH_HIST_DROP       RO    15:0 records the histogram missed, saturating, write clears
+0x10    CH_RESTORE         RW    0 ENABLE (0), 7:4 SHIFT (6); final revision only
+0x11    CH_RESTORE_HOLD    RW    9:0 HOLDOFF, samples (32); final revision only
+0x12    CH_RESTORE_VALUE   RO    15:0 R >> 8, the subtracted baseline, signed; final revision only
 ======  =================  ====  =========================================================
 
 The FIR has (FIR_TAPS + 1) / 2 coefficient registers starting at ``CH_FIR_H0``,
 and the last of them is the centre tap, whose default is 0x400 (unity). With
 3 taps ``CH_FIR_H2`` and ``CH_FIR_H3`` answer NO_REGISTER, and with 5 taps
-``CH_FIR_H3`` does. Offsets 0x10 to 0x17 are kept for the baseline
-restorer of the final revision and answer NO_REGISTER in this one.
+``CH_FIR_H3`` does. Offsets 0x10 to 0x17 belong to the baseline
+restorer (specification, section Baseline restorer). In the base revision all
+eight answer NO_REGISTER, and in the final revision 0x13 to 0x17 do. The two
+revisions differ at the ports in nothing and in the register map only in
+these offsets and the revision in ``ID``.
 
 Histograms
 ~~~~~~~~~~
@@ -244,8 +250,8 @@ Channel enable
 A write that clears a channel's ``CH_EN`` bit stops the channel at once. A hit
 whose record or event is not presented while the bit is still set is
 discarded, and the histogram and the hit stream never see it, although
-``CH_HIT_COUNT`` has counted it (specification, section Processing, gives
-the cycle). A record that has left is delivered as usual. A write that sets
+``CH_HIT_COUNT`` may have counted it (specification, section Processing,
+gives both cycles). A record that has left is delivered as usual. A write that sets
 the bit again starts the channel with a cleared hit finder, which takes no
 hit in its first 16 samples (specification, section Processing), so nothing
 from before the write is ever completed or sent afterwards.
@@ -257,6 +263,9 @@ The separator's pulse template has 512 signed 16-bit points, stored two to a
 word at ``0x2000`` to ``0x20FF`` (specification, section Template). It is
 read and written through the ring only while ``CTRL.SEP_EN`` is 0. An access
 while the separator is enabled is answered REFUSED and changes nothing.
+While the separator still drains its queue after ``SEP_EN`` is cleared, an
+access waits up to 4 core cycles (50 ns) for the template RAM. Its response
+then leaves at most one ring cycle later than with the separator idle.
 
 Resets
 ------

@@ -52,9 +52,11 @@ state. Clearing ``CH_EN`` abandons the hit in progress. The record or event of a
 hit that starts at *f[n]* is presented in the cycle that follows the capture
 of *x[n+23]*, and it is sent only if ``CH_EN`` is still set in that cycle,
 that is, if the channel also takes *x[n+24]*. Otherwise the hit is
-discarded, although ``CH_HIT_COUNT`` has counted it. We never keep a stopped
-record that the histogram would take again and again, or finish a hit with
-samples from after the next enable. Setting
+discarded. ``CH_HIT_COUNT`` counts the hit in the cycle that follows the
+capture of *x[n+8]*, again only if ``CH_EN`` is still set in that cycle. A
+discarded hit has therefore been counted if the channel took *x[n+9]*.
+We never keep a stopped record that the histogram would take again and
+again, or finish a hit with samples from after the next enable. Setting
 ``CH_EN`` clears the hit finder, and it ignores the first 16 samples while
 the pipeline refills.
 
@@ -78,12 +80,83 @@ enabled. The tracker follows the sum of overlapping preamplifier tails at a
 high hit rate, so at the full rate ``UP_SHIFT`` is set near its top (15). ``B`` stays in
 0 to 64 x 16383.
 
+Baseline restorer
+~~~~~~~~~~~~~~~~~
+
+The final revision adds a baseline restorer between the tracker and the
+pole-zero filter. It keeps an exponential average *R* of pulse-free values of
+*d* and subtracts it, so the pole-zero filter takes *z* in place of *d*. The
+base revision has no restorer and takes *z* = *d*.
+
+The tracker follows the lower edge of the input, so at a high hit rate it
+sits below the true baseline by the overlapping tails and by up to
+2^UP_SHIFT / 64 counts of its own. The restorer averages what is left,
+without the pulses. Because the hit finder only knows that a pulse has
+started several samples after the pulse reached the restorer, the average
+takes a copy of *d* delayed by 16 samples. A hit that starts at *f[n]* (as
+the hit finder defines it) then keeps *d[n-8]* to *d[n+HOLDOFF-1]* out of the
+average, which covers the FIR's delay and the pulse's rise ahead of the
+crossing and ``HOLDOFF`` samples of its tail after it.
+
+*R* is 24 bits, signed, in 1/256 count, and the hold-off count *H* is 11
+bits. Both reset to 0, and so does the delay line. For each sample *n*, in
+this order::
+
+    u = d[n-16]
+    H = HOLDOFF + 8                          if a hit starts at f[n-8]
+    R = R + ((256 * u - R) >> SHIFT)         if ENABLE and H = 0
+    R = 0                                    if not ENABLE
+    H = H - 1                                if H > 0
+    z[n] = sat_15(d[n] - (R >> 8))           if ENABLE
+    z[n] = d[n]                              otherwise
+
+``ENABLE``, ``SHIFT`` (0 to 15, default 6) and ``HOLDOFF`` (0 to 1023,
+default 32) are fields of ``CH_RESTORE`` and ``CH_RESTORE_HOLD``. *R*
+stays within 256 times the range of *d*. On a constant *d* = *b* it settles
+with 0 <= 256 *b* - *R* < 2^SHIFT, so *z* settles at 0 or 1, or at up to
+2^(SHIFT-8) when ``SHIFT`` is above 8. A hit that starts while the count still runs reloads
+it. A hit that the finder does not take (it is not armed, for example in the
+first 16 samples after ``CH_EN`` is set) holds nothing off. For a hit that
+starts within the last 8 samples before ``CH_EN`` is cleared, whether its
+hold-off is loaded is left open.
+
+With ``ENABLE`` cleared the restorer changes nothing, so the final revision
+then gives exactly the base revision's records, times included. *R* is
+cleared at every sample taken with ``ENABLE`` cleared, so setting it after
+such a sample starts the average from 0. A write to either register
+takes effect at one sample between the write's arrival at the core and its
+answer, which sample is not fixed. A new ``SHIFT`` or ``HOLDOFF`` leaves *R*
+and *H* as they are, so a running count ends at its old length. Like the filters, the restorer holds
+its state while ``CH_EN`` is cleared.
+
+The restorer adds no latency, so every cycle that this document and the
+interface give holds for both revisions, and the times against the marker
+are unchanged. Its output register stands beside the tracker's and takes
+*x* - (*B* >> 6) - (*R* >> 8) directly, from its own copy of the input
+register. *R* and *H* are updated for sample *n* one cycle before *z[n]* is
+registered, in a stage of their own, which is the cycle in which the
+finder's start of *f[n-8]* and the delay line's *d[n-16]* are both ready.
+Neither enters the pole-zero recursion, which still starts at its registered
+input. We took this over a plain stage after the tracker because that stage
+moves the enable boundary above by one sample, so a disabled restorer would
+no longer give the base revision's outcome in every case.
+
+For example, with ``SHIFT`` = 6 and no pulses, a step of 40 counts in *d*
+reaches the average 16 samples later, and *z* is back within 1 count of 0
+257 samples after the step (about 16 + 64 x ln 40).
+
+Small ``SHIFT`` values follow the preamplifier's tail once the hold-off has
+ended, and each change of *R* >> 8 is a step in *z* that the pole-zero
+filter turns into a spike. With the workload's filters, ``SHIFT`` 2 and
+``HOLDOFF`` 16 start false hits after a pulse, and ``SHIFT`` 4 and above
+start none, so the workload uses 4 to 8.
+
 Pole-zero filter
 ~~~~~~~~~~~~~~~~
 
 ::
 
-    p[n] = d[n] - ((c * d[n-1]) >> 10)            (17-bit signed)
+    p[n] = z[n] - ((c * z[n-1]) >> 10)            (17-bit signed)
     y[n] = sat_18(((a * y[n-1]) >> 10) + p[n])     (18-bit signed, reset 0)
 
 *c* (``CH_PZ_C``) cancels the preamplifier's decay and *a* (``CH_PZ_A``) sets
@@ -176,6 +249,11 @@ and pair 0 to 3. The value of a pulse of amplitude *A* whose crossing is at
 
     P(A, t, i) = (A * T(64 i + 64 - t)) >> 14,   with T(m) = 0 outside 0 to 511
 
+The ring reads and writes the template on port 0 while ``SEP_EN`` is
+cleared. A separator that is still draining its queue reads each event's
+four words there in the first 4 of the event's 8 cycles and leaves the other
+4 to the ring. A ring access therefore waits at most 4 cycles for the port.
+
 Separator
 ~~~~~~~~~
 
@@ -248,6 +326,7 @@ Module                  Count  Clock     Function
 ``hawaiite_fex``        1      both      top: units, template RAM, reset synchronizers
 ``fex_channel``         4      clk       one channel's front end, window and histogram
 ``fex_baseline``        4      gated     input register and baseline tracker
+``fex_restorer``        4      gated     baseline restorer, final revision only
 ``fex_polezero``        4      gated     pole-zero filter
 ``fex_fir``             4      gated     symmetric FIR, ``FIR_TAPS`` taps
 ``fex_hit_finder``      4      gated     hit finder, CFD, pile-up test
@@ -266,7 +345,8 @@ Module                  Count  Clock     Function
 ======================  =====  ========  ===============================================
 
 The instance names are fixed, because the floorplan and the constraints find
-objects by them: ``u_ch0`` to ``u_ch3`` (with ``u_baseline``, ``u_polezero``,
+objects by them: ``u_ch0`` to ``u_ch3`` (with ``u_baseline``, ``u_restorer`` in the
+final revision, ``u_polezero``,
 ``u_fir``, ``u_hit_finder``, ``u_window_writer``, ``u_histogram``,
 ``u_hist_ram``, ``u_window_ram`` and ``u_front_gate`` inside), ``u_separator``,
 ``u_hit_merge``, ``u_regs``, ``u_ring_node``, ``u_timebase``,
@@ -325,6 +405,12 @@ with the pins and macro places of section Floorplan, at a placed utilization
 of 43.09% as the floorplan counts it (``make check-floorplan``). A later RTL
 change needs a reason from a report, a review or a failing test, and the
 final revision must fit this outline and these pins.
+
+The final revision is the frozen RTL with the patch in ``eco/`` applied to a
+copy (``make restorer-src``). It synthesizes to 61,979 cells (13,047
+registers), 6.0% more cells than the base, where the plan expected about
+8%. Most of the difference is the restorer's delay line, 840 flops in the
+four channels.
 
 Wrappers
 ~~~~~~~~
@@ -485,7 +571,9 @@ and hold is checked at ff_n40C_1v95 with 50 ps. Of the 12.5 ns period, about
 11.3 ns remain for clock-to-output, logic and setup.
 
 - Pole-zero loop: the Booth select, about three carry-save levels, one fast
-  adder and the saturation, about 9 ns.
+  adder and the saturation, about 9 ns. The restorer's update (a subtraction,
+  a shift by ``SHIFT`` and an addition) closes in one cycle of its own and
+  never enters this loop.
 - Histogram: about 5 ns from the SRAM's read data to its write-data setup,
   so the controller sits at its macro's pins.
 - Samples enter a register directly (6.5 ns left after the 5.6 ns input
@@ -587,8 +675,9 @@ The grid has met1 rails under the cell rows, met4 vertical straps 1.6 um
 wide at a 100 um pitch over the logic, and met5 horizontal straps 3.2 um
 wide at a 100 um pitch over the whole die. The SRAMs' supply rings on met4
 are joined to the met5 straps. The chip's grid feeds the block at both ends
-of every met5 strap on the west and east edges, 30 points on VPWR and 32 on
-VGND, and the IR-drop check is fed there.
+of every met5 strap on the west and east edges, 32 points on each of VPWR and
+VGND, and the IR-drop check is fed there. A short VGND piece of met5 over the
+template RAM reaches neither edge and is fed through the grid below it.
 
 Power
 -----

@@ -19,6 +19,7 @@ EVENT_SAMPLES = 9
 HIT_LENGTH = 8
 ARM_DELAY = 16
 RECORD_LEAVES = 23
+HIT_COUNTED = 8
 SETTLE_MINIMUM = 4096
 
 Y_MIN, Y_MAX = -(1 << 17), (1 << 17) - 1
@@ -288,6 +289,7 @@ class Channel:
         self.pending = None
         self.last_output = 0
         self.found = 0
+        self.uncounted = deque()
 
     def copy(self):
         twin = Channel(self.number, self.settings, self.taps)
@@ -295,6 +297,7 @@ class Channel:
         twin.g_line = list(self.g_line)
         twin.f_history = list(self.f_history)
         twin.rev_history = list(self.rev_history)
+        twin.uncounted = deque(self.uncounted)
         return twin
 
     def restart(self, line):
@@ -302,6 +305,7 @@ class Channel:
         starts cleared. Samples keep the numbers of their lines."""
         self.sample = line
         self.pending = None
+        self.uncounted.clear()
         self.f_history = []
         self.rev_history = []
         self.armed_from = line + ARM_DELAY
@@ -339,9 +343,14 @@ class Channel:
 
     def step(self, x, rev_index):
         """Process one sample; returns an Event when a hit's last sample has arrived."""
+        n = self.sample
+        # A hit that starts at f[m] is counted in the cycle after the capture of x[m+8], which takes x[m+9]
+        while self.uncounted and self.uncounted[0] + HIT_COUNTED + 1 <= n:
+            self.uncounted.popleft()
+            self.found += 1
+
         f = self.filter(x)
         self.last_output = f
-        n = self.sample
         history = self.f_history
         history.append(f)
         self.rev_history.append(rev_index)
@@ -355,7 +364,7 @@ class Channel:
                 and f > threshold and history[-2] <= threshold):
             self.pending = n
             self.armed_from = n + HIT_LENGTH
-            self.found += 1
+            self.uncounted.append(n)
 
         if self.pending is not None and n == self.pending + HIT_LENGTH - 1:
             start = self.pending
@@ -517,6 +526,7 @@ def run(registers, lines, enables=()):
         if enabled[number]:
             for event in leaving[number]:
                 deliver(event)
+            channels[number].found += len(channels[number].uncounted)
 
     for number in range(CHANNELS):
         for record in direct[number] + separated[number]:

@@ -776,14 +776,16 @@ def check_revolution(case, result):
 
 # Channel enable. Trial k clears channel k mod 4's CH_EN at line ENABLE_FIRST + ENABLE_PERIOD * k
 # (planned, the bench steers the write there) and the next trial's write sets it again. The trial's
-# pulse starts its hit ENABLE_OFFSETS[k div 4] samples before that. From 8 samples after the hit's
-# start to ENABLE_RAMP lines after the disable, the channel's input falls by one a line, and with
-# DOWN_SHIFT 0 the baseline follows it exactly, so CH_BASELINE_VALUE read while the channel is
-# stopped tells the last sample it took. UP_SHIFT 6 lets the baseline reach the first level within
-# the settle period. After the enable a probe pulse starts its hit 8 samples in, which must never be
-# taken, and another 40 in. The latest disables come first, so that the bench learns the write's
-# latency from them.
-ENABLE_OFFSETS = [44, 30, 26, 25, 24, 23, 22, 21, 20, 18, 14, 10, 6, 2, -4, -12]
+# pulse starts its hit ENABLE_OFFSETS[k div 4] samples before that. From the line after the pulse,
+# ENABLE_RAMP_START samples after the hit's start, to ENABLE_RAMP lines after the disable, the
+# channel's input falls by one a line, and with DOWN_SHIFT 0 the baseline follows it exactly, so
+# CH_BASELINE_VALUE read while the channel is stopped tells the last sample it took. UP_SHIFT 6 lets
+# the baseline reach the first level within the settle period. After the enable a probe pulse starts
+# its hit 8 samples in, which must never be taken, and another 40 in. The latest disables come
+# first, so that the bench learns the write's latency from them. The offsets sweep both the record's
+# last sample (x[n+24]) and the hit count's (x[n+9]).
+ENABLE_OFFSETS = [44, 30, 26, 25, 24, 23, 22, 21, 20, 14, 9, 8, 7, 2, -4, -12]
+ENABLE_RAMP_START = 7
 ENABLE_FIRST = 500
 ENABLE_PERIOD = 420
 ENABLE_RAMP = 40
@@ -817,7 +819,7 @@ def enable_case(name, plan):
                             (again + ENABLE_PROBE - 2, ENABLE_AFTER), (again + ENABLE_LATER - 2, ENABLE_AFTER)]
     ramps = [set() for _ in range(fm.CHANNELS)]
     for channel, start, stop, _, _, _ in case.trials:
-        ramps[channel].update(range(start + fm.HIT_LENGTH, stop + ENABLE_RAMP))
+        ramps[channel].update(range(start + ENABLE_RAMP_START, stop + ENABLE_RAMP))
     for channel in range(fm.CHANNELS):
         column = case.columns[channel]
         for line in range(case.length):
@@ -833,22 +835,23 @@ def enable_case(name, plan):
 
 
 def enable_words(case, lines, planned):
-    """enable.hex: trials, period, ramp end after the disable, bins to check, record latency, then for
-    each trial its channel, first hit start, planned disable, input level at the ramp's first line,
-    probe and last hit starts, pile-up flag, and the records of its first pulse (two for a pile-up)
-    and its last."""
+    """enable.hex: trials, period, ramp end after the disable, bins to check, record latency, hit count
+    latency, ramp start after the hit's start, then for each trial its channel, first hit start,
+    planned disable, input level at the ramp's first line, probe and last hit starts, pile-up flag,
+    and the records of its first pulse (two for a pile-up) and its last."""
     settings = case.registers.settings()
     free = fm.run(case.registers, lines)
-    words = [len(case.trials), ENABLE_PERIOD, ENABLE_RAMP, ENABLE_BINS, fm.RECORD_LEAVES]
-    levels = [lines[start + fm.HIT_LENGTH][0][channel] for channel, start, _, _, _, _ in case.trials]
+    words = [len(case.trials), ENABLE_PERIOD, ENABLE_RAMP, ENABLE_BINS, fm.RECORD_LEAVES, fm.HIT_COUNTED,
+             ENABLE_RAMP_START]
+    levels = [lines[start + ENABLE_RAMP_START][0][channel] for channel, start, _, _, _, _ in case.trials]
     taken = {(event.channel, event.start) for event in planned.events}
     found = {(event.channel, event.start): event for event in free.events}
     for channel, start, stop, probe, later, pileup in case.trials:
         first = found[(channel, start)]
         if first.pileup != pileup or found[(channel, later)].pileup or (channel, probe) not in found:
             raise RuntimeError(f"{case.name}: channel {channel} pulses at {start} not found as designed")
-        ramp = range(stop + ENABLE_RAMP - start - fm.HIT_LENGTH)
-        if any(lines[start + fm.HIT_LENGTH + i][0][channel] != levels[0] - i for i in ramp):
+        ramp = range(stop + ENABLE_RAMP - start - ENABLE_RAMP_START)
+        if any(lines[start + ENABLE_RAMP_START + i][0][channel] != levels[0] - i for i in ramp):
             raise RuntimeError(f"{case.name}: channel {channel} input does not fall evenly after {start}")
         if (channel, probe) in taken or (channel, later) not in taken:
             raise RuntimeError(f"{case.name}: channel {channel} probe taken or later pulse missed after {stop}")

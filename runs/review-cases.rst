@@ -42,8 +42,10 @@ the input register, which the documents do not state. ``CH_HIT_COUNT`` is
 checked only within bounds, because the filter pipeline's depth is not in
 the documents either.
 
-Not covered: the re-run of a finished write after a core reset was never
-shown on a faulty copy, because the copy that delays the answer hangs in an
-earlier sweep. The second seed of the marker run gave way to ``enable``,
+Not covered: the sweep's second check, that a write finished before the core
+reset is not run again after it, was never seen to fail on a faulty copy.
+The copy above fails the first check (an answer during the reset), and a
+copy that delays the answer hangs in an earlier sweep, so neither reaches
+the second. The second seed of the marker run gave way to ``enable``,
 since sign-off takes twelve runs; the marker run now also plays the new
 ``revolution`` case.

@@ -291,7 +291,15 @@ def test_record_is_kept_only_if_it_left_before_the_disable(stop, kept):
     # the hit starts at f[13], so its record leaves with the capture of x[36] and is taken while x[37] is
     result = fm.run(identity_registers(pileup_tol=6), enable_lines([10]), enables=[(stop, 0), (80, 1)])
     assert len(result.direct[0]) == int(kept)
-    assert result.hits[0] == int(stop > 13)
+    assert result.hits[0] == int(stop > 22)
+
+
+@pytest.mark.parametrize("stop, counted", [(13, False), (21, False), (22, False), (23, True), (37, True)])
+def test_hit_is_counted_only_if_the_channel_took_x_n_plus_9(stop, counted):
+    # the hit starts at f[13] and is counted with the capture of x[21], in the cycle that takes x[22]
+    result = fm.run(identity_registers(pileup_tol=6), enable_lines([10]), enables=[(stop, 0), (80, 1)])
+    assert result.hits[0] == int(counted)
+    assert result.direct[0] == []
 
 
 @pytest.mark.parametrize("first, found", [(69, False), (70, False), (71, True)])
@@ -408,9 +416,10 @@ def planned_enables(run):
         return ()
     words = read_words(run, "enable.hex")
     trials, period = words[:2]
+    assert words[4:7] == [fm.RECORD_LEAVES, fm.HIT_COUNTED, 7]
     enables = []
     for trial in range(trials):
-        channel, _, stop = words[5 + 10 * trial:8 + 10 * trial]
+        channel, _, stop = words[7 + 10 * trial:10 + 10 * trial]
         enables.append((stop, 0xF & ~(1 << channel)))
     enables.append((enables[-1][0] + period, 0xF))
     return enables
@@ -494,13 +503,15 @@ def test_drain_layout_and_free_template_words():
 
 def test_enable_trials_sweep_the_disable_across_the_hit():
     words = read_words("enable", "enable.hex")
-    trials, _, ramp, bins, leaves = words[:5]
-    assert leaves == fm.RECORD_LEAVES and len(words) == 5 + 10 * trials
+    trials, _, ramp, bins, leaves, counted, ramp_start = words[:7]
+    assert leaves == fm.RECORD_LEAVES and counted == fm.HIT_COUNTED and len(words) == 7 + 10 * trials
+    assert ramp_start < counted
     offsets = {}
     for trial in range(trials):
-        channel, start, stop, level, probe, later = words[5 + 10 * trial:11 + 10 * trial]
+        channel, start, stop, level, probe, later = words[7 + 10 * trial:13 + 10 * trial]
         assert probe < later and later - probe >= 2 * fm.ARM_DELAY - 8 and level > ramp
         offsets.setdefault(channel, []).append(stop - start)
     for sweep in offsets.values():
         assert sweep == sorted(sweep, reverse=True) and sweep[-1] < 0 and sweep[0] > fm.RECORD_LEAVES + 8
         assert all(offset in sweep for offset in range(fm.RECORD_LEAVES - 3, fm.RECORD_LEAVES + 4))
+        assert all(offset in sweep for offset in range(fm.HIT_COUNTED - 1, fm.HIT_COUNTED + 2))
