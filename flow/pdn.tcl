@@ -24,7 +24,9 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
-# Feed points for the drop analysis at both ends of every met5 strap, where the chip's ring meets it
+# Feed points for the drop analysis at the ends of the met5 straps on the west and east die edges, where the
+# chip's ring meets them. A strap piece that stops short of an edge is fed through the grid, not there.
+set die_box [$block getDieArea]
 set sources {}
 foreach net_name [list $power_net $ground_net] {
   set points {}
@@ -35,8 +37,12 @@ foreach net_name [list $power_net $ground_net] {
       }
       set y [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
       set half [expr {([$wire yMax] - [$wire yMin]) / 2.0 / $dbu}]
-      lappend points [format {["met5", %.3f, %.3f]} [expr {[$wire xMin] / double($dbu) + $half}] $y]
-      lappend points [format {["met5", %.3f, %.3f]} [expr {[$wire xMax] / double($dbu) - $half}] $y]
+      if {[$wire xMin] == [$die_box xMin]} {
+        lappend points [format {["met5", %.3f, %.3f]} [expr {[$wire xMin] / double($dbu) + $half}] $y]
+      }
+      if {[$wire xMax] == [$die_box xMax]} {
+        lappend points [format {["met5", %.3f, %.3f]} [expr {[$wire xMax] / double($dbu) - $half}] $y]
+      }
     }
   }
   if {![llength $points]} {

@@ -147,8 +147,6 @@ sources.VPWR = [
   ["met5", 2395.800, 85.880],
 ]
 sources.VGND = [
-  ["met5", 1135.920, 1575.900],
-  ["met5", 1734.320, 1575.900],
   ["met5", 1.600, 1535.880],
   ["met5", 2395.800, 1535.880],
   ["met5", 1.600, 1435.880],
