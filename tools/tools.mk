@@ -29,6 +29,9 @@ SIM_VERSION = $(POPPY) --version
 SIM_THREADS ?= 4
 # a routed netlist runs on the kit's cell models with their specify blocks off
 SIM_NETLIST = -nospecify --threads $(SIM_THREADS)
+# $(call SIM_START,SEED): every flop and latch of the kit's cells starts from a value drawn with SEED, and
+# every other register and memory word from 0
+SIM_START = -initreg random:$(1) --x-initial 0
 # $(call SIM_ACTIVITY,SAIF,SCOPE,FROM_PS,TO_PS): net activity of SCOPE from FROM_PS on, in a run that stops at
 # TO_PS and so exits 1
 SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3) -timeout $(4)
