@@ -123,12 +123,23 @@ BENCH_FILES = tb/fex_tb_pkg.sv tb/hawaiite_fex_tb.sv
 BENCH_PERIOD_NS = 12.5
 BENCH_SCOPE = hawaiite_fex_tb.dut
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(addprefix $(POWER_DIR)/$(run),.stamp .log .net.saif .saif .rpt))
+
+# Every register starts from a defined value, as it does on silicon, because an unknown register hides
+# its own toggles and those of the logic it feeds. The SRAMs take models that hold their read data, since
+# the kit's drive their outputs unknown for most of each cycle.
+POWER_SEED ?= 1
+POWER_MODELS = $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+	scripts/sram_activity.v
+# Nets of the DEF that may be unknown for any part of a window. With defined starts no net is, and each
+# unknown one hides toggles that the ratio needs, so even one is a fault to find rather than a margin.
+UNKNOWN_NET_LIMIT ?= 0
 # $(call bench_run,TEST,OPTIONS): the bench on the routed netlist
-bench_run = $(call SIM_RUN,hawaiite_fex_tb,$(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES),$(SIM_NETLIST) $(2) \
-	+test=$(1) +period_ns=$(BENCH_PERIOD_NS))
+bench_run = $(call SIM_RUN,hawaiite_fex_tb,$(POWER_MODELS) $(CHECK_NETLIST) $(BENCH_FILES),$(SIM_NETLIST) \
+	$(call SIM_START,$(POWER_SEED)) $(2) +test=$(1) +period_ns=$(BENCH_PERIOD_NS))
 
 $(POWER_DIR)/%.stamp: FORCE
-	@$(STAMP) $@ --text="$(call bench_run,$*)" --text="$$($(SIM_VERSION))" $(CHECK_NETLIST) $(BENCH_FILES) tests/cases
+	@$(STAMP) $@ --text="$(call bench_run,$*)" --text="$$($(SIM_VERSION))" $(CHECK_NETLIST) $(POWER_MODELS) \
+		$(BENCH_FILES) tests/cases
 
 $(POWER_DIR)/%.log: $(POWER_DIR)/%.stamp
 	$(call bench_run,$*) > $@.new 2>&1 || { grep -v "Reading\|Writing" $@.new | tail; exit 1; }
@@ -145,7 +156,7 @@ $(POWER_DIR)/%.net.saif: $(POWER_DIR)/%.log
 
 $(POWER_DIR)/%.saif: $(POWER_DIR)/%.net.saif scripts/saif_pins.py
 	python3 scripts/saif_pins.py --name $* --figures $(POWER_DIR)/$*.log --window-log $(POWER_DIR)/$*.window.log \
-		--net-saif $< --scope $(BENCH_SCOPE) --def $(CHECK_DEF) --out $@
+		--net-saif $< --scope $(BENCH_SCOPE) --def $(CHECK_DEF) --unknown-limit $(UNKNOWN_NET_LIMIT) --out $@
 
 $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif $$(call corner_spef,$(POWER_CORNER)) scripts/power_run.tcl scripts/read_layout.tcl
 	$(call corner_env,$(POWER_CORNER)) SAIF=$< SAIF_SCOPE=$(subst .,/,$(BENCH_SCOPE)) REPORT=$@.new \
@@ -157,8 +168,11 @@ idle-ratio: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt) scripts/idle_ra
 	python3 scripts/idle_ratio.py --limit $(IDLE_RATIO_LIMIT) --workload $(POWER_DIR)/workload.rpt \
 		--idle $(POWER_DIR)/idle.rpt --report $(CHECK_DIR)/idle_ratio.txt
 
-# Two bad inputs: the runs' power reports swapped, and the workload's activity with every toggle count zeroed
+# Three bad inputs: the runs' power reports swapped, the workload's activity with every toggle count zeroed,
+# and the idle window recorded as it was before the registers had start values, on the kit's SRAM models
 POWER_CASE = $(CHECK_DIR)/power_case
+unknown_run = $(call SIM_RUN,hawaiite_fex_tb,$(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES),$(SIM_NETLIST) $(1) \
+	+test=idle +period_ns=$(BENCH_PERIOD_NS))
 
 idle-ratio-negative: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt) scripts/idle_ratio.py scripts/saif_pins.py
 	@mkdir -p $(POWER_CASE)
@@ -174,12 +188,23 @@ idle-ratio-negative: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt) script
 	sed 's/(TC [0-9]*)/(TC 0)/' $(POWER_DIR)/workload.net.saif > $(POWER_CASE)/still.net.saif
 	@if python3 scripts/saif_pins.py --name workload --figures $(POWER_DIR)/workload.log \
 		--window-log $(POWER_DIR)/workload.window.log --net-saif $(POWER_CASE)/still.net.saif --scope $(BENCH_SCOPE) \
-		--def $(CHECK_DEF) --out $(POWER_CASE)/still.saif > $(POWER_CASE)/still.txt; then \
+		--def $(CHECK_DEF) --unknown-limit $(UNKNOWN_NET_LIMIT) --out $(POWER_CASE)/still.saif > $(POWER_CASE)/still.txt; then \
 		echo "the activity check passed a window without toggles"; exit 1; fi
 	@grep -q "^activity FAIL: no net toggles" $(POWER_CASE)/still.txt \
 		|| { cat $(POWER_CASE)/still.txt; echo "the activity check failed for another reason"; exit 1; }
-	@echo "idle ratio fails swapped runs and a window without toggles, as it should:"
-	@grep -h "FAIL" $(POWER_CASE)/swapped.txt $(POWER_CASE)/still.txt
+	rm -f $(POWER_CASE)/unknown.net.saif
+	start=$$(awk '$$1 == "FIGURE" && $$2 == "idle_start_ns" { print $$3 }' $(POWER_DIR)/idle.log); \
+	end=$$(awk '$$1 == "FIGURE" && $$2 == "idle_end_ns" { print $$3 }' $(POWER_DIR)/idle.log); \
+	$(call unknown_run,$(call SIM_ACTIVITY,$(POWER_CASE)/unknown.net.saif,$(BENCH_SCOPE),$${start}000,$${end}000)) \
+		> $(POWER_CASE)/unknown.window.log 2>&1 || test -s $(POWER_CASE)/unknown.net.saif
+	@if python3 scripts/saif_pins.py --name idle --figures $(POWER_DIR)/idle.log \
+		--window-log $(POWER_CASE)/unknown.window.log --net-saif $(POWER_CASE)/unknown.net.saif --scope $(BENCH_SCOPE) \
+		--def $(CHECK_DEF) --unknown-limit $(UNKNOWN_NET_LIMIT) --out $(POWER_CASE)/unknown.saif > $(POWER_CASE)/unknown.txt; then \
+		echo "the activity check passed a window with unknown nets"; exit 1; fi
+	@grep -q "^activity FAIL: [0-9]* of [0-9]* nets are unknown in the window" $(POWER_CASE)/unknown.txt \
+		|| { cat $(POWER_CASE)/unknown.txt; echo "the activity check failed unknown nets for another reason"; exit 1; }
+	@echo "idle ratio fails swapped runs, a window without toggles and one with unknown nets, as it should:"
+	@grep -h "FAIL" $(POWER_CASE)/swapped.txt $(POWER_CASE)/still.txt $(POWER_CASE)/unknown.txt
 
 # utilization of the routed layout as the floorplan defines it
 check-utilization: scripts/check_floorplan.py

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Net activity of a simulated window, checked against the bench's figures and written per cell pin.
+"""Net activity of a simulated window, checked against the bench's figures and for unknown nets, written per pin.
 
 The simulator writes the activity of each net of the flat netlist, and the power analysis annotates pins
 only, so each net's durations are given to every pin on it, with the instance names of the DEF.
@@ -26,6 +26,11 @@ def figures(path):
 
 def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
+
+
+def unknown_time(durations):
+    match = re.search(r"\(TX (\d+)\)", durations)
+    return int(match.group(1)) if match else 0
 
 
 def read_net_saif(path, scope):
@@ -94,6 +99,8 @@ def main():
     parser.add_argument("--net-saif", required=True)
     parser.add_argument("--scope", required=True, help="the netlist's instance in the bench, as the simulator names it")
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--unknown-limit", type=int, required=True,
+                        help="most nets of the DEF that may be unknown for any part of the window")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -126,11 +133,18 @@ def main():
         by_instance = {}
         ports = []
         missing = 0
+        unknown_throughout = []
+        unknown_partly = []
         for net, pins in connections.items():
             durations = nets.get(unescape(net))
             if durations is None:
                 missing += 1
                 continue
+            unknown = unknown_time(durations)
+            if unknown >= duration:
+                unknown_throughout.append(unescape(net))
+            elif unknown > 0:
+                unknown_partly.append(unescape(net))
             for instance, pin in pins:
                 if instance is None:
                     ports.append((pin, durations))
@@ -138,6 +152,11 @@ def main():
                     by_instance.setdefault(instance, []).append((pin, durations))
         if missing > 0.01 * len(connections):
             raise Failed(f"{missing} of {len(connections)} nets of the DEF have no activity")
+        unknown_count = len(unknown_throughout) + len(unknown_partly)
+        if unknown_count > args.unknown_limit:
+            examples = ", ".join(sorted(unknown_throughout or unknown_partly)[:4])
+            raise Failed(f"{unknown_count} of {len(connections)} nets are unknown in the window, "
+                         f"{len(unknown_throughout)} of them throughout (limit {args.unknown_limit}), such as {examples}")
     except (Failed, OSError, ValueError) as error:
         print(f"activity FAIL: {error}")
         return 1
@@ -160,7 +179,8 @@ def main():
         handle.write("))\n)\n")
     print(f"activity {args.name}: {start} to {end} ns, {len(nets)} nets of which {toggling} toggle, "
           f"{sum(len(pins) for pins in by_instance.values())} cell pins on {len(by_instance)} instances, "
-          f"{missing} DEF nets without activity")
+          f"{missing} DEF nets without activity, {len(unknown_throughout)} unknown throughout and "
+          f"{len(unknown_partly)} for part of the window")
     return 0
 
 
