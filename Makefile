@@ -6,11 +6,12 @@
 TOP = hawaiite_fex
 BUILD = build/$(TOP)
 
-# RTL in the order of design.json
-ifneq ($(wildcard design.json),)
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# RTL in the order of the design description (the final revision's second make names its own)
+DESIGN_JSON ?= design.json
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 ifeq ($(strip $(RTL)),)
-$(error design.json lists no RTL files)
+$(error $(DESIGN_JSON) lists no RTL files)
 endif
 else
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -44,6 +45,7 @@ FINAL_NETLIST =
 -include flow/flow.mk
 -include flow/backend.mk
 -include scripts/checks.mk
+-include eco/restorer.mk
 
 all: synth $(LAYOUT_RESULTS)
 
@@ -157,13 +159,16 @@ EARLY = $(SYNTH_NETLIST)
 early: $(EARLY)
 	signoff run signoff/$(TOP).toml --early $(EARLY)
 
-# every stage from the checkout to GDS and the hand-off views, the own checks of the routed layout, then
-# the whole sign-off run (about an hour), which must end in SIGNOFF PASS
+# both revisions from the checkout to GDS and the hand-off views, the base first, the own checks of each
+# routed layout, then each revision's whole sign-off run (about an hour each), which must end in SIGNOFF PASS
 OWN_CHECKS = fourstate scan-shift clock-skew idle-ratio check-utilization
 
 signoff: final views
 	$(MAKE) $(OWN_CHECKS)
+	$(MAKE) restorer-final restorer-views
+	$(MAKE) $(addprefix restorer-,$(OWN_CHECKS))
 	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(REV_NAME).toml
 
 # landing checks, as CI runs them
 ci:
@@ -174,3 +179,8 @@ versions:
 	@$(PNR_VERSION) 2>&1 | head -1
 	@$(SIM_VERSION) 2>&1 | head -1
 	@$(EQUIV_VERSION) 2>&1 | tail -1
+
+# pin table of the routed layout
+pins: doc/pins.rst
+doc/pins.rst: $(BUILD)/final/final.def scripts/pin_table.py
+	python3 scripts/pin_table.py $< -o $@

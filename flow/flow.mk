@@ -45,30 +45,41 @@ $(VIEWS_DIR)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib scripts/sram_v
 # floorplan: outline, macros, pins, rows, taps, regions, scan flops and power grid
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
-$(FLOORPLAN_DIR)/inputs.stamp: FORCE $(LAYOUT_NETLIST) $(SRAM_VIEWS) $(CELL_VIEW)
+# A later revision keeps an earlier layout's floorplan: flow/floorplan_frozen.tcl as the script, and that
+# layout's floorplan database as the start, whose DEF beside it the script reads.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_START ?=
+FLOORPLAN_START_FILES = $(if $(FLOORPLAN_START),$(sort $(FLOORPLAN_START) $(basename $(FLOORPLAN_START)).def))
+FLOORPLAN_ENV = $(LAYOUT_ENV) $(if $(FLOORPLAN_START),FLOORPLAN_START=$(FLOORPLAN_START))
+
+$(FLOORPLAN_DIR)/inputs.stamp: FORCE $(LAYOUT_NETLIST) $(SRAM_VIEWS) $(CELL_VIEW) $(FLOORPLAN_START_FILES)
 	@$(STAMP) $@ --text="$(PNR)" --text="$$($(PNR_VERSION))" --text="$(LAYOUT_ENV)" \
-		$(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_NETLIST) $(SRAM_VIEWS) $(CELL_VIEW)
+		$(LAYOUT_COMMON) $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl flow/pdn.tcl $(FLOORPLAN_START_FILES) \
+		$(LAYOUT_NETLIST) $(SRAM_VIEWS) $(CELL_VIEW)
 
 FLOORPLAN_OUTPUTS = $(addprefix $(FLOORPLAN_DIR)/,floorplan.odb floorplan.def power_sources.toml)
 
 $(FLOORPLAN_OUTPUTS) &: $(FLOORPLAN_DIR)/inputs.stamp
 	rm -f $(FLOORPLAN_OUTPUTS)
-	$(LAYOUT_ENV) $(PNR) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+	$(FLOORPLAN_ENV) $(PNR) $(FLOORPLAN_SCRIPT) > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 		|| { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 	@grep -h "^floorplan:\|^pdn:\|^scan_swap:" $(FLOORPLAN_DIR)/floorplan.log
 
 # placement: scan chains, timing-driven global placement, port buffers, repair and legal places
 place: $(PLACE_DIR)/placed.odb
 
+# A revision in an earlier floorplan places at the region limit, going on from the stitched places.
+PLACE_ENV = $(LAYOUT_ENV) $(if $(FLOORPLAN_START),FROZEN_FLOORPLAN=1)
+
 $(PLACE_DIR)/inputs.stamp: FORCE $(FLOORPLAN_DIR)/floorplan.odb
-	@$(STAMP) $@ --text="$(PNR)" --text="$$($(PNR_VERSION))" --text="$(LAYOUT_ENV)" \
+	@$(STAMP) $@ --text="$(PNR)" --text="$$($(PNR_VERSION))" --text="$(PLACE_ENV)" \
 		$(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/areas.tcl $(FLOORPLAN_DIR)/floorplan.odb $(SRAM_VIEWS)
 
 PLACE_OUTPUTS = $(addprefix $(PLACE_DIR)/,placed.odb placed.def placed.v scan_chains.txt summary.txt)
 
 $(PLACE_OUTPUTS) &: $(PLACE_DIR)/inputs.stamp
 	rm -f $(PLACE_OUTPUTS)
-	$(LAYOUT_ENV) $(PNR) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	$(PLACE_ENV) $(PNR) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 		|| { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@cat $(PLACE_DIR)/summary.txt
 

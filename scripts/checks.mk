@@ -119,7 +119,10 @@ IDLE_RATIO_LIMIT ?= 0.15
 POWER_CORNER = tt
 POWER_DIR = $(CHECK_DIR)/power
 POWER_RUNS = workload idle
-BENCH_FILES = tb/fex_tb_pkg.sv tb/hawaiite_fex_tb.sv
+BENCH_FILES ?= tb/fex_tb_pkg.sv tb/hawaiite_fex_tb.sv
+# The final revision's bench reads its cases from its own copy, and its workload runs with the restorer on.
+BENCH_CASES ?=
+POWER_OPTIONS_workload ?=
 BENCH_PERIOD_NS = 12.5
 BENCH_SCOPE = hawaiite_fex_tb.dut
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(addprefix $(POWER_DIR)/$(run),.stamp .log .net.saif .saif .rpt))
@@ -135,11 +138,12 @@ POWER_MODELS = $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky130
 UNKNOWN_NET_LIMIT ?= 0
 # $(call bench_run,TEST,OPTIONS): the bench on the routed netlist
 bench_run = $(call SIM_RUN,hawaiite_fex_tb,$(POWER_MODELS) $(CHECK_NETLIST) $(BENCH_FILES),$(SIM_NETLIST) \
-	$(call SIM_START,$(POWER_SEED)) $(2) +test=$(1) +period_ns=$(BENCH_PERIOD_NS))
+	$(call SIM_START,$(POWER_SEED)) $(2) +test=$(1) $(POWER_OPTIONS_$(1)) $(if $(BENCH_CASES),+cases=$(BENCH_CASES)) \
+	+period_ns=$(BENCH_PERIOD_NS))
 
 $(POWER_DIR)/%.stamp: FORCE
 	@$(STAMP) $@ --text="$(call bench_run,$*)" --text="$$($(SIM_VERSION))" $(CHECK_NETLIST) $(POWER_MODELS) \
-		$(BENCH_FILES) tests/cases
+		$(BENCH_FILES) $(or $(BENCH_CASES),tests/cases)
 
 $(POWER_DIR)/%.log: $(POWER_DIR)/%.stamp
 	$(call bench_run,$*) > $@.new 2>&1 || { grep -v "Reading\|Writing" $@.new | tail; exit 1; }

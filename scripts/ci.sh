@@ -20,13 +20,16 @@ step() {
   fi
 }
 
-# The committed cases must be what their generator writes now.
+# The committed cases must be what their generator writes now (in the checkout, or in a patched copy).
 cases_current() {
+  local root=${1:-.}
+  local out=build/ci/cases_$(basename "$root")
   local taps
-  taps=$(python3 -c 'import re; print(re.search(r"FIR_TAPS\s*=\s*(\d+)", open("rtl/hawaiite_fex.sv").read()).group(1))')
-  rm -rf build/ci/cases
-  python3 model/gen_cases.py --taps "$taps" --out build/ci/cases > build/ci/gen_cases.log 2>&1 || return 1
-  diff -r -x '*.def' -x check_place tests/cases build/ci/cases > build/ci/cases.diff || { head -20 build/ci/cases.diff; return 1; }
+  taps=$(python3 -c 'import re, sys; print(re.search(r"FIR_TAPS\s*=\s*(\d+)", open(sys.argv[1]).read()).group(1))' \
+    "$root/rtl/hawaiite_fex.sv")
+  rm -rf "$out"
+  python3 "$root/model/gen_cases.py" --taps "$taps" --out "$out" > "$out.log" 2>&1 || return 1
+  diff -r -x '*.def' -x check_place "$root/tests/cases" "$out" > "$out.diff" || { head -20 "$out.diff"; return 1; }
 }
 
 # A signoff run passes here when its verdict is PARTIAL with no failed check.
@@ -50,6 +53,20 @@ step check-floorplan make check-floorplan check-floorplan-negative
 step fourstate make fourstate fourstate-negative
 step equiv make equiv FINAL_NETLIST=build/hawaiite_fex/place/placed.v
 step early signoff_partial build/ci/early.log signoff/hawaiite_fex.toml --early build/hawaiite_fex/place/placed.def --out build/signoff/ci_early
+
+# final revision: the patched copy, its model and bench, its flow through placement in the base floorplan
+restorer=build/hawaiite_fex_restorer
+step restorer-src make restorer-src
+step restorer-model python3 -m pytest -q $restorer/src/tests/test_model.py
+step restorer-cases cases_current $restorer/src
+step restorer-base-runs make restorer-base-runs
+step restorer-function signoff_partial build/ci/restorer_function.log signoff/hawaiite_fex_restorer.toml \
+  --only lock,design,bench --out build/signoff/ci_restorer_function
+step restorer-place make restorer-floorplan restorer-place
+step restorer-check-place make restorer-check-place restorer-check-floorplan
+step restorer-equiv make restorer-equiv FINAL_NETLIST=$restorer/place/placed.v
+step restorer-early signoff_partial build/ci/restorer_early.log signoff/hawaiite_fex_restorer.toml \
+  --early $restorer/place/placed.def --out build/signoff/ci_restorer_early
 
 echo
 if [ $failed -gt 0 ]; then

@@ -4,6 +4,8 @@
 #   scripts/run_bench.sh                      every run, built with Verilator
 #   scripts/run_bench.sh "+test=marker +seed=4"   chosen runs (each a quoted list of plusargs)
 #   BENCH_RTL_DIR=DIR scripts/run_bench.sh       the RTL from another folder, for example a changed copy
+#   BENCH_TB_DIR=DIR scripts/run_bench.sh        the bench from another folder
+#   BENCH_SUFFIX="+cases=DIR" scripts/run_bench.sh   plusargs added to every run
 #   BENCH_SIMULATOR=tools/bench_sim.sh scripts/run_bench.sh
 #       runs each run through that command instead, as: COMMAND FILELIST TOP PLUSARGS...
 #       (it compiles the files and defines of FILELIST and prints the bench's output)
@@ -14,6 +16,8 @@ build_dir=${BENCH_BUILD_DIR:-build/bench}
 period_ns=${BENCH_PERIOD_NS:-12.5}
 threads=${BENCH_THREADS:-4}
 rtl_dir=${BENCH_RTL_DIR:-rtl}
+tb_dir=${BENCH_TB_DIR:-tb}
+suffix=${BENCH_SUFFIX:-}
 simulator=${BENCH_SIMULATOR:-}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref
 top=hawaiite_fex_tb
@@ -48,8 +52,8 @@ filelist="$build_dir/bench.f"
   echo "$kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
   echo "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
   ls "$rtl_dir"/*.sv
-  echo "tb/fex_tb_pkg.sv"
-  echo "tb/hawaiite_fex_tb.sv"
+  echo "$tb_dir/fex_tb_pkg.sv"
+  echo "$tb_dir/hawaiite_fex_tb.sv"
 } > "$filelist"
 
 if [ -z "$simulator" ]; then
@@ -63,6 +67,7 @@ fi
 failed=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  run="$run $suffix"
   log="$build_dir/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
