@@ -16,7 +16,7 @@ LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl $(SDC_FILES)
 
 GROUTE_DIR = $(LAYOUT_DIR)/groute
 
-.PHONY: floorplan place groute picture check-floorplan check-floorplan-negative
+.PHONY: floorplan place groute picture routed-picture check-floorplan check-floorplan-negative
 
 LAYOUT_RESULTS += $(PLACE_DIR)/placed.def $(GROUTE_DIR)/groute.def
 
@@ -116,6 +116,21 @@ $(PICTURE_FULL): $(PLACE_DIR)/placed.def flow/picture.tcl $(SRAM_VIEWS)
 		|| { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 
 $(PICTURE): $(PICTURE_FULL)
+	@mkdir -p $(@D)
+	convert $< -resize 800x -colors 64 $@
+
+# picture of the routed layout, for the README
+ROUTED_PICTURE_FULL = $(LAYOUT_DIR)/final/layout.png
+ROUTED_PICTURE ?= doc/images/layout_small.png
+
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE_FULL): $(LAYOUT_DIR)/final/final.def flow/picture.tcl $(SRAM_VIEWS)
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1500 \
+		$(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/final/picture.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/final/picture.log; exit 1; }
+
+$(ROUTED_PICTURE): $(ROUTED_PICTURE_FULL)
 	@mkdir -p $(@D)
 	convert $< -resize 800x -colors 64 $@
 

@@ -123,7 +123,8 @@ def main():
             raise Failed(f"the recording run's window differs from the whole run's {start} to {end} ns")
 
         nets, duration = read_net_saif(args.net_saif, args.scope)
-        if duration != (end - start) * 1000:
+        # The bench prints its window in whole nanoseconds, so the recording may differ by up to 1 ns.
+        if abs(duration - (end - start) * 1000) > 1000:
             raise Failed(f"activity covers {duration} ps, not the window's {(end - start) * 1000} ps")
         toggling = sum(1 for text in nets.values() if not re.search(r"\(TC 0\)", text))
         if toggling == 0:
