@@ -126,3 +126,47 @@ V4     One template read port for the separator. Pass 2     serious   The separa
                                                                        word is captured at its own pins, and the
                                                                        template RAM stands below a strip of rows.
 =====  ===================================================  ========  ===================================================  =====================================================
+
+Reading of the signed-off base revision
+---------------------------------------
+
+A reading of the base revision as signed off in run whole3, and of the
+final revision's first build, found the cases below. Each was fixed at its
+cause or, where no fix exists, kept open with its reason. The base revision
+was then signed off again (run whole4).
+
+=====  ===================================================  ========  ===================================================  =====================================================
+No.    Failing case                                         Severity  Fix or outcome                                       Covered by
+=====  ===================================================  ========  ===================================================  =====================================================
+W1     The idle ratio's netlist runs started registers      serious   Every register starts from a defined value and the   ``make idle-ratio``: no net may be unknown in
+       unknown. 38,428 of 81,099 nets stayed unknown                   SRAMs take models that hold their read word. No      either window, and the negative case (the old
+       through the idle window and about 40,700 for part               net is unknown, and the ratio moved from 4.57% to    recording, 38,428 nets unknown) fails. The
+       of the workload window, and their toggles were                  4.54%. Sign-off's power check gives 74.28 mW of      difference to sign-off is traced in
+       lost.                                                           standard cells against our 73.36 mW.                 ``runs/idle-ratio.rst``.
+W2     Three mutants survived, judged harmless by reading   minor     Two are proved equal to the RTL (the histogram       ``tools/mutant_equiv.py`` (two proofs, two
+       only.                                                           gate's test enable, the separator's drop term).      controls); ``pileup`` checks the template wait.
+                                                                       The specification now bounds the ring's wait for     Open: the step-bound mutant (its extra core cycle
+                                                                       the template (4 core cycles), and ``pileup``         hides inside one ring cycle).
+                                                                       checks it at the ring ports.
+W3     ``enable`` checked ``CH_HIT_COUNT`` only within      minor     The specification gives the counting cycle (after    Bench run ``enable``: exact count after every
+       bounds, and its boundary rested on a pipeline                   the capture of *x[n+8]*, if ``CH_EN`` is still       disable; fails with the count latency at 7 or 9.
+       detail that no document gave.                                   set), and the count is checked exactly.
+W4     The shift mode's hold exception between ``clk``      serious   The exception names only the functional data pins    Sign-off ``slack`` and ``exceptions`` in shift
+       and ``ring_clk`` also covered the scan hops, so a               (D), which carry nothing while ``scan_en`` selects   mode at ss and ff; both hops are timed for hold
+       missing lockup latch would have shown in no check.              the scan input.                                      through their latches (+24.45 and +25.80 ns at ff).
+W5     The README said that a core-reset check was never    minor     The README and the record now say which check was    ``runs/review-cases.rst``.
+       seen to fail, and the record said that it was.                  seen to fail on which copy.
+W6     Two IR-drop feed points lay on a met5 piece near     serious   Feed points only where a strap meets the west or     Sign-off ``ir`` and ``grid``, fed at 32 points on
+       the north edge that reaches neither die edge,                   east die edge.                                       each net (runs whole4, rwhole1).
+       where the chip cannot feed it.
+W7     The plan puts the restorer in a stage of its own     serious   The restorer's output register stands beside the     ``make restorer-base-runs`` (every base run on the
+       after the tracker. That stage moves the enable                  tracker's and subtracts both baselines at once.      final revision, restorer disabled) and bench run
+       boundary by one sample: the ``enable`` run failed               Its average and hold-off are updated a cycle         ``restorer``.
+       on such a copy (a hit discarded 24 samples after                earlier, in their own stage, and never enter the
+       its start), so a disabled restorer would not give               pole-zero loop. Every cycle in the documents holds
+       the base's outcome.                                             for both revisions.
+W8     The final revision in the base floorplan, placed     serious   In a frozen floorplan the placer's target density    ``make restorer-check-floorplan`` (each region
+       at the base's settings: west strip 57.6% placed,                is the 55% region limit, and its timing-driven       below 55%); global-route overflow in the route
+       over the 55% limit, and 16,004 gcell edges                      pass continues from the stitched places. Largest     stage's summary (4,745, routed clean).
+       overflowing at route.                                           region 54.2%, routed clean.
+=====  ===================================================  ========  ===================================================  =====================================================

@@ -66,3 +66,8 @@ closure-run2,signoff,0.622,,0.049,,0,810466,--only slack electrical antenna drc:
 whole2,signoff,,,,,,,stopped after the placement check failed: 3 cells on a row piece without a tap beside the template RAM
 make-final-b6b530d,final,0.323,0.000,0.094,,0,817136,make final views from committed files; gap blockages reach into the halos
 whole3,signoff,0.591,,0.031,,0,790636,SIGNOFF PASS: 29 passed; own checks pass (skew 0.555 ns at ss; idle ratio 4.57%)
+restorer-first,groute,,,,13047,,,final revision in the base floorplan at the base's placement settings; west strip 57.6%
+restorer-first,route,,,,16004,,,overflow over the route stage's limit; run stopped
+restorer-b050fd3,final,0.007,0.000,0.103,4745,0,879183,placer density at the region limit; timing pass from the stitched places
+whole4,signoff,0.591,,0.031,,0,790636,SIGNOFF PASS base: 29 passed; own checks pass (idle ratio 4.54%)
+rwhole1,signoff,0.006,,0.096,,0,852683,SIGNOFF PASS final revision: 30 passed incl. frozen; own checks pass (idle ratio 4.71%)

@@ -1,0 +1,381 @@
+Integration
+===========
+
+hawaiite-fex reaches the chip as a flat hard block in sky130hd, 2397.40 x
+1598.48 um, with its nine SRAMs and both of its clock trees inside. It runs on
+two asynchronous clocks, the 80 MHz core clock ``clk`` and the 20 MHz register
+ring clock ``ring_clk``, and takes an asynchronous revolution marker. Its 163
+signal pins lie on met2 and met3 on the west, east and south edges, and its
+supply enters at the ends of its met5 straps on the west and east edges. What
+the ports and registers do is in the interface document, and the processing
+is in the specification.
+
+``make final views`` writes the hand-off views of the base revision to
+``build/hawaiite_fex/handoff``, and ``make restorer-final restorer-views``
+those of the final revision to ``build/hawaiite_fex_restorer/handoff``, with
+the same file names. The figures in this note come from the base revision's
+views and from the layouts that runs whole4 (base) and rwhole1 (final)
+signed off, both built from commit ``b050fd3``, unless a line names another
+source.
+
+=====================  =================================================
+View                   File
+=====================  =================================================
+Abstract               ``hawaiite_fex.lef``
+Timing models          ``hawaiite_fex_ss.lib``, ``_tt.lib``, ``_ff.lib``
+Parasitics             ``hawaiite_fex_ss.spef``, ``_tt.spef``, ``_ff.spef``
+Netlist                ``hawaiite_fex.v``
+Constraints            ``hawaiite_fex.sdc``, with the sources in ``sdc/``
+Layout                 ``build/hawaiite_fex/final/final.gds``
+=====================  =================================================
+
+The corners are ss (ss_100C_1v60), tt (tt_025C_1v80) and ff (ff_n40C_1v95).
+
+Outline and pins
+----------------
+
+=====  =====================  ====================
+Area   Size (um)              Lower-left corner
+=====  =====================  ====================
+Die    2397.40 x 1598.48      (0, 0)
+Core   2377.28 x 1577.60      (10.12, 10.88)
+=====  =====================  ====================
+
+The core therefore stands 10.12 um in from the west edge, 10.88 um from the
+south edge and 10.00 um from the east and north edges. The SRAMs stand flush
+with the core's north, east and south edges, and the routes that tie off
+their second ports run in this margin, next to the short routes from the
+pins into the core. The margin is part of the block.
+
+The pins sit on the die edge in three groups. Their exact places are in the
+generated pin table (Pins, written by ``make pins`` from the routed layout).
+
+=====  ====  =====  =========================================================
+Edge   Pins  Layer  Ports
+=====  ====  =====  =========================================================
+West   56    met3   ``adc_ch0_data`` to ``adc_ch3_data``, channel 0 at the
+                    north end, each bus from bit 13 down, 44.5 to 1554.8 um
+East   66    met3   ``hit_ready``, ``hit_valid`` and ``hit_data[63:33]`` at
+                    1003.3 to 1141.4 um, ``hit_data[32:0]`` at 458.0 to
+                    547.1 um
+South  41    met2   ring, clocks, resets, marker, test and scan, from
+                    ``ring_rst_n`` at 41.6 um to ``clk`` at 974.5 um
+=====  ====  =====  =========================================================
+
+The met3 pins are 0.80 x 0.30 um and the met2 pins 0.14 x 0.49 um. The two
+groups on the east edge sit at the east ends of the two streets between the
+SRAM rows.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the outline, signals are routed on met1 to met4 (clocks on met3 and
+met4). The grid has met1 rails, met4 straps over the logic and met5 straps
+across the whole die. Nothing of the block lies on met5 between its straps,
+which run horizontally 50 um apart and leave gaps of 46.8 um. Near the north
+edge a short VGND piece of met5 over the template RAM narrows two of these
+gaps.
+
+The abstract nevertheless obstructs all layers from li1 to met5 over the
+whole outline. As delivered, the chip has no layer free over the block and
+must route around it, reaching the pins from outside the die edge. A chip
+that needs to cross the block on met5 between the straps needs an abstract
+that obstructs only the straps, and it must check that crossing itself.
+
+Clocks and resets
+-----------------
+
+``clk`` drives everything but the ring node, and ``ring_clk`` drives the ring
+node. The two are asynchronous to each other. Each crossing between them
+goes through a two-flop synchronizer inside the block, and the chip need not
+relate the clocks. Each clock has a tree of its own, balanced over registers,
+latches and SRAM clock pins. The skew measured by our own check is within
+the specification's 0.625 ns in both revisions:
+
+=========  ==================  ==================
+Clock      Base (ss/tt/ff)     Final (ss/tt/ff)
+=========  ==================  ==================
+clk        0.555/0.329/0.157   0.479/0.276/0.149
+ring_clk   0.058/0.040/0.034   0.091/0.060/0.043
+=========  ==================  ==================
+
+These come from ``make clock-skew`` and ``make restorer-clock-skew`` on the
+layouts that runs whole4 and rwhole1 signed off.
+
+Both resets are active low and asserted asynchronously. Each is released
+through a synchronizer in its own domain, and a domain leaves reset at the
+second rising edge of its clock after the pin rises. Its ports accept
+transfers from the next edge on. The core's side of the handshake between
+the two domains has no reset. Its flops start unknown and settle within
+three ``clk`` cycles while the ring is held in reset, because the ring's
+request is then low. At power-up:
+
+1. Start both clocks, with ``rst_n`` and ``ring_rst_n`` low and
+   ``test_mode`` and ``scan_en`` low.
+2. Keep ``ring_rst_n`` low for at least three ``clk`` cycles.
+3. Release the two resets, in either order.
+
+The four-state check of the RTL holds both resets for 40 ``ring_clk``
+cycles and releases them together, and it found no control output unknown
+in the 400 cycles that followed, in either revision. Later, either reset can be
+pulsed alone. A core reset keeps the SRAM contents, and the ring keeps
+answering while the core is in reset (interface document, section Resets).
+
+The revolution marker ``rev_marker`` is sampled by a synchronizer on ``clk``,
+and a rising edge starts a revolution. Each high and each low phase must
+last at least 14 ns, one core period plus the synchronizer's setup and hold,
+or the marker may be missed (interface document, section Revolution marker).
+
+Register ring
+~~~~~~~~~~~~~
+
+The register ring is a daisy chain of nodes on ``ring_clk``. The chip joins
+``ring_in_data`` and ``ring_in_frame`` to the outputs of the node upstream
+and ``ring_out_data`` and ``ring_out_frame`` to the inputs of the node
+downstream. A frame is eight bytes on eight consecutive cycles with the frame
+signal high, and frames are separated by at least one idle cycle. The first
+byte is a hop count. A node passes on a request whose count is not 0 with
+the count lowered by one, and a byte captured at edge *e* leaves it from edge
+*e* + 2. A node takes a request whose count is 0 and answers it with a
+response frame, which the other nodes pass on unchanged. The ring master
+keeps at most one request outstanding, and an access takes about 1.5 us from
+the last request byte to the first response byte.
+
+For example, with two other nodes between the master and the block, the
+master reads the ``ID`` register of the block (hop count 2, read, address
+0x0000) with the frame ``02 00 00 00 00 00 00 00``. The block answers
+``00 80 00 00 46 58 03 01``, which is ``DONE`` and ``ID`` = 0x4658_0301
+(``FIR_TAPS`` 3, revision 1). Frames, outcomes and the register map are in
+the interface document, section Register ring.
+
+Timing
+------
+
+Port budgets
+~~~~~~~~~~~~
+
+Input and output delays are counted from the clock edge at the registers
+inside the block, not at its clock pin. The constraints take as the reference
+the register whose clock arrives nearest the mean arrival of that clock. An
+input delay of 5.6 ns therefore gives the chip 5.6 ns from that edge for its
+clock to output and wire, and the block keeps the rest of the period. This
+holds when the chip's tree balances its registers against those of the
+block, allowing for the insertion delay below.
+
+Functional mode runs ``clk`` at 12.5 ns and ``ring_clk`` at 50 ns, with 0.375
+ns of setup and 0.05 ns of hold uncertainty. ``test_mode`` and ``scan_en``
+are held low.
+
+=============================  ========  ===========  ===========
+Ports                          Clock     Input (ns)   Output (ns)
+=============================  ========  ===========  ===========
+``adc_ch*_data``               clk       0.0 to 5.6
+``hit_ready``                  clk       0.0 to 5.0
+``hit_data``, ``hit_valid``    clk                    0.0 to 5.0
+``ring_in_*``                  ring_clk  0.0 to 20.0
+``ring_out_*``                 ring_clk               0.0 to 20.0
+``scan_in``                    clk       0.0 to 5.0
+``scan_out``                   clk                    0.0 to 5.0
+``rst_n``, ``ring_rst_n``      none      at most 5.0
+``rev_marker``                 none      at most 5.0
+=============================  ========  ===========  ===========
+
+The scan ports are timed in functional mode too, because the scan flops
+check their scan input whatever ``scan_en`` holds. The resets and the marker
+are asynchronous, so their paths to the first synchronizer stage are only
+bounded, from the pin and without the clock's latency, and have no hold
+check.
+
+Shift mode runs both clocks at 50 ns from one tester edge, with
+``test_mode`` and ``scan_en`` high and both resets held high. ``scan_in``
+then has 0.0 to 20.0 ns and ``scan_out`` 0.0 to 20.0 ns against ``clk``, and
+the functional ports keep their functional budgets.
+
+In both modes each input is driven by a sky130_fd_sc_hd__buf_4, clocks,
+resets and marker included, and each output drives 15 fF. These are the
+drivers and loads of the sign-off configuration and its limits. Transitions
+in the block are held to 0.75 ns.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip's clock tree must allow for the delay from each clock pin to the
+block's sinks. The timing models carry it as the earliest and latest clock
+tree paths. The table gives them for a rising edge at the pin with no
+transition time. At a transition of 0.75 ns at the pin they are about 0.3 ns
+longer at ss.
+
+======  ======================  ======================
+Corner  ``clk`` (ns)            ``ring_clk`` (ns)
+======  ======================  ======================
+ss      3.72 to 4.27            2.11 to 2.17
+tt      2.05 to 2.33            1.15 to 1.20
+ff      1.36 to 1.51            0.77 to 0.80
+======  ======================  ======================
+
+These figures are the base revision's. For the final revision our own clock
+check gives the insertion delay of the sinks as follows (``make
+restorer-clock-skew``, no derates):
+
+======  ======================  ======================
+Corner  ``clk`` (ns)            ``ring_clk`` (ns)
+======  ======================  ======================
+ss      4.40 to 4.88            2.09 to 2.18
+tt      2.52 to 2.80            1.20 to 1.26
+ff      1.60 to 1.75            0.76 to 0.80
+======  ======================  ======================
+
+The summary of the base's ``make final`` counts the sinks by kind. At ss the ``clk``
+registers lie at 3.956 to 4.262 ns (mean 4.064 ns) and its SRAM clock pins
+at 3.865 to 4.418 ns, and the ``ring_clk`` registers at 2.187 to 2.245 ns.
+At ff the ``clk`` registers lie at 1.429 to 1.549 ns (mean 1.484 ns) and the
+``ring_clk`` registers at 0.792 to 0.826 ns. With the derates of on-chip
+variation and over both corners, the clock latency report of that stage
+spans 1.338 to 4.639 ns for ``clk``.
+
+What the timing models contain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three Liberty models are extracted from the routed layout with its
+parasitics and the functional constraints, made without the driving cell so
+that no board driver is counted in their input arcs. They give the ports as
+seen at the pins, with setup and hold at each input and clock to output at
+each output against the clock pin, the clock tree paths above, pin
+capacitances and the 0.75 ns transition limit. Because the internal tree
+delays the capture, the sample inputs need a long hold and allow a negative
+setup at the pin.
+
+===============================  ===============  ===============  ===============
+At the pins (ns)                 ss               tt               ff
+===============================  ===============  ===============  ===============
+``adc_ch*_data`` setup / hold    -1.28 / 3.80     -0.71 / 2.13     -0.46 / 1.37
+``hit_ready`` setup / hold       0.12 / 2.80      -0.01 / 1.63     -0.02 / 1.07
+``ring_in_*`` setup / hold       0.88 / 1.80      0.43 / 1.02      0.27 / 0.65
+``scan_in`` setup / hold         0.24 / 3.69      0.13 / 2.06      0.08 / 1.33
+``hit_*`` clock to output        5.03 to 6.48     2.74 to 3.52     1.80 to 2.26
+``ring_out_*`` clock to output   3.21 to 6.25     1.70 to 3.29     1.12 to 2.08
+``scan_out`` clock to output     5.17 to 7.86     2.80 to 4.22     1.84 to 2.72
+===============================  ===============  ===============  ===============
+
+Setup and hold are the largest over the models' range of input transitions,
+and clock to output is into 15 fF over the range of clock transitions. The
+resets and the marker appear only as setup checks, from their bounds.
+
+The models leave out the following:
+
+- Shift mode. They are made in functional mode, where ``test_mode`` and
+  ``scan_en`` are held low and have no arcs. Shift timing was signed off on
+  the block (+4.192 ns setup at ss in run whole4, +4.276 ns in rwhole1).
+- Exceptions of the constraints that name ``-through`` or ``-to`` points. A
+  model may therefore be tighter than the constraints of the block.
+- Power. The models have no power data (see Power below).
+- The outline. Their area (3,590,400 um2) is not the die, whose size is in
+  the abstract.
+
+The kit's SRAMs have typical views only (TT, 1.8 V, 25 C), and these stand
+behind the ss and ff models as they did at sign-off, with twice the cells'
+derate on the SRAMs' delays. Figures at those corners that pass through an
+SRAM are therefore estimates. The ports are all registered, and the figures
+at the pins depend on the SRAMs only through the load of their clock pins on
+the tree.
+
+Power
+-----
+
+The block has met1 rails under the cell rows, met4 straps 1.6 um wide at a
+100 um pitch over the logic, and met5 straps 3.2 um wide at a 100 um pitch
+for each net across the die. The chip's grid must feed the block at both ends
+of every met5 strap on the west and east edges, which is where the sign-off
+IR-drop check fed it. There are 16 straps of each net. VPWR has its ends at y
+= 85.88 um and every 100 um up to 1585.88 um, and VGND at y = 35.88 um and
+every 100 um up to 1535.88 um, at x = 1.60 and 2395.80 um. That makes 32 feed
+points on VPWR and 32 on VGND at the edges, and the sign-off IR-drop check is
+fed at exactly these. A short VGND piece of met5 at y = 1575.90 um, from x =
+1134.32 to 1735.92 um, reaches neither edge and is fed through the grid of
+the block.
+
+Power and IR drop are estimates, because the SRAMs have typical views only
+and are taken at the specification's 4 mW each on top of what their Liberty
+gives.
+
+==========================================  ==============  ==============  ===================
+Figure                                      Base            Final           Source
+==========================================  ==============  ==============  ===================
+Workload power at tt, SRAMs included        143.5 mW        151.3 mW        runs whole4, rwhole1
+Static IR drop at that power, VPWR          0.61%           0.59%           runs whole4, rwhole1
+Static IR drop at that power, VGND          0.56%           0.57%           runs whole4, rwhole1
+Workload, standard cells and clock tree     73.36 mW        81.17 mW        own check
+Idle, standard cells and clock tree         3.33 mW         3.82 mW         own check
+Idle over workload, standard cells          4.54%           4.71%           own check (limit 15%)
+==========================================  ==============  ==============  ===================
+
+The limit on static IR drop is 3% per rail, so the block uses about a fifth
+of it on each rail. The workload is the bench run at 132 hits per channel
+per 1000 cycles (133 in the final revision, with the restorer on). In idle
+(beam off, channels disabled, clocks running) only the timebase, the
+synchronizers, the handshake and the ring node run. The own check takes its
+activity from a zero-delay simulation of the routed netlist with every
+register started from a defined value and no net unknown. It counts no
+glitches and leaves out the SRAMs. The sign-off power check's standard-cell
+figure for the base is 74.28 mW on the same workload, 1.2% above ours
+(``runs/idle-ratio.rst`` traces the difference).
+
+Test
+----
+
+Full scan uses eight chains, shifted at 20 MHz in shift mode. Chain *n* runs
+from ``scan_in[n]`` to ``scan_out[n]``. In the base revision the chains hold
+1479 or 1480 flops each, 11,835 in all, and in the final revision 1630 or
+1631, 13,047 in all. Our own check shifts a walking one through every chain
+of each routed netlist and saw each come out after exactly its length. A
+full load therefore takes 1480 cycles (74 us at 20 MHz), or 1631 in the
+final revision.
+
+For shifting, the tester sets ``test_mode`` and ``scan_en`` high, holds
+``rst_n`` and ``ring_rst_n`` high and pulses ``clk`` and ``ring_clk`` from one
+edge. ``test_mode`` routes the raw reset pins to the flops and holds the
+SRAMs' chip selects inactive, and the clock gates take ``scan_en`` on their
+test enable. Chain 0 carries the 168 ``ring_clk`` flops between two lockup
+latches (sky130_fd_sc_hd__dlxtn_1), one where it leaves the ``clk`` domain and
+one where it returns. All chains thus start and end on ``clk``, which times
+the scan ports. Each latch is open while its launching clock is low. No chain
+ends on the first stage of a synchronizer.
+
+In functional mode each ``scan_out`` follows the last flop of its chain and
+toggles with it, and the chip may leave it open.
+
+Revisions
+---------
+
+Both revisions are signed off (runs whole4 and rwhole1). The final revision
+adds a baseline restorer to each channel and is laid out in the same
+outline, with the same pins, macro places and supply. The two revisions
+differ at the ports in nothing, and the sign-off run of the final revision
+found its pins, their order and the outline unchanged from the base's.
+
+In the register map they differ only in the restorer's registers and in the
+revision field of ``ID``. Channel *N*'s registers are at ``0x0100 + 0x40 * N``
+plus the offset.
+
+==============================  ===================  ==============================
+Register                        Base revision        Final revision
+==============================  ===================  ==============================
+``ID`` (0x0000) bits 7:0        0x01                 0x02
+0x10 ``CH_RESTORE``             NO_REGISTER          RW, 0 ENABLE (0), 7:4 SHIFT
+                                                     (6)
+0x11 ``CH_RESTORE_HOLD``        NO_REGISTER          RW, 9:0 HOLDOFF (32)
+0x12 ``CH_RESTORE_VALUE``       NO_REGISTER          RO, 15:0 the subtracted
+                                                     baseline, signed
+0x13 to 0x17                    NO_REGISTER          NO_REGISTER
+==============================  ===================  ==============================
+
+With ``ENABLE`` at its reset value of 0 the final revision gives exactly the
+base revision's records, and a configuration written for the base revision
+gives the same results (specification, section Baseline restorer).
+
+``make final views`` rebuilds the base revision from the checkout into
+``build/hawaiite_fex``. ``make restorer-final restorer-views`` rebuilds the
+final revision into ``build/hawaiite_fex_restorer``. It applies the
+restorer's patch to a copy of the sources there, synthesizes the copy and
+lays it out in the base revision's floorplan, which it reads back. Both
+write their hand-off views to a ``handoff`` folder in their build folder.
