@@ -135,7 +135,8 @@ $(ROUTED_PICTURE): $(ROUTED_PICTURE_FULL)
 	convert $< -resize 800x -colors 64 $@
 
 # the placed layout held to the floorplan and scan targets, and the check's own failing case
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --views $(VIEWS_DIR)
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --views $(VIEWS_DIR) \
+	$(if $(FLOORPLAN_START),--frozen)
 
 check-floorplan: $(PLACE_DIR)/placed.def $(SRAM_VIEWS)
 	$(FLOORPLAN_CHECK) --def $(PLACE_DIR)/placed.def --chains $(PLACE_DIR)/scan_chains.txt

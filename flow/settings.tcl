@@ -38,6 +38,8 @@ set clock_rc_layer met4
 
 # Floorplan
 set utilization 0.44
+# The final revision adds logic in the same outline, which the plan expected to land near 48%.
+set final_utilization 0.48
 # Port buffers and the placer's repairs, as a share of the cell area, measured at placement
 set placement_growth 0.07
 set aspect_ratio 1.5
