@@ -25,8 +25,8 @@ set_output_delay {*}$core -max 20.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # core and ring crossings
-# The tester pulses both clocks from one edge, so paths between them are timed for setup, and every scan
-# hop between the domains is timed for hold through its lockup latch.
+# Both clocks are pulsed from one tester edge. Paths between them are therefore timed for setup, and each
+# scan hop between the domains is timed for hold through its lockup latch.
 proc functional_data_pins {clock} {
     set pins {}
     foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -data_pins] {

@@ -130,8 +130,8 @@ V4     One template read port for the separator. Pass 2     serious   The separa
 Reading of the signed-off base revision
 ---------------------------------------
 
-A reading of the base revision as signed off in run whole3, and of the
-final revision's first build, found the cases below. Each was fixed at its
+A reading of the base revision as signed off in run whole3, and of the first
+build of the final revision, found the cases below. Each was fixed at its
 cause or, where no fix exists, kept open with its reason. The base revision
 was then signed off again (run whole4).
 

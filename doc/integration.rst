@@ -47,8 +47,9 @@ with the core's north, east and south edges, and the routes that tie off
 their second ports run in this margin, next to the short routes from the
 pins into the core. The margin is part of the block.
 
-The pins sit on the die edge in three groups. Their exact places are in the
-generated pin table (Pins, written by ``make pins`` from the routed layout).
+The pins sit on the die edge in three groups. The place of each pin is
+listed in the generated pin table (Pins, written by ``make pins`` from the
+routed layout).
 
 =====  ====  =====  =========================================================
 Edge   Pins  Layer  Ports
@@ -85,12 +86,12 @@ that obstructs only the straps, and it must check that crossing itself.
 Clocks and resets
 -----------------
 
-``clk`` drives everything but the ring node, and ``ring_clk`` drives the ring
-node. The two are asynchronous to each other. Each crossing between them
-goes through a two-flop synchronizer inside the block, and the chip need not
-relate the clocks. Each clock has a tree of its own, balanced over registers,
-latches and SRAM clock pins. The skew measured by our own check is within
-the specification's 0.625 ns in both revisions:
+``clk`` drives everything but the ring node, and ``ring_clk`` drives the
+ring node. The two are asynchronous to each other. Each crossing between
+them goes through a two-flop synchronizer inside the block, and the chip
+need not relate the clocks. Each clock has a separate tree, balanced over
+registers, latches and SRAM clock pins. The skew measured by our check is
+within the specification's 0.625 ns in both revisions.
 
 =========  ==================  ==================
 Clock      Base (ss/tt/ff)     Final (ss/tt/ff)
@@ -107,8 +108,8 @@ through a synchronizer in its own domain, and a domain leaves reset at the
 second rising edge of its clock after the pin rises. Its ports accept
 transfers from the next edge on. The core's side of the handshake between
 the two domains has no reset. Its flops start unknown and settle within
-three ``clk`` cycles while the ring is held in reset, because the ring's
-request is then low. At power-up:
+three ``clk`` cycles while the ring is held in reset, because the request
+from the ring is then low. At power-up:
 
 1. Start both clocks, with ``rst_n`` and ``ring_rst_n`` low and
    ``test_mode`` and ``scan_en`` low.
@@ -213,7 +214,7 @@ tt      2.05 to 2.33            1.15 to 1.20
 ff      1.36 to 1.51            0.77 to 0.80
 ======  ======================  ======================
 
-These figures are the base revision's. For the final revision our own clock
+These figures are for the base revision. For the final revision our clock
 check gives the insertion delay of the sinks as follows (``make
 restorer-clock-skew``, no derates):
 
@@ -225,13 +226,13 @@ tt      2.52 to 2.80            1.20 to 1.26
 ff      1.60 to 1.75            0.76 to 0.80
 ======  ======================  ======================
 
-The summary of the base's ``make final`` counts the sinks by kind. At ss the ``clk``
-registers lie at 3.956 to 4.262 ns (mean 4.064 ns) and its SRAM clock pins
-at 3.865 to 4.418 ns, and the ``ring_clk`` registers at 2.187 to 2.245 ns.
-At ff the ``clk`` registers lie at 1.429 to 1.549 ns (mean 1.484 ns) and the
-``ring_clk`` registers at 0.792 to 0.826 ns. With the derates of on-chip
-variation and over both corners, the clock latency report of that stage
-spans 1.338 to 4.639 ns for ``clk``.
+The summary of ``make final`` for the base revision counts the sinks by
+kind. At ss the ``clk`` registers lie at 3.956 to 4.262 ns (mean 4.064 ns)
+and its SRAM clock pins at 3.865 to 4.418 ns, and the ``ring_clk`` registers
+at 2.187 to 2.245 ns. At ff the ``clk`` registers lie at 1.429 to 1.549 ns
+(mean 1.484 ns) and the ``ring_clk`` registers at 0.792 to 0.826 ns. With
+the derates of on-chip variation and over both corners, the clock latency
+report of that stage spans 1.338 to 4.639 ns for ``clk``.
 
 What the timing models contain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,15 +285,15 @@ Power
 
 The block has met1 rails under the cell rows, met4 straps 1.6 um wide at a
 100 um pitch over the logic, and met5 straps 3.2 um wide at a 100 um pitch
-for each net across the die. The chip's grid must feed the block at both ends
-of every met5 strap on the west and east edges, which is where the sign-off
-IR-drop check fed it. There are 16 straps of each net. VPWR has its ends at y
-= 85.88 um and every 100 um up to 1585.88 um, and VGND at y = 35.88 um and
-every 100 um up to 1535.88 um, at x = 1.60 and 2395.80 um. That makes 32 feed
-points on VPWR and 32 on VGND at the edges, and the sign-off IR-drop check is
-fed at exactly these. A short VGND piece of met5 at y = 1575.90 um, from x =
-1134.32 to 1735.92 um, reaches neither edge and is fed through the grid of
-the block.
+for each net across the die. The grid of the chip must feed the block at
+both ends of each met5 strap on the west and east edges, which is where the
+sign-off IR-drop check fed it. There are 16 straps of each net. VPWR has its
+ends at y = 85.88 um and every 100 um up to 1585.88 um, and VGND at y =
+35.88 um and every 100 um up to 1535.88 um, at x = 1.60 and 2395.80 um. That
+makes 32 feed points on VPWR and 32 on VGND at the edges, and the sign-off
+IR-drop check is fed at these same points. A short VGND piece of met5 at y =
+1575.90 um, from x = 1134.32 to 1735.92 um, reaches neither edge and is fed
+through the grid of the block.
 
 Power and IR drop are estimates, because the SRAMs have typical views only
 and are taken at the specification's 4 mW each on top of what their Liberty
@@ -309,16 +310,17 @@ Idle, standard cells and clock tree         3.33 mW         3.82 mW         own 
 Idle over workload, standard cells          4.54%           4.71%           own check (limit 15%)
 ==========================================  ==============  ==============  ===================
 
-The limit on static IR drop is 3% per rail, so the block uses about a fifth
+The limit on static IR drop is 3% per rail, and the block uses about a fifth
 of it on each rail. The workload is the bench run at 132 hits per channel
 per 1000 cycles (133 in the final revision, with the restorer on). In idle
 (beam off, channels disabled, clocks running) only the timebase, the
-synchronizers, the handshake and the ring node run. The own check takes its
-activity from a zero-delay simulation of the routed netlist with every
+synchronizers, the handshake and the ring node run. Our check takes its
+activity from a zero-delay simulation of the routed netlist, with each
 register started from a defined value and no net unknown. It counts no
-glitches and leaves out the SRAMs. The sign-off power check's standard-cell
-figure for the base is 74.28 mW on the same workload, 1.2% above ours
-(``runs/idle-ratio.rst`` traces the difference).
+glitches and leaves out the SRAMs. The standard-cell figure of the sign-off
+power check for the base is 74.28 mW on the same workload, 1.2% above ours.
+The run record Idle ratio from defined register starts traces the
+difference.
 
 Test
 ----
@@ -326,10 +328,10 @@ Test
 Full scan uses eight chains, shifted at 20 MHz in shift mode. Chain *n* runs
 from ``scan_in[n]`` to ``scan_out[n]``. In the base revision the chains hold
 1479 or 1480 flops each, 11,835 in all, and in the final revision 1630 or
-1631, 13,047 in all. Our own check shifts a walking one through every chain
-of each routed netlist and saw each come out after exactly its length. A
-full load therefore takes 1480 cycles (74 us at 20 MHz), or 1631 in the
-final revision.
+1631, 13,047 in all. Our check shifts a walking one through each chain of
+each routed netlist and saw it come out after a number of cycles equal to
+the chain length. A full load therefore takes 1480 cycles (74 us at 20 MHz),
+or 1631 in the final revision.
 
 For shifting, the tester sets ``test_mode`` and ``scan_en`` high, holds
 ``rst_n`` and ``ring_rst_n`` high and pulses ``clk`` and ``ring_clk`` from one
@@ -351,11 +353,12 @@ Both revisions are signed off (runs whole4 and rwhole1). The final revision
 adds a baseline restorer to each channel and is laid out in the same
 outline, with the same pins, macro places and supply. The two revisions
 differ at the ports in nothing, and the sign-off run of the final revision
-found its pins, their order and the outline unchanged from the base's.
+found its pins, their order and the outline unchanged from the base
+revision.
 
 In the register map they differ only in the restorer's registers and in the
-revision field of ``ID``. Channel *N*'s registers are at ``0x0100 + 0x40 * N``
-plus the offset.
+revision field of ``ID``. The registers of channel *N* are at ``0x0100 +
+0x40 * N`` plus the offset.
 
 ==============================  ===================  ==============================
 Register                        Base revision        Final revision
@@ -369,13 +372,13 @@ Register                        Base revision        Final revision
 0x13 to 0x17                    NO_REGISTER          NO_REGISTER
 ==============================  ===================  ==============================
 
-With ``ENABLE`` at its reset value of 0 the final revision gives exactly the
-base revision's records, and a configuration written for the base revision
-gives the same results (specification, section Baseline restorer).
+With ``ENABLE`` at its reset value of 0 the final revision gives the same
+records as the base revision, and a configuration written for the base
+revision gives the same results (specification, section Baseline restorer).
 
 ``make final views`` rebuilds the base revision from the checkout into
 ``build/hawaiite_fex``. ``make restorer-final restorer-views`` rebuilds the
-final revision into ``build/hawaiite_fex_restorer``. It applies the
-restorer's patch to a copy of the sources there, synthesizes the copy and
-lays it out in the base revision's floorplan, which it reads back. Both
-write their hand-off views to a ``handoff`` folder in their build folder.
+final revision into ``build/hawaiite_fex_restorer``. It applies the restorer
+patch to a copy of the sources there, synthesizes the copy and lays it out
+in the base revision's floorplan, which it reads back. Both write their
+hand-off views to a ``handoff`` folder in their build folder.

@@ -1,9 +1,11 @@
 Interface
 =========
 
-This document gives everything that can be seen at the ports and registers of
-``hawaiite_fex``, enough to verify the block from. Where two requests can meet
-on one address or resource it states the outcome, or states that the order is
+``hawaiite_fex`` takes a 14-bit sample on each of its four channels every
+cycle, sends hit records on a valid/ready stream, and is configured and read
+through an 8-bit register ring. Its ports and registers are described here
+in enough detail to verify the block. Where two requests can meet on one
+address or resource, the outcome is given, or the order is stated to be
 free. The processing itself (filters, hit finder, separator) is defined bit
 for bit in the specification, section Processing.
 
@@ -11,8 +13,8 @@ Ports
 -----
 
 All core-side ports are timed against ``clk`` and all ring ports against
-``ring_clk``. Every input is captured in a register before it is used, and
-every output comes from a register.
+``ring_clk``. Each input is captured in a register before it is used, and
+each output comes from a register.
 
 =========================  =====  ===========  ===========================================
 Port                       Dir    Clock        Function
@@ -46,12 +48,12 @@ Hit stream
 ----------
 
 A record is transferred at a rising edge of ``clk`` at which both
-``hit_valid`` and ``hit_ready`` are high. Once ``hit_valid`` is high it stays
-high, with ``hit_data`` unchanged, until the record is taken. ``hit_valid``
-never depends on ``hit_ready`` in the same cycle, so the receiver may hold
-``hit_ready`` low for any time. Records then wait in the block's output FIFO
-and, once that fills, later records are dropped and counted (section Record
-loss). The sample inputs are never stalled.
+``hit_valid`` and ``hit_ready`` are high. Once ``hit_valid`` is high it
+stays high, with ``hit_data`` unchanged, until the record is taken. Because
+``hit_valid`` does not depend on ``hit_ready`` in the same cycle, the
+receiver may hold ``hit_ready`` low for any time. Records then wait in the
+output FIFO of the block and, once that fills, later records are dropped and
+counted (section Record loss). The sample inputs are never stalled.
 
 Hit record
 ~~~~~~~~~~
@@ -80,9 +82,9 @@ Record order
 ~~~~~~~~~~~~
 
 Records of one channel come from two sources. Singles (kind 0) and
-unseparated pile-ups (kind 3) come straight from the channel's hit finder.
-Separated pile-ups (kinds 1 and 2) come later, from the shared separator,
-always as an earlier record and then its later record. Within
+unseparated pile-ups (kind 3) come straight from the hit finder of the
+channel. Separated pile-ups (kinds 1 and 2) come later, from the shared
+separator, always as an earlier record and then its later record. Within
 each source the records of a channel leave in the order of their pulses. The
 order between the two sources, and between channels, is free.
 
@@ -91,11 +93,11 @@ Record loss
 
 A record is lost when the separator's event queue is full (the pile-up is
 dropped whole) or when the hit merge has no room for it. The loss is counted
-in the channel's ``CH_DROP_COUNT`` (a dropped pile-up counts two) and sets
-the ``lost`` bit of the next
-record of that channel that enters the hit merge. Losses never change other
-records, and the histogram still counts every record that the hit finder and
-separator produced, unless its own input is full (``CH_HIST_DROP``).
+in ``CH_DROP_COUNT`` of the channel (a dropped pile-up counts two) and sets
+the ``lost`` bit of the next record of that channel that enters the hit
+merge. Losses do not change other records, and the histogram still counts
+each record that the hit finder and separator produced, unless its input is
+full (``CH_HIST_DROP``).
 
 Revolution marker
 -----------------
@@ -112,21 +114,22 @@ and so on up to 131,071, where the index stops. After a core reset every
 sample has index 131,071 until the first marker. ``REV_COUNT`` counts the
 markers.
 
-A record's time counts from the newest marker at or before the pulse's
-crossing. It is 64 times the revolution index of the sample just before the
-crossing, plus the crossing's fraction of a sample in 1/64 (specification,
-section Hit finder). A pulse that crosses after a marker therefore counts
-from that marker, even when its event began before it, and the two pulses of
-a separated pile-up may count from different markers. The time travels with
-the record, so the wait in the separator's queue never changes it.
+The time of a record counts from the newest marker at or before the crossing
+of the pulse. It is 64 times the revolution index of the sample just before
+the crossing, plus the fraction of a sample at the crossing, in 1/64
+(specification, section Hit finder). A pulse that crosses after a marker
+therefore counts from that marker, even when its event began before it, and
+the two pulses of a separated pile-up may count from different markers. The
+time travels with the record, and a wait in the separator queue does not
+change it.
 
 Register ring
 -------------
 
-The register ring is an 8-bit daisy chain on ``ring_clk``. A frame is exactly
-eight bytes on eight consecutive cycles with ``ring_in_frame`` high, and
-frames are separated by at least one idle cycle. The ring master keeps at
-most one request outstanding on the whole ring and waits for its response.
+The register ring is an 8-bit daisy chain on ``ring_clk``. A frame is eight
+bytes on eight consecutive cycles with ``ring_in_frame`` high, and frames
+are separated by at least one idle cycle. The ring master keeps at most one
+request outstanding on the whole ring and waits for its response.
 
 ==========  =========================================================
 Byte        Request frame
@@ -139,8 +142,8 @@ Byte        Request frame
 
 A request with a hop count other than 0 is passed on with the count lowered
 by one. A response (command bit 7 set) is passed on unchanged. Passing on
-takes three cycles: a byte captured at edge *e* appears on ``ring_out`` from
-edge *e+2*. A request with hop count 0 is taken by this block, and its
+takes three cycles, and a byte captured at edge *e* appears on ``ring_out``
+from edge *e+2*. A request with hop count 0 is taken by this block, and its
 response leaves on ``ring_out`` once the access has finished and the pass-on
 path has been idle for a cycle.
 
@@ -167,9 +170,9 @@ A frame that ends before its eighth byte is dropped. A request with hop count
 without a response. When ``ring_out`` is idle both outputs are low.
 
 A ring access crosses into the core by a four-phase handshake, and takes
-about 1.5 us from the last request byte to the first response byte. The
-core serves it between its own work, so a histogram access waits for a cycle
-in which the histogram has no hit to count.
+about 1.5 us from the last request byte to the first response byte. The core
+serves it between its other work, and a histogram access therefore waits for
+a cycle in which the histogram has no hit to count.
 
 Register map
 ------------
@@ -232,40 +235,44 @@ these offsets and the revision in ``ID``.
 Histograms
 ~~~~~~~~~~
 
-Channel *N*'s histogram bin *b* (0 to 511) is at ``0x1000 + 0x200 * N + b``.
-A read returns the bin's count. With ``CTRL.HIST_READ_CLEAR`` set, the read
-also clears the bin in the same slot, so no hit is lost between the read and
-the clear. A write sets the bin to the written value. A record's bin is its
-time shifted right by ``HIST_CFG.SHIFT``, limited to 511.
+Bin *b* (0 to 511) of the histogram of channel *N* is at ``0x1000 + 0x200 *
+N + b``. A read returns the count of the bin. With ``CTRL.HIST_READ_CLEAR``
+set, the read also clears the bin in the same slot, which avoids losing a
+hit between the read and the clear. A write sets the bin to the written
+value. The bin of a record is its time shifted right by ``HIST_CFG.SHIFT``,
+limited to 511.
 
-When a ring access and a hit meet on one bin, the two are served one after the
-other in some order, and the order is free. A read returns the count with or
-without that hit. A read that clears either returns the hit in its count or
-leaves it in the bin. A write either replaces the count including the hit or
-is followed by the hit's increment. No hit is counted twice or lost.
+When a ring access and a hit meet on one bin, the two are served one after
+the other in some order, and the order is free. A read returns the count
+with or without that hit. A read that clears either returns the hit in its
+count or leaves it in the bin. A write either replaces the count including
+the hit or is followed by the increment for the hit. No hit is counted twice
+or lost.
 
 Channel enable
 ~~~~~~~~~~~~~~
 
-A write that clears a channel's ``CH_EN`` bit stops the channel at once. A hit
-whose record or event is not presented while the bit is still set is
-discarded, and the histogram and the hit stream never see it, although
-``CH_HIT_COUNT`` may have counted it (specification, section Processing,
-gives both cycles). A record that has left is delivered as usual. A write that sets
-the bit again starts the channel with a cleared hit finder, which takes no
-hit in its first 16 samples (specification, section Processing), so nothing
-from before the write is ever completed or sent afterwards.
+A write that clears the ``CH_EN`` bit of a channel stops the channel at
+once. A hit whose record or event is not presented while the bit is still
+set is discarded, and the histogram and the hit stream do not see it,
+although ``CH_HIT_COUNT`` may have counted it (specification, section
+Processing, gives both cycles). A record that has left is delivered as
+usual. A write that sets the bit again starts the channel with a cleared hit
+finder, which takes no hit in its first 16 samples (specification, section
+Processing). Nothing from before the write is therefore completed or sent
+afterwards.
 
 Template table
 ~~~~~~~~~~~~~~
 
-The separator's pulse template has 512 signed 16-bit points, stored two to a
-word at ``0x2000`` to ``0x20FF`` (specification, section Template). It is
-read and written through the ring only while ``CTRL.SEP_EN`` is 0. An access
-while the separator is enabled is answered REFUSED and changes nothing.
-While the separator still drains its queue after ``SEP_EN`` is cleared, an
-access waits up to 4 core cycles (50 ns) for the template RAM. Its response
-then leaves at most one ring cycle later than with the separator idle.
+The pulse template of the separator has 512 signed 16-bit points, stored two
+to a word at ``0x2000`` to ``0x20FF`` (specification, section Template). It
+is read and written through the ring only while ``CTRL.SEP_EN`` is 0. An
+access while the separator is enabled is answered REFUSED and changes
+nothing. While the separator still drains its queue after ``SEP_EN`` is
+cleared, an access waits up to 4 core cycles (50 ns) for the template RAM.
+Its response then leaves at most one ring cycle later than with the
+separator idle.
 
 Resets
 ------
@@ -276,14 +283,14 @@ edge of its clock after the reset pin rises, and its ports accept transfers
 from the next edge on. With ``test_mode`` high the raw reset pins reach the
 flops directly.
 
-``rst_n`` alone resets the core. Every register returns to its default, so
-every channel and the separator are disabled. Records in flight are lost and
-``hit_valid`` is low from the assertion on. Samples are ignored. The SRAM
-contents (histograms, windows and template) are kept. The ring keeps running:
-a request that reaches the core while it is in reset is answered
-CORE_IN_RESET. An access that the core had started when the reset came is
-also answered CORE_IN_RESET, and a write that it made may or may not have
-reached an SRAM.
+``rst_n`` alone resets the core. All registers return to their defaults,
+which disables the channels and the separator. Records in flight are lost
+and ``hit_valid`` is low from the assertion on. Samples are ignored. The
+SRAM contents (histograms, windows and template) are kept. The ring keeps
+running, and a request that reaches the core while it is in reset is
+answered CORE_IN_RESET. An access that the core had started when the reset
+came is also answered CORE_IN_RESET, and a write that it made may or may not
+have reached an SRAM.
 
 ``ring_rst_n`` alone resets the ring node. ``ring_out`` goes idle at once and
 a frame that was being received or sent is dropped. An access already handed
@@ -291,6 +298,6 @@ to the core completes there, and its response is lost. The core is not
 affected.
 
 After either reset the handshake between the two domains starts clean. Each
-side waits until it sees the other side idle before it starts a transfer, so
-a response from before the reset is never taken as the answer to a new
+side waits until it sees the other side idle before it starts a transfer. A
+response from before the reset is therefore not taken as the answer to a new
 request.

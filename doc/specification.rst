@@ -2,22 +2,21 @@ hawaiite-fex specification
 ==========================
 
 hawaiite-fex is the processing core of a four-channel calorimeter digitizer
-in sky130hd. Each channel takes a 14-bit sample of its crystal's shaped
-signal on every cycle of the 80 MHz ADC clock, subtracts a tracked baseline,
-removes the preamplifier's tail with a pole-zero filter and sharpens the
-pulses with a symmetric FIR. A hit finder then forms each pulse's amplitude,
-integral and constant-fraction time. Pulses whose integral is too large for
-their amplitude are piled up, and a shared separator splits them into two
-pulses as the PANDA calorimeter front end does (Tambave et al., "Pulse
+in sky130hd. Each channel takes a 14-bit sample of the shaped signal of its
+crystal on each cycle of the 80 MHz ADC clock, subtracts a tracked baseline,
+removes the preamplifier tail with a pole-zero filter and sharpens the
+pulses with a symmetric FIR. A hit finder then forms the amplitude, integral
+and constant-fraction time of each pulse. Pulses whose integral is too large
+for their amplitude are piled up, and a shared separator splits them into
+two pulses as the PANDA calorimeter front end does (Tambave et al., "Pulse
 pile-up recovery for the front-end electronics of the PANDA Electromagnetic
-Calorimeter", section 3). Every record leaves on a 64-bit valid/ready stream
-and is also binned, against the storage ring's revolution marker, in the
-channel's histogram. Configuration and histogram readout use an 8-bit
-register ring on its own 20 MHz clock.
+Calorimeter", section 3). Each record leaves on a 64-bit valid/ready stream
+and is also binned, against the revolution marker of the storage ring, in
+the histogram of its channel. Configuration and histogram readout use an
+8-bit register ring on a separate 20 MHz clock.
 
-What is seen at the ports and registers is in the interface document. This
-document defines the processing bit for bit, the units and their interfaces,
-the clocks and crossings, and the floorplan, power and test plans.
+The behaviour at the ports and registers is described in the interface
+document.
 
 Throughput
 ----------
@@ -28,35 +27,35 @@ piled up, in all four channels at once. Pile-ups then reach the separator at
 4 x 1/8 x 1/8 = 1/16 per cycle on average, but they bunch, since all four
 channels can pile up in one cycle. The separator therefore finishes an event
 in at most 8 cycles at its largest pass count, and its shared queue holds 16
-events. At the workload's rate a queue of 10 already lost no event in a
+events. At the workload rate a queue of 10 already lost no event in a
 random-arrival study, with a longest wait of about 75 cycles, far inside the
-window buffer's 512 samples.
+512 samples of the window buffer.
 
-A full queue or a full output FIFO never stalls the sample path. The record
-is dropped, counted and flagged on the channel's next record.
+A full queue or a full output FIFO does not stall the sample path. The
+record is dropped, counted and flagged on the next record of the channel.
 
 Processing
 ----------
 
-Every quantity below is an integer. Samples are numbered by the input
-sample they come from: *d[n]*, *y[n]* and *f[n]* are computed from *x[n]*
-and earlier samples, and carry the revolution index of *x[n]*, so the FIR's
-own delay shows in the times while register latency does not. ``>>`` is an arithmetic shift right
-(rounding toward minus infinity), and ``sat_n(v)`` limits *v* to the range of
-an *n*-bit two's-complement number. The Python reference model in
-``model/`` implements exactly these rules.
+Every quantity below is an integer. Samples are numbered by the input sample
+they come from: *d[n]*, *y[n]* and *f[n]* are computed from *x[n]* and
+earlier samples, and carry the revolution index of *x[n]*. The delay of the
+FIR therefore shows in the times, and register latency does not. ``>>`` is
+an arithmetic shift right (rounding toward minus infinity), and ``sat_n(v)``
+limits *v* to the range of an *n*-bit two's-complement number. The Python
+reference model in ``model/`` implements these rules bit for bit.
 
 A channel processes the samples taken while its ``CH_EN`` bit is set. While
-it is cleared, the channel's clock is stopped and the filters hold their
-state. Clearing ``CH_EN`` abandons the hit in progress. The record or event of a
-hit that starts at *f[n]* is presented in the cycle that follows the capture
-of *x[n+23]*, and it is sent only if ``CH_EN`` is still set in that cycle,
-that is, if the channel also takes *x[n+24]*. Otherwise the hit is
-discarded. ``CH_HIT_COUNT`` counts the hit in the cycle that follows the
+it is cleared, the clock of the channel is stopped and the filters hold
+their state. Clearing ``CH_EN`` abandons the hit in progress. The record or
+event of a hit that starts at *f[n]* is presented in the cycle that follows
+the capture of *x[n+23]*, and it is sent only if ``CH_EN`` is still set in
+that cycle, that is, if the channel also takes *x[n+24]*. Otherwise the hit
+is discarded. ``CH_HIT_COUNT`` counts the hit in the cycle that follows the
 capture of *x[n+8]*, again only if ``CH_EN`` is still set in that cycle. A
-discarded hit has therefore been counted if the channel took *x[n+9]*.
-We never keep a stopped record that the histogram would take again and
-again, or finish a hit with samples from after the next enable. Setting
+discarded hit has therefore been counted if the channel took *x[n+9]*. This
+keeps the histogram from taking a stopped record again and again, and keeps
+a hit from being finished with samples from after the next enable. Setting
 ``CH_EN`` clears the hit finder, and it ignores the first 16 samples while
 the pipeline refills.
 
@@ -72,31 +71,32 @@ to 0). For each sample *x*::
     d = x - (B >> 6)             (15-bit signed)
 
 The update of *B* uses the value before the sample, and *d* uses *B* after
-it. Pulses are positive, so the tracker rises slowly (``UP_SHIFT``, default
-8) and falls quickly (``DOWN_SHIFT``, default 2). On a constant input it
-settles to a fixed value less than 2^UP_SHIFT / 64 counts below the input,
-so its state after a long baseline does not depend on when the channel was
-enabled. The tracker follows the sum of overlapping preamplifier tails at a
-high hit rate, so at the full rate ``UP_SHIFT`` is set near its top (15). ``B`` stays in
-0 to 64 x 16383.
+it. Because pulses are positive, the tracker rises slowly (``UP_SHIFT``,
+default 8) and falls quickly (``DOWN_SHIFT``, default 2). On a constant
+input it settles to a fixed value less than 2^UP_SHIFT / 64 counts below the
+input. Its state after a long baseline therefore does not depend on when the
+channel was enabled. At a high hit rate the tracker follows the sum of
+overlapping preamplifier tails, and at the full rate ``UP_SHIFT`` is set
+near its top (15). ``B`` stays in 0 to 64 x 16383.
 
 Baseline restorer
 ~~~~~~~~~~~~~~~~~
 
 The final revision adds a baseline restorer between the tracker and the
-pole-zero filter. It keeps an exponential average *R* of pulse-free values of
-*d* and subtracts it, so the pole-zero filter takes *z* in place of *d*. The
-base revision has no restorer and takes *z* = *d*.
+pole-zero filter. It keeps an exponential average *R* of pulse-free values
+of *d* and subtracts it, and the pole-zero filter takes the result *z* in
+place of *d*. The base revision has no restorer and takes *z* = *d*.
 
-The tracker follows the lower edge of the input, so at a high hit rate it
-sits below the true baseline by the overlapping tails and by up to
-2^UP_SHIFT / 64 counts of its own. The restorer averages what is left,
-without the pulses. Because the hit finder only knows that a pulse has
-started several samples after the pulse reached the restorer, the average
-takes a copy of *d* delayed by 16 samples. A hit that starts at *f[n]* (as
-the hit finder defines it) then keeps *d[n-8]* to *d[n+HOLDOFF-1]* out of the
-average, which covers the FIR's delay and the pulse's rise ahead of the
-crossing and ``HOLDOFF`` samples of its tail after it.
+The tracker follows the lower edge of the input. At a high hit rate it
+therefore sits below the true baseline by the overlapping tails and by its
+settling offset of up to 2^UP_SHIFT / 64 counts. The restorer averages what
+is left, without the pulses. Because the hit finder only knows that a pulse
+has started several samples after the pulse reached the restorer, the
+average takes a copy of *d* delayed by 16 samples. A hit that starts at
+*f[n]* (as the hit finder defines it) then keeps *d[n-8]* to
+*d[n+HOLDOFF-1]* out of the average, which covers the FIR's delay and the
+pulse's rise ahead of the crossing and ``HOLDOFF`` samples of its tail after
+it.
 
 *R* is 24 bits, signed, in 1/256 count, and the hold-off count *H* is 11
 bits. Both reset to 0, and so does the delay line. For each sample *n*, in
@@ -111,45 +111,45 @@ this order::
     z[n] = d[n]                              otherwise
 
 ``ENABLE``, ``SHIFT`` (0 to 15, default 6) and ``HOLDOFF`` (0 to 1023,
-default 32) are fields of ``CH_RESTORE`` and ``CH_RESTORE_HOLD``. *R*
-stays within 256 times the range of *d*. On a constant *d* = *b* it settles
-with 0 <= 256 *b* - *R* < 2^SHIFT, so *z* settles at 0 or 1, or at up to
-2^(SHIFT-8) when ``SHIFT`` is above 8. A hit that starts while the count still runs reloads
-it. A hit that the finder does not take (it is not armed, for example in the
-first 16 samples after ``CH_EN`` is set) holds nothing off. For a hit that
-starts within the last 8 samples before ``CH_EN`` is cleared, whether its
-hold-off is loaded is left open.
+default 32) are fields of ``CH_RESTORE`` and ``CH_RESTORE_HOLD``. *R* stays
+within 256 times the range of *d*. On a constant *d* = *b* it settles with
+0 <= 256 *b* - *R* < 2^SHIFT, and *z* then settles at 0 or 1, or at up to
+2^(SHIFT-8) when ``SHIFT`` is above 8. A hit that starts while the count
+still runs reloads it. A hit that the finder does not take (it is not armed,
+for example in the first 16 samples after ``CH_EN`` is set) holds nothing
+off. For a hit that starts within the last 8 samples before ``CH_EN`` is
+cleared, whether its hold-off is loaded is left open.
 
-With ``ENABLE`` cleared the restorer changes nothing, so the final revision
-then gives exactly the base revision's records, times included. *R* is
-cleared at every sample taken with ``ENABLE`` cleared, so setting it after
-such a sample starts the average from 0. A write to either register
-takes effect at one sample between the write's arrival at the core and its
-answer, which sample is not fixed. A new ``SHIFT`` or ``HOLDOFF`` leaves *R*
-and *H* as they are, so a running count ends at its old length. Like the filters, the restorer holds
-its state while ``CH_EN`` is cleared.
+With ``ENABLE`` cleared the restorer changes nothing, and the final revision
+gives the same records as the base revision, times included. *R* is cleared
+at each sample taken with ``ENABLE`` cleared, and setting ``ENABLE`` after
+such a sample starts the average from 0. A write to either register takes
+effect at a sample between the arrival of the write at the core and its
+answer. Which sample is not fixed. A new ``SHIFT`` or ``HOLDOFF`` leaves *R*
+and *H* as they are, and a running count ends at its old length. Like the
+filters, the restorer holds its state while ``CH_EN`` is cleared.
 
-The restorer adds no latency, so every cycle that this document and the
-interface give holds for both revisions, and the times against the marker
-are unchanged. Its output register stands beside the tracker's and takes
-*x* - (*B* >> 6) - (*R* >> 8) directly, from its own copy of the input
-register. *R* and *H* are updated for sample *n* one cycle before *z[n]* is
-registered, in a stage of their own, which is the cycle in which the
-finder's start of *f[n-8]* and the delay line's *d[n-16]* are both ready.
+The restorer adds no latency. Each cycle given in this document and in the
+interface document holds for both revisions, and the times against the
+marker are unchanged. The output register of the restorer stands beside that
+of the tracker and takes *x* - (*B* >> 6) - (*R* >> 8) directly, from a
+separate copy of the input register. *R* and *H* are updated for sample *n*
+in a separate stage, one cycle before *z[n]* is registered. In that cycle
+the hit start at *f[n-8]* and the delayed sample *d[n-16]* are both ready.
 Neither enters the pole-zero recursion, which still starts at its registered
-input. We took this over a plain stage after the tracker because that stage
-moves the enable boundary above by one sample, so a disabled restorer would
-no longer give the base revision's outcome in every case.
+input. We chose this over a plain stage after the tracker, because such a
+stage moves the enable boundary above by one sample. A disabled restorer
+would then no longer give the outcome of the base revision in all cases.
 
 For example, with ``SHIFT`` = 6 and no pulses, a step of 40 counts in *d*
 reaches the average 16 samples later, and *z* is back within 1 count of 0
 257 samples after the step (about 16 + 64 x ln 40).
 
-Small ``SHIFT`` values follow the preamplifier's tail once the hold-off has
+Small ``SHIFT`` values follow the preamplifier tail once the hold-off has
 ended, and each change of *R* >> 8 is a step in *z* that the pole-zero
-filter turns into a spike. With the workload's filters, ``SHIFT`` 2 and
+filter turns into a spike. With the workload filters, ``SHIFT`` 2 and
 ``HOLDOFF`` 16 start false hits after a pulse, and ``SHIFT`` 4 and above
-start none, so the workload uses 4 to 8.
+start none. The workload therefore uses 4 to 8.
 
 Pole-zero filter
 ~~~~~~~~~~~~~~~~
@@ -159,15 +159,16 @@ Pole-zero filter
     p[n] = z[n] - ((c * z[n-1]) >> 10)            (17-bit signed)
     y[n] = sat_18(((a * y[n-1]) >> 10) + p[n])     (18-bit signed, reset 0)
 
-*c* (``CH_PZ_C``) cancels the preamplifier's decay and *a* (``CH_PZ_A``) sets
-the new pole, both unsigned in 1/1024. The recursion closes in one cycle, so
-*a* is recoded into radix-4 Booth digits when it is written, and *p* is
-formed a cycle earlier. Each digit's negation bit sits in a free low bit of
-the next partial product. Folding them into *p* would save nothing and is
-wrong for one sample after *a* is written, which can leave *y* off by one for
-good, since *y* = -1 is a fixed point of the recursion.
-For example with *c* = 1014 a preamplifier tail decaying by 0.99 a sample
-becomes a single-sample step followed by *a*'s own decay.
+*c* (``CH_PZ_C``) cancels the decay of the preamplifier and *a*
+(``CH_PZ_A``) sets the new pole, both unsigned in 1/1024. Because the
+recursion closes in one cycle, *a* is recoded into radix-4 Booth digits when
+it is written, and *p* is formed a cycle earlier. The negation bit of each
+digit sits in a free low bit of the next partial product. Folding them into
+*p* would save nothing and is wrong for one sample after *a* is written.
+That error can leave *y* off by one for good, because *y* = -1 is a fixed
+point of the recursion. For example, with *c* = 1014 a preamplifier tail
+decaying by 0.99 a sample becomes a single-sample step followed by the decay
+that *a* sets.
 
 FIR
 ~~~
@@ -185,10 +186,11 @@ delayed by *M* - 1 samples.
 Hit finder
 ~~~~~~~~~~
 
-A hit starts at sample *n* when ``f[n] > THRESHOLD``, ``f[n-1] <= THRESHOLD``
-and the finder is armed. It is armed 16 samples after the channel is enabled
-and again 8 samples after each hit starts, so a hit covers exactly the eight
-samples *n* to *n+7*. The finder works on the nine event samples::
+A hit starts at sample *n* when ``f[n] > THRESHOLD``, ``f[n-1] <=
+THRESHOLD`` and the finder is armed. It is armed 16 samples after the
+channel is enabled and again 8 samples after each hit starts, and a hit
+therefore covers the eight samples *n* to *n+7*. The finder works on the
+nine event samples::
 
     s[i] = f[n - 1 + i]        for i = 0 to 8
 
@@ -210,10 +212,10 @@ The hit is a pile-up when 16 *I* > (K + KTOL) *A*, with K and KTOL from
 ``CH_PILEUP``. This follows the reference's test on the ratio of integral to
 amplitude, which for a stable single pulse is the constant *k* = K / 16.
 
-The record's time counts from the newest revolution marker at or before the
-pulse's crossing. With *r[i]* the revolution index of *s[i]* (the interface
-document, section Revolution marker) and *j* = *t* div 64, the sample just
-before the crossing, the time is::
+The time of a record counts from the newest revolution marker at or before
+the crossing of the pulse. With *r[i]* the revolution index of *s[i]* (the
+interface document, section Revolution marker) and *j* = *t* div 64, the
+sample just before the crossing, the time is::
 
     T(t) = 64 * r[j] + (t mod 64)
 
@@ -228,21 +230,21 @@ when ``SEP_EN`` is set, and otherwise leaves as kind 3 with the same fields.
 Window buffer
 ~~~~~~~~~~~~~
 
-The filtered samples *f* are written into the channel's 256 x 32 window RAM,
-two to a word (even sample index in bits 15:0), one word every second
-sample. The sample index counts modulo 512, so the RAM holds the last 512
-samples. An event leaves the hit finder only after every one of its nine
-samples has been written, and the separator reads them within at most about
-140 cycles, so no sample is overwritten before it is read.
+The filtered samples *f* are written into the 256 x 32 window RAM of the
+channel, two to a word (even sample index in bits 15:0), one word every
+second sample. The sample index counts modulo 512, so the RAM holds the last
+512 samples. An event leaves the hit finder only after all nine of its
+samples have been written. The separator reads them within at most about
+140 cycles, and no sample is therefore overwritten before it is read.
 
 Template
 ~~~~~~~~
 
 The template is the shape of a single filtered pulse of amplitude 16384,
 sampled every 1/64 sample from one sample before its CFD crossing to seven
-after. Point *m* (0 to 511) is the value at 1/64 (*m* - 64) sample after
-the crossing. The RAM keeps the points that the separator needs together:
-word ``4 * phase + pair`` holds point ``64 * (2 * pair) + phase`` in bits 15:0
+after. Point *m* (0 to 511) is the value at 1/64 (*m* - 64) sample after the
+crossing. The RAM keeps the points that the separator needs together. Word
+``4 * phase + pair`` holds point ``64 * (2 * pair) + phase`` in bits 15:0
 and point ``64 * (2 * pair + 1) + phase`` in bits 31:16, for phase 0 to 63
 and pair 0 to 3. The value of a pulse of amplitude *A* whose crossing is at
 *t* (1/64 sample from *s[0]*) at event sample *i* is then::
@@ -250,19 +252,19 @@ and pair 0 to 3. The value of a pulse of amplitude *A* whose crossing is at
     P(A, t, i) = (A * T(64 i + 64 - t)) >> 14,   with T(m) = 0 outside 0 to 511
 
 The ring reads and writes the template on port 0 while ``SEP_EN`` is
-cleared. A separator that is still draining its queue reads each event's
-four words there in the first 4 of the event's 8 cycles and leaves the other
-4 to the ring. A ring access therefore waits at most 4 cycles for the port.
+cleared. A separator that is still draining its queue reads the four words
+of each event there in the first 4 of the 8 cycles of the event and leaves
+the other 4 to the ring. A ring access therefore waits at most 4 cycles for
+the port.
 
 Separator
 ~~~~~~~~~
 
 An event carries the channel, the window index of *s[0]*, *A*, *A1*, *t1*,
 *I*, the revolution index of *s[0]* and the samples *s[1]* to *s[7]* that
-start a revolution. The separator reads the nine samples
-*s* back from the channel's window and computes, with
-``Q = (I * KINV) >> 12`` (the integral in units of a single pulse's
-amplitude, since KINV = 4096 / *k*)::
+start a revolution. The separator reads the nine samples *s* back from the
+channel's window and computes, with ``Q = (I * KINV) >> 12`` (the integral
+in units of the amplitude of a single pulse, since KINV = 4096 / *k*)::
 
     pass 1:  A2 = min(65535, max(0, Q - A1))
              r[i] = s[i] - P(A1, t1, i)                for i = 0 to 8
@@ -272,45 +274,46 @@ amplitude, since KINV = 4096 / *k*)::
              t1 = CFD(q, A1 >> 1), unchanged if no crossing
              A2 = min(65535, max(0, Q - A1))
 
-Pass 2 runs when ``SEP_CFG.TWO_PASS`` is set, so the largest pass count is
-two. Clearing ``SEP_EN`` stops new events from entering the queue, and the
-events already queued are finished and leave as separated records. The earlier pulse leaves as kind 1 with amplitude *A1*, integral
-*I1* = min(*I*, (*A1* K) >> 4) and time *t1*, and the later one as kind 2
-with *A2*, *I* - *I1* and *t2*, both times given by *T* as for a single hit,
-so a later pulse after a marker counts from that marker. The products are exact, so *r* and *q*
-need 19 bits.
+Pass 2 runs when ``SEP_CFG.TWO_PASS`` is set, and the largest pass count is
+therefore two. The earlier pulse leaves as kind 1 with amplitude *A1*,
+integral *I1* = min(*I*, (*A1* K) >> 4) and time *t1*, and the later one as
+kind 2 with *A2*, *I* - *I1* and *t2*. Both times are given by *T* as for a
+single hit, and a later pulse after a marker counts from that marker.
+Because the products are exact, *r* and *q* need 19 bits. Clearing
+``SEP_EN`` stops new events from entering the queue, and the events already
+queued are finished and leave as separated records.
 
-This is the reference's energy recovery, *A2* = *I* / *k* - *A1*, with the
-earlier pulse removed by its template rather than the trailing-edge filter, so
-that the later pulse can be timed on the residual. The reference reports
-recovery down to a pulse distance equal to the rise time, and so the event
-is limited to the hit's eight samples.
+This is the energy recovery of the reference (*A2* = *I* / *k* - *A1*), with
+the earlier pulse removed by its template rather than the trailing-edge
+filter, so that the later pulse can be timed on the residual. The reference
+reports recovery down to a pulse distance equal to the rise time, and the
+event is therefore limited to the eight samples of the hit.
 
 Histogram
 ~~~~~~~~~
 
-Each record of a channel, from its hit finder or from the separator, adds one
-to bin min(511, *time* >> ``SHIFT``) of that channel's 512 x 32 histogram.
-A count wraps at 2^32. The update is a read in one cycle and a write of the
-incremented count in the next, both on port 0. The SRAM's read data arrives
-after the falling edge, so the increment and the write-data setup share the
-second half of the cycle. The next read of the port comes after the write,
-so a second hit to the same bin reads the new count, and two hits to one bin
-are both in the RAM within four cycles of the first. A bypass around the RAM
-is not needed for this, because no read can meet a pending write on one
-port. Ring accesses use the cycles in which no record waits. Each channel's
-histogram has an input FIFO of 4 records, and a record that finds it full is
-counted in ``CH_HIST_DROP``.
+Each record of a channel, from its hit finder or from the separator, adds
+one to bin min(511, *time* >> ``SHIFT``) of the 512 x 32 histogram of that
+channel. A count wraps at 2^32. The update is a read in one cycle and a
+write of the incremented count in the next, both on port 0. Because the read
+data of the SRAM arrives after the falling edge, the increment and the
+write-data setup share the second half of the cycle. The next read of the
+port comes after the write. A second hit to the same bin therefore reads the
+new count, and two hits to one bin are both in the RAM within four cycles of
+the first. A bypass around the RAM is not needed for this, because no read
+can meet a pending write on one port. Ring accesses use the cycles in which
+no record waits. The histogram of each channel has an input FIFO of 4
+records, and a record that finds it full is counted in ``CH_HIST_DROP``.
 
 Hit merge
 ~~~~~~~~~
 
-The merge has an input FIFO of 4 records for each channel's hit finder and
-one of 8 for the separator, a round-robin arbiter that moves one record a
-cycle into a 16-record output FIFO, and a skid buffer at the port, so that
+The merge has an input FIFO of 4 records for the hit finder of each channel
+and one of 8 for the separator, a round-robin arbiter that moves one record
+a cycle into a 16-record output FIFO, and a skid buffer at the port, so that
 ``hit_ready`` reaches only one register. A record that finds its input FIFO
 full is dropped. The merge keeps a lost flag for each channel, sets it on
-every drop of that channel's records (here or at the separator's queue) and
+each drop of a record of that channel (here or at the separator queue) and
 copies it into the next record of that channel that enters an input FIFO.
 
 Units
@@ -369,10 +372,10 @@ FIR_TAPS  Cells   Registers  Clock gates
 7         62,312  12,217     19
 ========  ======  =========  ===========
 
-``FIR_TAPS`` is therefore 3, the value nearest the plan, and the block stands
-about 55% over its planned size. Two taps move only about 2,000 cells, so the
-tap count cannot close the gap. A synthesis that keeps the hierarchy shows
-where the cells are (3 taps):
+``FIR_TAPS`` is therefore 3, the value nearest the plan, and the block
+stands about 55% over its planned size. Because two taps move only about
+2,000 cells, the tap count cannot close the gap. A synthesis that keeps the
+hierarchy shows where the cells are (3 taps):
 
 ========================  ===========  ===========  =============
 Unit                      Cells        Registers    Planned cells
@@ -390,21 +393,21 @@ others                    about 1,000  about 270    2,200
 
 The separator holds a 16-event queue (1,181 flops) and five pipeline stages
 that each keep an event's nine samples, and its multipliers are 16 x 16. The
-merge's buffers hold 41 records of 64 bits. Flops with an enable pin are
-barred in synthesis, because their scan versions are slow, so every held
-register costs a multiplexer. None of this is padding, and no function was
-cut to reach the plan's figure.
+buffers of the merge hold 41 records of 64 bits. Flops with an enable pin
+are barred in synthesis because their scan versions are slow, and each held
+register therefore costs a multiplexer. None of this is padding, and no
+function was cut to reach the plan's figure.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ``ad94170``, with ``FIR_TAPS`` = 3 and 58,480
-cells after synthesis (11,835 registers). The freeze fixes the outline: a die
-of 2397.40 x 1598.48 um and a core of 2377.28 x 1577.60 um at (10.12, 10.88),
-with the pins and macro places of section Floorplan, at a placed utilization
-of 43.09% as the floorplan counts it (``make check-floorplan``). A later RTL
-change needs a reason from a report, a review or a failing test, and the
-final revision must fit this outline and these pins.
+cells after synthesis (11,835 registers). The freeze fixes the outline, with
+a die of 2397.40 x 1598.48 um, a core of 2377.28 x 1577.60 um at (10.12,
+10.88) and the pins and macro places of section Floorplan. The placed
+utilization is 43.09% as the floorplan counts it (``make check-floorplan``).
+A later RTL change needs a reason from a report, a review or a failing test,
+and the final revision must fit this outline and these pins.
 
 The final revision is the frozen RTL with the patch in ``eco/`` applied to a
 copy (``make restorer-src``). It synthesizes to 61,979 cells (13,047
@@ -419,11 +422,11 @@ Wrappers
 ``test_mode``, ``cs0``, ``we0``, ``address0``, ``write_data0[31:0]``,
 ``read_data0[31:0]``, ``cs1``, ``address1`` and ``read_data1[31:0]``, with
 active-high selects. Both macro clocks are ``clk``. ``wmask0`` is tied high,
-because every write is a whole word. In test mode both chip selects are held
+because each write is a whole word. In test mode both chip selects are held
 inactive. Read data is valid after the falling edge of the cycle after the
 address was presented and stays until the next rising edge plus the hold
-time, so a user registers it at that edge or uses it in the half cycle
-before it.
+time. A user therefore registers it at that edge or uses it in the half
+cycle before it.
 
 ``fex_clock_gate`` has ``clk``, ``enable``, ``scan_en`` and ``gated_clk``.
 ``fex_sync`` has ``clk``, ``data_in`` and ``data_out``, two flops without
@@ -484,8 +487,8 @@ The revolution index is kept inside the channel. ``fex_timebase`` raises
 ``rev_start`` in the cycle that ends at the edge which captures index 0, and
 the channel starts a 17-bit count there, saturating at 131,071 and reset to
 131,071. The hit finder uses the count as delayed to the event's sample
-*s[0]*, and ``rev_start`` as delayed along the samples for the marks, so the
-fixed pipeline latency never shows in a time.
+*s[0]*, and ``rev_start`` as delayed along the samples for the marks. The
+fixed pipeline latency therefore does not show in any time.
 
 ``fex_histogram`` (inside the channel): ``test_mode``, ``shift[3:0]``,
 ``read_clear``, ``direct_valid``, ``direct_time[22:0]``, ``sep_valid``,
@@ -524,17 +527,17 @@ synchronizer): the ring ports, and the handshake ``request``,
 ``response_outcome[1:0]``, ``response_read_data[31:0]`` (held, no reset) from
 it.
 
-``fex_regs``: the handshake's other side, every configuration output above,
-the counters' event pulses (``hit_found``, ``hist_dropped``,
-``event_dropped``, ``record_dropped``), ``baseline_value`` and the
-``busy`` outputs, the channels' histogram access ports as ``[3:0]`` arrays
-and the separator's template access port.
+``fex_regs``: the other side of the handshake, all configuration outputs
+above, the counters' event pulses (``hit_found``, ``hist_dropped``,
+``event_dropped``, ``record_dropped``), ``baseline_value`` and the ``busy``
+outputs, the channels' histogram access ports as ``[3:0]`` arrays and the
+separator's template access port.
 
 Clocks, resets and crossings
 ----------------------------
 
 ``clk`` drives everything but the ring node. ``ring_clk`` and ``rev_marker``
-are asynchronous to it, so every crossing goes through ``fex_sync``.
+are asynchronous to it, and each crossing goes through ``fex_sync``.
 
 =========================================  ===============================================
 Crossing                                   Scheme
@@ -553,14 +556,14 @@ response once, when its synchronized acknowledge first rises, and drops
 ``request``. The core then drops ``acknowledge``. Each side starts a
 transfer only when it sees the other side low.
 
-The held fields have no reset and change only when a transfer starts, so a
-reset of either side never changes data that the other side is about to
-capture. A level handshake is used rather than a toggle, because a toggle
-makes a spurious request when one side alone is reset. The core's side of
-the handshake is not reset by the core reset. It keeps answering while the
-core is in reset, with the outcome CORE_IN_RESET, so the ring node never
-relies on a copy of the other domain's reset. Its flops start unknown at
-power-up and settle within three cycles, because the request is low while
+The held fields have no reset and change only when a transfer starts. A
+reset of either side therefore cannot change data that the other side is
+about to capture. A level handshake is used rather than a toggle, because a
+toggle makes a spurious request when one side alone is reset. The core side
+of the handshake is not reset by the core reset. It keeps answering while
+the core is in reset, with the outcome CORE_IN_RESET, and the ring node does
+not rely on a copy of the reset of the other domain. Its flops start unknown
+at power-up and settle within three cycles, because the request is low while
 the ring is in reset.
 
 Timing budgets
@@ -571,22 +574,22 @@ and hold is checked at ff_n40C_1v95 with 50 ps. Of the 12.5 ns period, about
 11.3 ns remain for clock-to-output, logic and setup.
 
 - Pole-zero loop: the Booth select, about three carry-save levels, one fast
-  adder and the saturation, about 9 ns. The restorer's update (a subtraction,
-  a shift by ``SHIFT`` and an addition) closes in one cycle of its own and
-  never enters this loop.
-- Histogram: about 5 ns from the SRAM's read data to its write-data setup,
-  so the controller sits at its macro's pins.
+  adder and the saturation, about 9 ns. The update of the restorer (a
+  subtraction, a shift by ``SHIFT`` and an addition) closes in a separate
+  cycle and does not enter this loop.
+- Histogram: about 5 ns from the read data of the SRAM to its write-data
+  setup, and the controller therefore sits at the pins of its macro.
 - Samples enter a register directly (6.5 ns left after the 5.6 ns input
   delay). Hit outputs come from registers, and ``hit_ready`` feeds one.
 - Paths between a pocket and the far end of a street (up to 2.5 mm) are
   registered at both ends.
 
-Each clock gets its own tree after placement, with the architectural clock
-gates near its root and the SRAM clock pins balanced with the registers. The
-skew between any two sinks of one clock (registers, latches and SRAM clock
-pins) must stay within 0.625 ns, 5% of the core period, at ss, tt and ff.
-That is the share of the period that the placement gate allows the worst
-slack, and it keeps the hold repair at ff small. The project's own check
+Each clock gets a separate tree after placement, with the architectural
+clock gates near its root and the SRAM clock pins balanced with the
+registers. The skew between any two sinks of one clock (registers, latches
+and SRAM clock pins) must stay within 0.625 ns, 5% of the core period, at
+ss, tt and ff. That is the share of the period that the placement gate
+allows the worst slack, and it keeps the hold repair at ff small. Our check
 reports skew and insertion delay per clock and corner (``make clock-skew``).
 
 Test
@@ -603,23 +606,23 @@ Floorplan
 ---------
 
 The macros fill most of the core, so the floorplan is built around them. The
-nine SRAMs stand in three rows, and the logic lives in the two streets between
-the rows, in a strip west of the middle row and in two pockets at the west
-end beside the sample pins. ``flow/floorplan.tcl`` finds the macros by their
-masters, computes every place below from the LEF sizes and the measured cell
-area, and stops if a row does not fit.
+nine SRAMs stand in three rows, and the logic is placed in the two streets
+between the rows, in a strip west of the middle row and in two pockets at
+the west end beside the sample pins. ``flow/floorplan.tcl`` finds the macros
+by their masters, computes each place below from the LEF sizes and the
+measured cell area, and stops if a row does not fit.
 
 Sizes
 ~~~~~
 
-The outline follows from the utilization as we count it: the standard-cell
-area (taps, scan flops and clock gates included, fill and decap excluded)
-over the core area less the macros. With the scan netlist at 656,586 um2,
-7% added for the port buffers and repairs of placement, and 2,091,717 um2 of
-SRAM, 44% needs a core of about 3.75 mm2. At 3:2 that is a core of
+We count the utilization as the standard-cell area (taps, scan flops and
+clock gates included, fill and decap excluded) over the core area less the
+macros, and the outline follows from it. With the scan netlist at 656,586
+um2, 7% added for the port buffers and repairs of placement, and 2,091,717
+um2 of SRAM, 44% needs a core of about 3.75 mm2. At 3:2 that is a core of
 2377.3 x 1577.6 um in a die of 2397.4 x 1598.5 um, with at least 10 um of
-margin round the core for the tie-offs of the SRAMs' second ports. The
-macros then cover 56% of the core, and the placement measures 43.1%.
+margin round the core for the tie-offs of the second SRAM ports. The macros
+then cover 56% of the core, and the placement measures 43.1%.
 
 =================  ===================================================================
 Row                Contents
@@ -638,15 +641,15 @@ Street 1 is 197.6 um and street 2 147.6 um high. The middle row stands
 window reads it gathers. The west strip beside the middle row is 218.2 um
 wide, the north-west pocket 491.3 um and the south-west pocket 996.1 um.
 
-The template RAM's second port, which pass 2 of the separator reads, has its
-read data on the RAM's top edge. Six rows of cells (16.3 um) above the RAM
-hold the registers that capture it, and the read data then runs down the
-25 um gap west of the RAM to street 1. Flush with the core edge, that port
-drove 131 fF to a register across the RAM (runs/whole1.rst). The gaps in the
-edge rows are blocked for cells but open for routes, and every macro has a
-4 um halo. The middle row's 60 um gaps and the west
-strip carry every route between the streets. Every SRAM's top edge lies
-0.8 um above a multiple of 6.9 um, where the kit's SRAM rows route clean.
+The second port of the template RAM, which pass 2 of the separator reads,
+has its read data on the top edge of the RAM. Six rows of cells (16.3 um)
+above the RAM hold the registers that capture it, and the read data then
+runs down the 25 um gap west of the RAM to street 1. Flush with the core
+edge, that port drove 131 fF to a register across the RAM (run whole1). The
+gaps in the edge rows are blocked for cells but open for routes, and each
+macro has a 4 um halo. The 60 um gaps of the middle row and the west strip
+carry all routes between the streets. The top edge of each SRAM lies 0.8 um
+above a multiple of 6.9 um, where the SRAM rows of the kit route clean.
 
 The pins are on met2 and met3: the 56 sample pins on the west edge in
 channel order from north to south, the 66 pins of the hit stream on the
@@ -656,17 +659,17 @@ pins on the south edge below the south-west pocket.
 Placement
 ~~~~~~~~~
 
-No unit is fenced. The plan's regions for the units kept every other cell
-out of their areas, so the units were stretched along the streets and split
-from their registers, and the first global route overflowed by 25,097 tracks
-(runs/plan-regions.rst). Without regions the placer keeps the front ends and
-the register bank by their pins and the separator along street 1. The placer
-aims at a local density of 0.60 and, like the global router, keeps 20% of
-the tracks on met1 to met4 back for detailed routing. Each part of the
-floorplan must stay below 55% placed density, with room kept for the final
-revision's restorer (about 8% more logic). The chosen floorplan was judged
-against the plan's at global route over two placement seeds
-(runs/floorplan-alternative.rst).
+No unit is fenced. The regions of the plan for the units kept all other
+cells out of their areas. The units were therefore stretched along the
+streets and split from their registers, and the first global route
+overflowed by 25,097 tracks (run plan-regions). Without regions the placer
+keeps the front ends and the register bank by their pins and the separator
+along street 1. The placer aims at a local density of 0.60 and, like the
+global router, keeps 20% of the tracks on met1 to met4 back for detailed
+routing. Each part of the floorplan must stay below 55% placed density, with
+room kept for the final revision's restorer (about 8% more logic). The
+chosen floorplan was judged against the plan's at global route over two
+placement seeds (run floorplan-alternative).
 
 Power grid
 ~~~~~~~~~~
@@ -674,10 +677,11 @@ Power grid
 The grid has met1 rails under the cell rows, met4 vertical straps 1.6 um
 wide at a 100 um pitch over the logic, and met5 horizontal straps 3.2 um
 wide at a 100 um pitch over the whole die. The SRAMs' supply rings on met4
-are joined to the met5 straps. The chip's grid feeds the block at both ends
-of every met5 strap on the west and east edges, 32 points on each of VPWR and
-VGND, and the IR-drop check is fed there. A short VGND piece of met5 over the
-template RAM reaches neither edge and is fed through the grid below it.
+are joined to the met5 straps. The grid of the chip feeds the block at both
+ends of each met5 strap on the west and east edges, 32 points on each of
+VPWR and VGND, and the IR-drop check is fed there. A short VGND piece of
+met5 over the template RAM reaches neither edge and is fed through the grid
+below it.
 
 Power
 -----

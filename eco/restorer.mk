@@ -1,8 +1,4 @@
-# Final revision: the base sources with eco/restorer.patch applied to a copy, synthesized and laid out by the
-# base revision's stages in its own build folder, in the base revision's floorplan.
-#
-#   make restorer-final       layout to GDS        make restorer-views     hand-off views
-#   make restorer-STAGE       any stage or check of the top Makefile, for the final revision
+# Final revision, built from a patched copy of the sources
 
 REV_NAME = hawaiite_fex_restorer
 REV_DIR = build/$(REV_NAME)
@@ -11,7 +7,7 @@ REV_PATCH = eco/restorer.patch
 REV_DESIGN = $(REV_DIR)/design.json
 REV_COPIED = design.json rtl tb model tests
 
-# The floorplan is read back from the base revision's.
+# Floorplan of the base revision, read back
 REV_START = $(BUILD)/floorplan/floorplan.odb
 
 .PHONY: restorer-src restorer-base-runs
@@ -29,7 +25,7 @@ $(REV_DESIGN): $(REV_DIR)/src.stamp
 	patch -d $(REV_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $(REV_PATCH)
 	python3 scripts/copy_design.py $(REV_SRC) $@
 
-# Every run of the base revision's bench on the final revision, with the restorer disabled
+# Base bench runs on the final revision, restorer disabled
 restorer-base-runs: $(REV_DESIGN)
 	BENCH_RTL_DIR=$(REV_SRC)/rtl BENCH_TB_DIR=$(REV_SRC)/tb BENCH_BUILD_DIR=$(REV_DIR)/bench \
 		BENCH_SUFFIX=+cases=$(REV_SRC)/tests/cases scripts/run_bench.sh

@@ -1,9 +1,9 @@
-# Floorplan stage of a later revision, in the floorplan of an earlier layout
+# Floorplan stage of the final revision, in the base revision's floorplan
 source [file join [file dirname [info script]] setup.tcl]
 file mkdir $results/floorplan
 
-# The start is the earlier floorplan stage's database. The DEF that the stage wrote beside it is read,
-# because a second database can't be opened next to the design.
+# Read the DEF written beside the start database, because a second database cannot be opened next to
+# the design.
 if {![info exists ::env(FLOORPLAN_START)] || $::env(FLOORPLAN_START) eq ""} {
   error "floorplan: FLOORPLAN_START names no floorplan to start from"
 }
@@ -69,7 +69,7 @@ proc missing_from {items others} {
   lmap item $items { expr {[dict exists $seen $item] ? [continue] : $item} }
 }
 
-# Scan flops and npc.2 twins, as in the first revision
+# Scan flop and npc.2 twin swaps, as in the base revision
 source [file join $flow_dir scan_swap.tcl]
 
 set db [ord::get_db]
@@ -85,9 +85,9 @@ foreach {from to} $npc_twins {
   puts "floorplan: $count cells of $from now $to"
 }
 
-# The start's frame: die, rows, tracks, macros with their halos, signal pins and blockages. Its nets stay
-# out, because the reader would join any input pin that this netlist leaves open to the start's net of
-# that name. Standard cells, taps and the grid are made anew below.
+# Copy the die, rows, tracks, macros with halos, signal pins and blockages from the start. Leave its nets
+# out, because the DEF reader would connect any input pin left open here to the start net of the same
+# name. Standard cells, taps and the grid are rebuilt below.
 set start [def_statements $start_def {COMPONENTS PINS BLOCKAGES REGIONS}]
 set frame_macros {}
 foreach statement [dict get $start COMPONENTS] {
@@ -115,7 +115,7 @@ read_def -floorplan_initialize $frame
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Every macro and port must have found its place in the start.
+# Check that each macro and port was placed
 set unplaced {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {NONE UNPLACED}} {
@@ -167,9 +167,9 @@ source [file join $flow_dir pdn.tcl]
 
 write_def $results/floorplan/floorplan.def
 
-# The floorplan written must be the start's: die, rows, tracks, pins with the grid's, macros with their
-# halos, blockages, taps and the grid's own wires and vias. Taps go by master and place alone, because
-# another netlist may number them differently.
+# Compare the written floorplan with the start (die, rows, tracks, pins, macros with halos, blockages,
+# taps, grid wires and vias). Taps are compared by master and place only, because another netlist may
+# number them differently.
 proc floorplan_items {path} {
   set sections [def_statements $path {VIAS COMPONENTS PINS BLOCKAGES SPECIALNETS}]
   set items [dict create die {} rows {} tracks {} macros {} taps {}]

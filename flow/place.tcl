@@ -9,15 +9,14 @@ foreach {layers adjustment} $groute_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# A revision in an earlier layout's floorplan has more cells than the outline was sized for. At the
-# usual target density its west strip and pockets filled to 55 to 58 %, so the target is held to the
-# limit that each part must stay under.
+# In a frozen floorplan, hold the target density to the region limit. The final revision has more cells
+# than the outline was sized for, and at the usual density its west strip and pockets filled to 55 to 58%.
 set timing_start {}
 if {[info exists ::env(FROZEN_FLOORPLAN)]} {
   set place_density $region_density_limit
-  # The timing-driven placement then goes on from the places that the chains were stitched by. Started
-  # afresh, it moved flops away from their chain neighbours, the scan hops came out 1.7 times as long,
-  # and the routes across the middle row of SRAMs overflowed.
+  # Continue the timing-driven pass from the stitched places. Started afresh, it moved flops away from
+  # their chain neighbours, which made the scan hops 1.7 times as long and overflowed the routes across
+  # the middle SRAM row.
   set timing_start -skip_initial_place
 }
 

@@ -8,11 +8,15 @@ each, with ``--record``::
     signoff run signoff/hawaiite_fex.toml -j 6 --record --out build/signoff/whole4
     signoff run signoff/hawaiite_fex_restorer.toml -j 6 --record --out build/signoff/rwhole1
 
-whole4 re-signs the base revision after the changes of the design review's
-third table (W1 to W6): the bench's exact hit count and template wait, the
-narrower shift-mode hold exception, and the grid's feed points on the die
-edges only. The base layout is byte-identical to whole3's, so its figures
-barely move.
+whole4 re-signs the base revision after the changes in the third table of
+the design review (W1 to W6):
+
+- the bench's exact hit count and template wait
+- the narrower shift-mode hold exception
+- the grid's feed points on the die edges only
+
+The base layout is byte-identical to that of whole3, and its figures barely
+move.
 
 Verdicts::
 
@@ -47,20 +51,19 @@ Checks passed                     29              29              30
 ================================  ==============  ==============  ==============
 
 The IR drop of whole4 is fed at the 32 edge points of each net, where whole3
-also counted two points on a met5 piece that reaches no edge. VGND's worst
+also counted two points on a met5 piece that reaches no edge. The worst VGND
 drop rose from 0.56128% to 0.56233%.
 
-The final revision's worst setup path is the core reset's release into the
-clock gates' enables (each gate's enable holds ``~rst_n`` so that the flops
-behind it take the reset), with 5.6 ps to spare. Its clock gates take the
-clock about 2 ns before the registers, and the reset reaches 13,000 flops and
-19 gates through one buffer tree. It passes, but it is the thinnest margin in
-either revision. The same three mutants survive in both revisions (W2 in
-the design review).
+The worst setup path of the final revision runs from the release of the core
+reset into the enables of the clock gates, with 5.6 ps to spare. The enable
+of each gate holds ``~rst_n`` so that the flops behind it take the reset.
+The clock gates take the clock about 2 ns before the registers, and the
+reset reaches 13,000 flops and 19 gates through one buffer tree. It passes,
+but it is the thinnest margin in either revision. The same three mutants
+survive in both revisions (W2 in the design review).
 
-The project's own checks on the same layouts (``make fourstate scan-shift
-clock-skew idle-ratio check-utilization`` and the same with ``restorer-``)
-all pass:
+Our checks on the same layouts (``make fourstate scan-shift clock-skew
+idle-ratio check-utilization`` and the same with ``restorer-``) all pass:
 
 ===============================  =======================  =======================
 Own check                        Base                     Final revision
@@ -72,5 +75,5 @@ Idle ratio                       4.54% (3.330 of 73.364)  4.71% (3.823 of 81.172
 Routed utilization               49.26%                   53.00%
 ===============================  =======================  =======================
 
-Not run here: the release bars (``--release``), and a rebuild from a clean
-checkout.
+The release bars (``--release``) and a rebuild from a clean checkout were
+not run here.

@@ -120,7 +120,7 @@ POWER_CORNER = tt
 POWER_DIR = $(CHECK_DIR)/power
 POWER_RUNS = workload idle
 BENCH_FILES ?= tb/fex_tb_pkg.sv tb/hawaiite_fex_tb.sv
-# The final revision's bench reads its cases from its own copy, and its workload runs with the restorer on.
+# The final revision reads the cases from its copy and runs the workload with the restorer on
 BENCH_CASES ?=
 POWER_OPTIONS_workload ?=
 BENCH_PERIOD_NS = 12.5

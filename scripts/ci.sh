@@ -20,7 +20,7 @@ step() {
   fi
 }
 
-# The committed cases must be what their generator writes now (in the checkout, or in a patched copy).
+# Committed cases against a fresh run of their generator (checkout or patched copy)
 cases_current() {
   local root=${1:-.}
   local out=build/ci/cases_$(basename "$root")
@@ -54,7 +54,7 @@ step fourstate make fourstate fourstate-negative
 step equiv make equiv FINAL_NETLIST=build/hawaiite_fex/place/placed.v
 step early signoff_partial build/ci/early.log signoff/hawaiite_fex.toml --early build/hawaiite_fex/place/placed.def --out build/signoff/ci_early
 
-# final revision: the patched copy, its model and bench, its flow through placement in the base floorplan
+# Final revision, through placement in the base floorplan
 restorer=build/hawaiite_fex_restorer
 step restorer-src make restorer-src
 step restorer-model python3 -m pytest -q $restorer/src/tests/test_model.py

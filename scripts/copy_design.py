@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Write the design description of a patched source copy, its paths relative to the project root.
-
-The bench then reads its case files from the copy too (+cases).
-"""
+"""Write the design description of a patched source copy, its paths relative to the project root."""
 
 import argparse
 import json
@@ -31,6 +28,7 @@ def main():
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["inc"] = [moved(path) for path in bench["inc"]]
     bench["data"] = [moved(path) for path in bench["data"]]
+    # The bench reads its case files from the copy too
     cases = moved("tests/cases")
     bench["plusargs"] = [f"{plusargs} +cases={cases}" for plusargs in bench["plusargs"]]
     design["model"] = moved(design["model"])
