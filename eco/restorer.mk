@@ -10,7 +10,7 @@ REV_COPIED = design.json rtl tb model tests
 # Floorplan of the base revision, read back
 REV_START = $(BUILD)/floorplan/floorplan.odb
 
-.PHONY: restorer-src restorer-base-runs
+.PHONY: restorer-src restorer-base-runs restorer-incremental-eco
 
 restorer-src: $(REV_DESIGN)
 
@@ -29,6 +29,19 @@ $(REV_DESIGN): $(REV_DIR)/src.stamp
 restorer-base-runs: $(REV_DESIGN)
 	BENCH_RTL_DIR=$(REV_SRC)/rtl BENCH_TB_DIR=$(REV_SRC)/tb BENCH_BUILD_DIR=$(REV_DIR)/bench \
 		BENCH_SUFFIX=+cases=$(REV_SRC)/tests/cases scripts/run_bench.sh
+
+# Incremental ECO of the final revision on the base's routed database, the path that was tried and not
+# taken (run restorer-incremental-eco). Its registers list those whose change the comparison's random
+# patterns miss, found by the equivalence check.
+REV_ECO_DIR = build/hawaiite_fex_restorer_eco
+
+restorer-incremental-eco: $(REV_DESIGN) $(BUILD)/final/final.odb flow/eco_restorer.tcl scripts/eco_cones.py
+	$(MAKE) restorer-synth
+	@mkdir -p $(REV_ECO_DIR)
+	NETLIST=$(REV_DIR)/synth/synth.v SDC=$(SDC_FUNC) RESULTS=$(REV_ECO_DIR) VIEWS=$(VIEWS_DIR) \
+		ECO_CHANGED=eco/restorer_changed.txt $(PNR) flow/eco_restorer.tcl > $(REV_ECO_DIR)/eco.log 2>&1 \
+		|| { tail -20 $(REV_ECO_DIR)/eco.log; exit 1; }
+	@cat $(REV_ECO_DIR)/summary.txt
 
 # Stages and checks of the final revision run in a second make, which reads its design description.
 restorer-%: $(REV_DESIGN) $(REV_START)

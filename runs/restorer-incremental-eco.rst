@@ -19,7 +19,7 @@ and output port is an endpoint. Register names match between the two, but
 the logic does not. Synthesis maps untouched modules differently once any
 RTL changes, so a structural comparison is useless. On a self-made change it
 marked 10,110 endpoint pins as changed and would have copied 39,216 cells.
-The helper simulates both netlists instead, with 4,096 patterns on the same
+The script simulates both netlists instead, with 4,096 patterns on the same
 sources (ports and register outputs by name). Half of the patterns are
 uniform, a quarter mostly ones and a quarter mostly zeros, so that long
 carries and wide compares are exercised. An endpoint counts as changed when
@@ -61,20 +61,22 @@ values differ from the base only on long carries. The connectivity check of
 the script caught the same fault ("1 nets read without a driver"). The
 comparison of sources and the biased patterns were added for this case.
 
-On its final run the second change closed: setup +0.102 ns at ss, hold
-+0.103 ns at ff, no router or antenna violations, utilization 50.67 %. The
-netlist was proved equivalent to its RTL. Before the repair of the new cells
-on estimates was added, the first change had ended at -0.63 ns, on a ripple
+With the final script the second change closes: setup +0.026 ns at ss, hold
++0.080 ns at ff, no router or antenna violations, utilization 50.75 %. One
+repair round after routing was needed, and it resized 20 base cells. The
+routed netlist was proved equivalent to its RTL
+(``build/hawaiite_fex_restorer_eco/test2_final``). Before the new cells were
+repaired on estimates, the first change had ended at -0.63 ns, on a ripple
 adder left at synthesis sizes.
 
 Restorer runs
 -------------
 
 The patch adds 1,212 registers (210 delay-line registers, 24 average bits
-and a few more per channel, and 60 in the register bank). It rewires 262
-pins of kept registers, copies 4,798 logic cells, reuses 406 nets of the
-layout and sweeps 2,945 cells of the old cones. The figures below are from
-the script's summary.
+and a few more per channel, and 60 in the register bank). In its final form
+it rewires 276 pins of kept registers, copies 4,845 logic cells, reuses 382
+nets of the layout and sweeps 2,953 cells of the old cones. The figures below
+are from the script's summary.
 
 The first run (run 1 in the table) placed at the base's target density of
 0.60. It left 392 router violations after the 40 iterations that the base
@@ -86,51 +88,59 @@ mind the routes changed nothing. Run 1 had also shifted 912 base cells by
 up to 12 um, and its scan chains were out of balance (1,527 to 1,659 flops).
 The repair on estimates shifts base cells even when they are marked
 do-not-touch, so the script now puts them back on their own sites before
-legalization. The final run (run 3) reports::
+legalization.
 
-    new cells legalised: 6114, displacement mean 8.18 um, median 3.27 um, largest 159.64 um
-    density north-west pocket  61.0 % from 49.8 %, new cells 17.0 %  over the limit
-    density street 1           61.7 % from 55.8 %, new cells 7.8 %  over the limit
-    density west strip         71.1 % from 48.8 %, new cells 23.4 %  over the limit
-    utilization 53.59 % from 49.26 %, cell area 888918 um2
-    global route overflow 2818 on 1948 gcell edges
+Run 3 placed at 0.40 and came within three shorts at one spot, (224 to
+227, 977 to 979) um. There the west strip meets street 1 at the corner of
+the first window RAM, and the router reports more nets than tracks.
+Extraction refuses a layout with shorts, so run 3 was timed outside the
+flow, with extraction told to keep its result. Run 4 is the final script
+with the register-bank fix described below, and it reports::
+
+    new cells legalised: 6162, displacement mean 8.38 um, median 3.24 um, largest 179.55 um
+    density north-west pocket  61.1 % from 49.8 %, new cells 17.1 %  over the limit
+    density street 1           61.9 % from 55.8 %, new cells 8.0 %  over the limit
+    density west strip         71.5 % from 48.8 %, new cells 23.8 %  over the limit
+    utilization 53.65 % from 49.26 %, cell area 889920 um2
+    global route overflow 2879 on 1988 gcell edges
     scan: chains of 1631, 1631, 1631, 1631, 1631, 1631, 1630, 1631 flops (13047 of 13047), 0 domain changes without a lockup latch
-    base cells: 0 moved, 0 resized, 2945 removed
-    detailed route left 8 violations; one more call
-    first route: router violations 3, antenna violations 314
-    not timed: extraction refused the route (RCX-0577)
+    base cells: 0 moved, 0 resized, 2953 removed
+    first route: router violations 0, antenna violations 0
+    after route 0: worst setup slack ss -0.947 ns, total -16.858 ns
+    after route 0: worst hold slack ff 0.031 ns, total 0.000 ns
+    after route 0: pins over their limits: slew 88, capacitance 0, fanout 0
 
-The three violations left are shorts on met2 and met3 in one spot at
-(224 to 227, 977 to 979) um. There the west strip meets street 1 at the
-corner of the first window RAM, and the router reports more nets than
-tracks. Extraction refuses a layout with shorts, so the ECO's timing was
-measured outside the flow, with extraction told to keep its result
-despite the five nets that touch.
+The route closed here because small changes in the patch and in the pin
+hook-up move the new cells a little. Run 3 and run 4 differ by 47 copied
+cells, yet their global routes differ by 61 tracks of overflow and their
+detailed routes by three shorts. The repair round that followed could not
+mend every setup path and inserted 309 hold buffers. Its route hovered at about 100 violations,
+and we stopped it there to keep to the time box.
 
-=======================================  ==============  ==============  ==============
-Figure                                   Base (final)    Run 1           Run 3
-=======================================  ==============  ==============  ==============
-Placement target of the new cells        0.60            0.60            0.40
-Utilization                              49.26 %         53.97 %         53.59 %
-Densest part of the floorplan            57.2 % (SW)     66.5 % (NW)     71.1 % (west)
-Largest move in legalization             none            274.5 um        159.6 um
-Global route overflow (tracks / edges)   1,424 / 1,010   4,182 / 2,562   2,818 / 1,948
-Router violations after 40 iterations    0               392             8, then 3
-Nets over the antenna limits             0               345             314
-Worst setup slack, ss                    +0.323 ns       not timed       -0.908 ns
-Total negative slack, ss                 0               not timed       -15.4 ns
-Worst hold slack, ff                     +0.094 ns       not timed       +0.020 ns
-Pins over the slew limit                 0               not timed       57
-Clock arrival at registers, ss           3.96-4.26 ns    not timed       3.98-5.00 ns
-=======================================  ==============  ==============  ==============
+=======================================  ==============  ==============  ==============  ==============
+Figure                                   Base (final)    Run 1           Run 3           Run 4
+=======================================  ==============  ==============  ==============  ==============
+Placement target of the new cells        0.60            0.60            0.40            0.40
+Utilization                              49.26 %         53.97 %         53.59 %         53.65 %
+Densest part of the floorplan            57.2 % (SW)     66.5 % (NW)     71.1 % (west)   71.5 % (west)
+Largest move in legalization             none            274.5 um        159.6 um        179.6 um
+Global route overflow (tracks / edges)   1,424 / 1,010   4,182 / 2,562   2,818 / 1,948   2,879 / 1,988
+Router violations after routing          0               392             3               0
+Nets over the antenna limits             0               345             314             0
+Worst setup slack, ss                    +0.323 ns       not timed       -0.908 ns       -0.947 ns
+Total negative slack, ss                 0               not timed       -15.4 ns        -16.9 ns
+Worst hold slack, ff                     +0.094 ns       not timed       +0.020 ns       +0.031 ns
+Pins over the slew limit                 0               not timed       57              88
+Clock arrival at registers, ss           3.96-4.26 ns    not timed       3.98-5.00 ns    not recorded
+=======================================  ==============  ==============  ==============  ==============
 
 The base's overflow is that of a whole global route. The ECO's figures count
 what the incremental route leaves above the least that the routes already
-held, so the two are not strictly alike. The worst setup paths run inside
-the restorer's ``average`` accumulator (-0.91 ns in channel 2) and from the
-captured address to the register bank's read data (-0.71 ns). The leaf
-buffers of the new flops arrive up to 0.74 ns later than the base's latest
-registers.
+held, so the two are not strictly alike. In run 3 the worst setup paths run
+inside the restorer's ``average`` accumulator (-0.91 ns in channel 2) and
+from the captured address to the register bank's read data (-0.71 ns). The
+leaf buffers of the new flops arrive up to 0.74 ns later than the base's
+latest registers.
 
 What is not closed or not checked
 ---------------------------------
@@ -139,17 +149,34 @@ The routed netlist of run 3 is not proved equivalent. The equivalence check
 ended inconclusive at its 900 s budget. It named five registers whose next
 state differs: ``u_regs.response_outcome[1]`` and
 ``u_regs.channel_write[0..3]``. They decode the new register offsets, a
-difference that the random patterns did not reach. They were given to the
-helper as changed (``build/hawaiite_fex_restorer_eco/changed.txt``) in a run
-through global routing only (``fix/``, overflow 2,779 on 1,978 edges). The
-check of that netlist is in ``fix/equiv/run.log``. A layout with these five
-cones was not routed. The comparison by simulation therefore needs the
-equivalence check behind it. It found the two misses here only through that
-check.
+difference that the random patterns did not reach. They were given to
+the comparison script as changed
+(``build/hawaiite_fex_restorer_eco/changed.txt``) and checked in runs
+through global routing only (``fix/``). This took three rounds:
 
-Neither antenna repair nor the repair rounds after routing ran on the
-restorer, because the route never came out clean. Sign-off's checks, the
-scan shift and clock skew checks, and the hold at the slow corner were not
+- With only the five endpoints changed, four of the registers were proved
+  and ``response_outcome[1]`` still differed. Its copied cone reused a
+  layout net, the base's own offset decode, whose values had matched. The
+  cones of registers named this way are now copied whole.
+- The next netlist was rejected for a loop of gates. A buffer copied from
+  the new netlist reads ``test_mode``, and the pin hook-up had counted the
+  buffer's own output as a leaf of that tree. Only the base's buffers are
+  walked now.
+- The third netlist was proved equivalent to the restorer RTL.
+
+The comparison by simulation thus needs the equivalence check behind it. It missed two kinds of change that
+random patterns rarely reach, and both were found only through that check.
+
+Run 4's layout repeats the proved patch and placement (the same global
+route to the track), and routing added only antenna diodes and buffers to
+it. Its routed netlist was not checked again. The
+files in ``build/hawaiite_fex_restorer_eco`` (``eco.odb``, ``eco.def``,
+``summary.txt``) are those of run 4's clean route, saved before the repair
+round. No repair round finished, and setup is not met. ``make
+restorer-incremental-eco`` holds run 4's settings (the registers of
+``eco/restorer_changed.txt`` forced as changed), but it was not itself rerun
+through make. Sign-off's checks,
+the scan shift and clock skew checks, and hold at the slow corner were not
 run on the ECO.
 
 Can this path close at about 48 %?
@@ -163,9 +190,14 @@ channels' front ends, in the north-west pocket and the west strip, and
 those are already half full of locked cells. With the new cells spread as
 far as the incremental placer will take them, the west strip reaches 71 %
 and the north-west pocket 61 %, against the 55 % that every part of the
-base placement was held below. The route comes within three shorts at one
-macro corner, but it leaves 314 antenna nets and -0.9 ns of setup slack.
-Both would need further routing rounds in the same crowded corner. The
-register-bank cones found late would add to them. A placement of the whole
-revision from the base floorplan can move the front ends apart to make room
-for the restorer, which an ECO cannot do.
+base placement was held below. Run 4 shows that the router can still get
+through, but only just. One macro corner decides between a clean route and
+three shorts, and the first repair round reopened about 100 violations. The
+routed setup slack is -0.9 ns, and in run 3 the worst paths lay in the new
+accumulator and the register bank's readback. Mending them needs buffers
+and larger cells in exactly the crowded parts, and the leaf buffers
+of the new flops add up to 0.74 ns of clock skew that the base's tree did
+not have. A placement of the whole revision from the base floorplan can
+move the front ends apart to make room for the restorer, which an ECO
+cannot do. The final revision therefore takes that path (run
+restorer-layout), and it signed off in run rwhole1.

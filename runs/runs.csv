@@ -71,3 +71,6 @@ restorer-first,route,,,,16004,,,overflow over the route stage's limit; run stopp
 restorer-b050fd3,final,0.007,0.000,0.103,4745,0,879183,placer density at the region limit; timing pass from the stitched places
 whole4,signoff,0.591,,0.031,,0,790636,SIGNOFF PASS base: 29 passed; own checks pass (idle ratio 4.54%)
 rwhole1,signoff,0.006,,0.096,,0,852683,SIGNOFF PASS final revision: 30 passed incl. frozen; own checks pass (idle ratio 4.71%)
+restorer-incremental-eco-run1,route,,,,4182,392,,incremental ECO on the routed base at density 0.60; 345 antenna nets; stopped
+restorer-incremental-eco-run3,route,-0.908,-15.4,0.020,2818,3,888918,density 0.40; west strip 71.1%; 314 antenna nets; timed outside the flow
+restorer-incremental-eco-run4,route,-0.947,,0.031,2879,0,,clean route; west strip 71.5%; repair round stopped; path not taken
