@@ -74,3 +74,5 @@ rwhole1,signoff,0.006,,0.096,,0,852683,SIGNOFF PASS final revision: 30 passed in
 restorer-incremental-eco-run1,route,,,,4182,392,,incremental ECO on the routed base at density 0.60; 345 antenna nets; stopped
 restorer-incremental-eco-run3,route,-0.908,-15.4,0.020,2818,3,888918,density 0.40; west strip 71.1%; 314 antenna nets; timed outside the flow
 restorer-incremental-eco-run4,route,-0.947,,0.031,2879,0,,clean route; west strip 71.5%; repair round stopped; path not taken
+release-1.0-af59ac3,signoff,0.591,,0.031,,0,790636,clean clone: make signoff and --release both SIGNOFF PASS (base)
+release-1.0-af59ac3,signoff,0.006,,0.096,,0,852683,clean clone: make signoff and --release both SIGNOFF PASS (final revision)
