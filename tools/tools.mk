@@ -18,8 +18,9 @@ EQUIV_RUN = cd $$(realpath $(1)) && $(EQUIV) job.yaml > run.log 2>&1 || { tail -
 	grep -h "Verdict" run.log | tail -1 > verdict.txt
 EQUIV_VERSION = $(EQCHECK) --version
 
-# place and route: $(PNR) SCRIPT
-PNR = $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit
+# place and route: $(PNR) SCRIPT, or $(call PNR_RUN,THREADS) SCRIPT on another thread count
+PNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(1) -exit
+PNR = $(call PNR_RUN,$(TOOL_THREADS))
 PNR_VERSION = $(LAYPNR) --version
 
 # simulation: $(SIM) -f FILES --top TOP; $(call SIM_RUN,TOP,FILES,PLUSARGS) runs one four-state simulation
