@@ -51,7 +51,7 @@ scan-shift-negative: $(SCAN_BENCH) scripts/scan_shift.py
 # Timing views and parasitics of each corner. The final stage extracts the slow and fast corners; any
 # other is extracted here with the kit's rules for it.
 CHECK_THREADS ?= 4
-OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_RUN = $(call PNR_RUN,$(CHECK_THREADS))
 CHECK_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(filter %.lef,$(SRAM_VIEWS))
 CHECK_SRAM_LIBS = $(filter %.lib,$(SRAM_VIEWS))
 CORNER_LIB_ss = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -67,11 +67,12 @@ corner_env = LEFS="$(CHECK_LEFS)" LAYOUT_DEF=$(or $(2),$(CHECK_DEF)) LIBS="$(COR
 	SDC=$(SDC_FUNC) SPEF=$(call corner_spef,$(1)) CORNER=$(1)
 
 $(CHECK_DIR)/extract/%.stamp: FORCE
-	@$(STAMP) $@ --text="$(OPENROAD)" $(CHECK_DEF) $(RC_RULES_$*) scripts/extract_corner.tcl
+	@$(STAMP) $@ --text="$(CHECK_RUN)" --text="$$($(PNR_VERSION))" $(CHECK_LEFS) $(CHECK_DEF) $(RC_RULES_$*) \
+		scripts/extract_corner.tcl
 
 $(CHECK_DIR)/extract/%.spef: $(CHECK_DIR)/extract/%.stamp
 	LEFS="$(CHECK_LEFS)" LAYOUT_DEF=$(CHECK_DEF) CORNER=$* RC_RULES=$(RC_RULES_$*) SPEF=$@ \
-		$(OPENROAD_RUN) scripts/extract_corner.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+		$(CHECK_RUN) scripts/extract_corner.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
 # clock skew and insertion delay of each clock at every corner, against the specification's bound
 SKEW_CORNERS = ss tt ff
@@ -80,12 +81,12 @@ SKEW_DIR = $(CHECK_DIR)/skew
 SKEW_RESULTS = $(foreach corner,$(SKEW_CORNERS),$(SKEW_DIR)/$(corner).txt)
 .SECONDARY: $(foreach corner,$(SKEW_CORNERS),$(SKEW_DIR)/$(corner).stamp $(CHECK_DIR)/extract/$(corner).stamp)
 
-$(SKEW_DIR)/%.stamp: FORCE
-	@$(STAMP) $@ --text="$(OPENROAD)" $(CHECK_LEFS) $(CHECK_DEF) $(CORNER_LIB_$*) $(CHECK_SRAM_LIBS) \
-		$(call corner_spef,$*) $(SDC_FILES) scripts/read_layout.tcl scripts/clock_skew.tcl
+$(SKEW_DIR)/%.stamp: FORCE $$(call corner_spef,$$*)
+	@$(STAMP) $@ --text="$(CHECK_RUN)" --text="$$($(PNR_VERSION))" $(CHECK_LEFS) $(CHECK_DEF) $(CORNER_LIB_$*) \
+		$(CHECK_SRAM_LIBS) $(call corner_spef,$*) $(SDC_FILES) scripts/read_layout.tcl scripts/clock_skew.tcl
 
-$(SKEW_DIR)/%.txt: $(SKEW_DIR)/%.stamp $$(call corner_spef,$$*)
-	$(call corner_env,$*) REPORT=$@.new $(OPENROAD_RUN) scripts/clock_skew.tcl > $(@D)/$*.log 2>&1 \
+$(SKEW_DIR)/%.txt: $(SKEW_DIR)/%.stamp
+	$(call corner_env,$*) REPORT=$@.new $(CHECK_RUN) scripts/clock_skew.tcl > $(@D)/$*.log 2>&1 \
 		|| { tail -20 $(@D)/$*.log; exit 1; }
 	mv $@.new $@
 
@@ -103,7 +104,7 @@ clock-skew-negative: $(SKEW_RESULTS) scripts/clock_skew.py scripts/clock_skew.tc
 	@test $$(grep -c "^FAIL .* skew .* over 0.005 ns" $(SKEW_CASE)/bound.txt) -eq $(words $(SKEW_RESULTS) $(SKEW_RESULTS)) \
 		|| { cat $(SKEW_CASE)/bound.txt; echo "clock skew missed a clock over the bound"; exit 1; }
 	python3 scripts/clock_skew.py detach --def $(CHECK_DEF) --out $(SKEW_CASE)/final.def > $(SKEW_CASE)/detached.txt
-	$(call corner_env,ss,$(SKEW_CASE)/final.def) REPORT=$(SKEW_CASE)/ss.txt $(OPENROAD_RUN) scripts/clock_skew.tcl \
+	$(call corner_env,ss,$(SKEW_CASE)/final.def) REPORT=$(SKEW_CASE)/ss.txt $(CHECK_RUN) scripts/clock_skew.tcl \
 		> $(SKEW_CASE)/ss.log 2>&1 || { tail -20 $(SKEW_CASE)/ss.log; exit 1; }
 	@if python3 scripts/clock_skew.py summary --limit 10 --report $(SKEW_CASE)/detached_report.txt $(SKEW_CASE)/ss.txt \
 		> /dev/null; then echo "clock skew passed a layout with a detached clock pin"; exit 1; fi
@@ -118,6 +119,7 @@ clock-skew-negative: $(SKEW_RESULTS) scripts/clock_skew.py scripts/clock_skew.tc
 IDLE_RATIO_LIMIT ?= 0.15
 POWER_CORNER = tt
 POWER_DIR = $(CHECK_DIR)/power
+POWER_ANALYSIS = $(CHECK_DIR)/power_analysis
 POWER_RUNS = workload idle
 BENCH_FILES ?= tb/fex_tb_pkg.sv tb/hawaiite_fex_tb.sv
 # The final revision reads the cases from its copy and runs the workload with the restorer on
@@ -125,7 +127,8 @@ BENCH_CASES ?=
 POWER_OPTIONS_workload ?=
 BENCH_PERIOD_NS = 12.5
 BENCH_SCOPE = hawaiite_fex_tb.dut
-.SECONDARY: $(foreach run,$(POWER_RUNS),$(addprefix $(POWER_DIR)/$(run),.stamp .log .net.saif .saif .rpt))
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(addprefix $(POWER_DIR)/$(run),.stamp .log .net.saif .saif .rpt)) \
+	$(foreach run,$(POWER_RUNS),$(POWER_ANALYSIS)/$(run).stamp)
 
 # Every register starts from a defined value, as it does on silicon, because an unknown register hides
 # its own toggles and those of the logic it feeds. The SRAMs take models that hold their read data, since
@@ -162,9 +165,14 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/%.net.saif scripts/saif_pins.py
 	python3 scripts/saif_pins.py --name $* --figures $(POWER_DIR)/$*.log --window-log $(POWER_DIR)/$*.window.log \
 		--net-saif $< --scope $(BENCH_SCOPE) --def $(CHECK_DEF) --unknown-limit $(UNKNOWN_NET_LIMIT) --out $@
 
-$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif $$(call corner_spef,$(POWER_CORNER)) scripts/power_run.tcl scripts/read_layout.tcl
-	$(call corner_env,$(POWER_CORNER)) SAIF=$< SAIF_SCOPE=$(subst .,/,$(BENCH_SCOPE)) REPORT=$@.new \
-		$(OPENROAD_RUN) scripts/power_run.tcl > $(POWER_DIR)/$*.power.log 2>&1 || { tail -20 $(POWER_DIR)/$*.power.log; exit 1; }
+$(POWER_ANALYSIS)/%.stamp: FORCE $(POWER_DIR)/%.saif $$(call corner_spef,$(POWER_CORNER))
+	@$(STAMP) $@ --text="$(CHECK_RUN)" --text="$$($(PNR_VERSION))" $(CHECK_LEFS) $(CHECK_DEF) \
+		$(CORNER_LIB_$(POWER_CORNER)) $(CHECK_SRAM_LIBS) $(call corner_spef,$(POWER_CORNER)) $(SDC_FILES) \
+		$(POWER_DIR)/$*.saif scripts/read_layout.tcl scripts/power_run.tcl
+
+$(POWER_DIR)/%.rpt: $(POWER_ANALYSIS)/%.stamp
+	$(call corner_env,$(POWER_CORNER)) SAIF=$(POWER_DIR)/$*.saif SAIF_SCOPE=$(subst .,/,$(BENCH_SCOPE)) REPORT=$@.new \
+		$(CHECK_RUN) scripts/power_run.tcl > $(POWER_DIR)/$*.power.log 2>&1 || { tail -20 $(POWER_DIR)/$*.power.log; exit 1; }
 	mv $@.new.annotation $@.annotation
 	mv $@.new $@
 
