@@ -32,7 +32,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth cells equiv early ci signoff fourstate fourstate-negative versions check-place check-place-negative FORCE
+.PHONY: all synth cells equiv early ci signoff fourstate fourstate-negative reset-core-negative versions check-place check-place-negative FORCE
 
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
@@ -152,6 +152,27 @@ fourstate-negative: $(RTL) $(FOURSTATE_TB)
 	@grep -q "control outputs unknown" $(FOURSTATE_DIR)/negative.log \
 		|| { tail -8 $(FOURSTATE_DIR)/negative.log; echo "the four-state check failed for another reason"; exit 1; }
 	@echo "the four-state check fails without resets, as it should"
+
+# The reset_core run on a copy of the RTL whose register bank runs its last launched access again once a
+# core reset ends. The run must fail on its check that CTRL reads its default after each release of the
+# reset swept across a write. A request refused during a reset is never launched, so the fault leaves the
+# run's earlier release sweep passing and the run reaches that check.
+RESET_NEGATIVE_DIR = $(BUILD)/reset_negative
+RESET_FAULT = tests/faults/regs_repeat_write.patch
+RESET_NEGATIVE_LOG = $(RESET_NEGATIVE_DIR)/bench/test=reset_core,seed=1.log
+
+reset-core-negative: $(RTL) $(RESET_FAULT) tb/fex_tb_pkg.sv tb/hawaiite_fex_tb.sv scripts/run_bench.sh
+	rm -rf $(RESET_NEGATIVE_DIR)/rtl $(RESET_NEGATIVE_DIR)/bench
+	mkdir -p $(RESET_NEGATIVE_DIR)/rtl
+	cp $(RTL) $(RESET_NEGATIVE_DIR)/rtl/
+	patch -d $(RESET_NEGATIVE_DIR) -p1 --forward --no-backup-if-mismatch --quiet < $(RESET_FAULT)
+	@if BENCH_RTL_DIR=$(RESET_NEGATIVE_DIR)/rtl BENCH_BUILD_DIR=$(RESET_NEGATIVE_DIR)/bench \
+		scripts/run_bench.sh "+test=reset_core +seed=1" > $(RESET_NEGATIVE_DIR)/run.txt 2>&1; then \
+		echo "reset_core passed a register bank that repeats its last write"; exit 1; fi
+	@grep -q "^BENCH FAIL .*CTRL after a write cut by a core reset [0-9]* cycles in: .* reads 00000001, expected 00000000" \
+		"$(RESET_NEGATIVE_LOG)" || { cat $(RESET_NEGATIVE_DIR)/run.txt; echo "reset_core failed for another reason"; exit 1; }
+	@echo "reset_core fails a register bank that repeats its last write, as it should:"
+	@grep -m 1 "^BENCH FAIL" "$(RESET_NEGATIVE_LOG)"
 
 # sign-off's early checks of the constraints on a netlist or a DEF: make early EARLY=build/.../placed.def
 EARLY = $(SYNTH_NETLIST)

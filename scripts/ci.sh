@@ -51,6 +51,7 @@ step place make floorplan place
 step check-place make check-place check-place-negative
 step check-floorplan make check-floorplan check-floorplan-negative
 step fourstate make fourstate fourstate-negative
+step reset-core-negative make reset-core-negative
 step equiv make equiv FINAL_NETLIST=build/hawaiite_fex/place/placed.v
 step early signoff_partial build/ci/early.log signoff/hawaiite_fex.toml --early build/hawaiite_fex/place/placed.def --out build/signoff/ci_early
 
