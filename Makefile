@@ -32,7 +32,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth cells equiv early ci signoff fourstate fourstate-negative reset-core-negative versions check-place check-place-negative FORCE
+.PHONY: all synth cells equiv early ci signoff spares spares-negative pins fourstate fourstate-negative reset-core-negative versions check-place check-place-negative FORCE
 
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
@@ -188,6 +188,7 @@ signoff: final views
 	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) restorer-final restorer-views
 	$(MAKE) $(addprefix restorer-,$(OWN_CHECKS))
+	$(MAKE) spares spares-negative
 	signoff run signoff/$(TOP).toml
 	signoff run signoff/$(REV_NAME).toml
 
@@ -200,6 +201,28 @@ versions:
 	@$(PNR_VERSION) 2>&1 | head -1
 	@$(SIM_VERSION) 2>&1 | head -1
 	@$(EQUIV_VERSION) 2>&1 | tail -1
+
+# spare cell groups of both revisions' routed layouts, which must stand in the same places
+spares: doc/spares.rst
+doc/spares.rst: $(BUILD)/final/final.def $(BUILD)/floorplan/spares.txt scripts/spare_table.py
+	python3 scripts/spare_table.py $< --groups $(BUILD)/floorplan/spares.txt \
+		--same-as $(REV_DIR)/final/final.def -o $@
+
+# Two bad inputs: the final revision's layout with one spare cell no longer fixed, and with one moved
+SPARES_CASE = $(BUILD)/spares_case
+
+spares-negative: $(BUILD)/final/final.def $(REV_DIR)/final/final.def $(BUILD)/floorplan/spares.txt scripts/spare_table.py
+	@mkdir -p $(SPARES_CASE)
+	sed '0,/\(^ *- spare_g[^ ]* [^ ]* + \)FIXED/s//\1PLACED/' $(REV_DIR)/final/final.def > $(SPARES_CASE)/loose.def
+	awk '!moved && /^ *- spare_g/ { $$7 += 460; moved = 1 } { print }' $(REV_DIR)/final/final.def > $(SPARES_CASE)/moved.def
+	@for case in loose moved; do \
+		if python3 scripts/spare_table.py $(BUILD)/final/final.def --groups $(BUILD)/floorplan/spares.txt \
+			--same-as $(SPARES_CASE)/$$case.def -o $(SPARES_CASE)/$$case.rst 2> $(SPARES_CASE)/$$case.txt; then \
+			echo "the spare table passed a layout whose spares differ ($$case)"; exit 1; fi; \
+		grep -q "spare_table: the spares of .* differ" $(SPARES_CASE)/$$case.txt \
+			|| { cat $(SPARES_CASE)/$$case.txt; echo "the spare table failed for another reason"; exit 1; }; \
+	done
+	@echo "the spare table fails a loose and a moved spare cell, as it should"
 
 # pin table of the routed layout
 pins: doc/pins.rst

@@ -345,6 +345,7 @@ foreach row [$block getRows] {
   }
 }
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+source [file join $flow_dir spares.tcl]
 puts [format "floorplan: utilization %.1f%% with the taps" \
   [expr {100.0 * [standard_cell_area] / ($core_width * ($core_y1 - $core_y0) - $macro_area)}]]
 

@@ -145,6 +145,7 @@ puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f %.2f),
 
 # Taps, on rows that are already cut round the halos
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+source [file join $flow_dir spares.tcl]
 
 # Utilization, standard cells and taps over the core less the macros
 set cell_area 0.0

@@ -54,8 +54,8 @@ FLOORPLAN_ENV = $(LAYOUT_ENV) $(if $(FLOORPLAN_START),FLOORPLAN_START=$(FLOORPLA
 
 $(FLOORPLAN_DIR)/inputs.stamp: FORCE $(LAYOUT_NETLIST) $(SRAM_VIEWS) $(CELL_VIEW) $(FLOORPLAN_START_FILES)
 	@$(STAMP) $@ --text="$(PNR)" --text="$$($(PNR_VERSION))" --text="$(LAYOUT_ENV)" \
-		$(LAYOUT_COMMON) $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl flow/pdn.tcl $(FLOORPLAN_START_FILES) \
-		$(LAYOUT_NETLIST) $(SRAM_VIEWS) $(CELL_VIEW)
+		$(LAYOUT_COMMON) $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl flow/spares.tcl flow/areas.tcl flow/pdn.tcl \
+		$(FLOORPLAN_START_FILES) $(LAYOUT_NETLIST) $(SRAM_VIEWS) $(CELL_VIEW)
 
 FLOORPLAN_OUTPUTS = $(addprefix $(FLOORPLAN_DIR)/,floorplan.odb floorplan.def power_sources.toml)
 

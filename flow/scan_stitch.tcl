@@ -70,11 +70,11 @@ proc hilbert_index {x y} {
   return $index
 }
 
-# Scan flops with their domain and place
+# Scan flops with their domain and place. Spare flops stay out of the chains.
 set die [$block getDieArea]
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL" || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y

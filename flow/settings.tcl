@@ -71,6 +71,14 @@ set pin_edge_inset 20.0
 set signal_layers met1-met4
 set clock_layers met3-met4
 
+# Spare cells, in groups on a square grid. A group lies within the reach of every row location, and its
+# contents are derived in the specification's floorplan section.
+set spare_prefix spare_
+set spare_pitch 200.0
+set spare_reach 150.0
+set spare_tie_cell sky130_fd_sc_hd__conb_1
+set spare_group {inv_2 2 nand2_2 2 nor2_2 2 mux2_2 1 a21oi_2 1 o21ai_2 1 buf_4 1 sdfrtp_1 1}
+
 # Power grid
 set power_net VPWR
 set ground_net VGND

@@ -624,7 +624,8 @@ def check_chains(layout, chain_file):
     traced = [chains.trace(index) for index in range(count)]
     if f"scan_in[{count}]" in layout.design["pins"]:
         raise Failed(f"more than {count} scan inputs")
-    flops = [name for name in layout.design["components"] if chains.is_scan_flop(name)]
+    spare = layout.setting("spare_prefix")
+    flops = [name for name in layout.design["components"] if chains.is_scan_flop(name) and not name.startswith(spare)]
     listed = [name for chain in traced for kind, name in chain if kind == "flop"]
     if sorted(listed) != sorted(flops):
         missing = set(flops) - set(listed)

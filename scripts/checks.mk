@@ -63,7 +63,9 @@ RC_RULES_tt = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 RC_RULES_ff = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 corner_spef = $(if $(wildcard $(CHECK_LAYOUT)/$(1).spef),$(CHECK_LAYOUT)/$(1).spef,$(CHECK_DIR)/extract/$(1).spef)
 # $(call corner_env,CORNER,DEF): what scripts/read_layout.tcl reads
-corner_env = LEFS="$(CHECK_LEFS)" LAYOUT_DEF=$(or $(2),$(CHECK_DEF)) LIBS="$(CORNER_LIB_$(1)) $(CHECK_SRAM_LIBS)" \
+# Spare flops have their clock tied off and are no sinks of a tree.
+SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix //p' flow/settings.tcl)
+corner_env = SPARE_PREFIX=$(SPARE_PREFIX) LEFS="$(CHECK_LEFS)" LAYOUT_DEF=$(or $(2),$(CHECK_DEF)) LIBS="$(CORNER_LIB_$(1)) $(CHECK_SRAM_LIBS)" \
 	SDC=$(SDC_FUNC) SPEF=$(call corner_spef,$(1)) CORNER=$(1)
 
 $(CHECK_DIR)/extract/%.stamp: FORCE

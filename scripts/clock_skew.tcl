@@ -28,11 +28,12 @@ foreach {-> count kind} [regexp -all -inline {Found (\d+) (unannotated|partially
 }
 close $handle
 
-# Sinks: register, latch and SRAM clock pins. A clock gate is a node of the tree, not a sink.
+# Sinks: register, latch and SRAM clock pins. A clock gate is a node of the tree, not a sink, and a spare
+# flop's clock is tied off.
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
-  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-  if {![regexp {__sdlclkp_} [$master getName]]} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![regexp {__sdlclkp_} [[$inst getMaster] getName]] && ![string match $::env(SPARE_PREFIX)* [$inst getName]]} {
     dict set sinks [get_full_name $pin] $pin
   }
 }
