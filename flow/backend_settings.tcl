@@ -32,12 +32,16 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Repair after the tree. Routed slew came out up to twice the placed estimate on the scan enable's tree.
-set setup_margin 0.05
+# Setup is repaired to the specification's goal of 0.20 ns at sign-off and a little beyond, because a
+# metal-only change reroutes the nets around it.
+set setup_margin 0.30
 set hold_margin 0.10
 set slew_margin 50
 set cap_margin 20
-# The ECO's margins on extracted wires, which sign-off extracts again with its own via resistances
+# The ECO's margins on extracted wires, which sign-off extracts again with its own via resistances. The
+# round runs whenever setup on the routed wires is short of its margin.
 set eco_limit_margin 10
+set eco_setup_margin 0.25
 
 # Global routing. The same share of tracks is kept back as the placer saw.
 set route_layer_adjustments $groute_layer_adjustments

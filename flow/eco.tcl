@@ -18,7 +18,7 @@ set setup_slack [worst_slack -max -scene ss]
 set hold_slack [worst_slack -min -scene ff]
 
 set limits_broken [tcl::mathop::+ {*}[limit_violations]]
-set repaired [expr {$setup_slack < 0.0 || $hold_slack < 0.0 || $limits_broken > 0}]
+set repaired [expr {$setup_slack < $eco_setup_margin || $hold_slack < 0.0 || $limits_broken > 0}]
 if {!$repaired} {
   lappend summary "nothing to repair"
 } else {
@@ -39,8 +39,12 @@ if {!$repaired} {
   with_case_lifted {
     repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
   }
-  repair_timing -setup -setup_margin 0.0
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin 0.0
+  # Hold buffers can drive long wires over the slew limit, so their nets are repaired once more.
+  with_case_lifted {
+    repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+  }
 
   # Only new and resized cells move in legalisation, so the wires of all others stay valid.
   set locked {}

@@ -16,7 +16,7 @@ LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl $(SDC_FILES)
 
 GROUTE_DIR = $(LAYOUT_DIR)/groute
 
-.PHONY: floorplan place groute picture routed-picture check-floorplan check-floorplan-negative
+.PHONY: floorplan place groute picture routed-picture spares-picture check-floorplan check-floorplan-negative
 
 LAYOUT_RESULTS += $(PLACE_DIR)/placed.def $(GROUTE_DIR)/groute.def
 
@@ -73,7 +73,8 @@ PLACE_ENV = $(LAYOUT_ENV) $(if $(FLOORPLAN_START),FROZEN_FLOORPLAN=1)
 
 $(PLACE_DIR)/inputs.stamp: FORCE $(FLOORPLAN_DIR)/floorplan.odb
 	@$(STAMP) $@ --text="$(PNR)" --text="$$($(PNR_VERSION))" --text="$(PLACE_ENV)" \
-		$(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/areas.tcl $(FLOORPLAN_DIR)/floorplan.odb $(SRAM_VIEWS)
+		$(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/areas.tcl \
+		$(FLOORPLAN_DIR)/floorplan.odb $(SRAM_VIEWS)
 
 PLACE_OUTPUTS = $(addprefix $(PLACE_DIR)/,placed.odb placed.def placed.v scan_chains.txt summary.txt)
 
@@ -133,6 +134,21 @@ $(ROUTED_PICTURE_FULL): $(LAYOUT_DIR)/final/final.def flow/picture.tcl $(SRAM_VI
 $(ROUTED_PICTURE): $(ROUTED_PICTURE_FULL)
 	@mkdir -p $(@D)
 	convert $< -resize 800x -colors 64 $@
+
+# the routed layout with the spare groups and the core reset's tree marked
+SPARES_PICTURE_FULL = $(LAYOUT_DIR)/final/spares.png
+SPARES_PICTURE ?= doc/images/spares_small.png
+
+spares-picture: $(SPARES_PICTURE)
+
+$(SPARES_PICTURE_FULL): $(LAYOUT_DIR)/final/final.def flow/picture.tcl $(SRAM_VIEWS)
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1500 \
+		PICTURE_HIGHLIGHT="spare_* reset_tree_* reset_branch_*" $(OPENROAD) -no_init -exit flow/picture.tcl \
+		> $(LAYOUT_DIR)/final/spares_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/final/spares_picture.log; exit 1; }
+
+$(SPARES_PICTURE): $(SPARES_PICTURE_FULL)
+	@mkdir -p $(@D)
+	convert $< -resize 1000x -colors 64 $@
 
 # the placed layout held to the floorplan and scan targets, and the check's own failing case
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --views $(VIEWS_DIR) \

@@ -49,6 +49,8 @@ foreach bterm [$block getBTerms] {
     -net_name port_net_$name
 }
 
+source [file join $flow_dir reset_tree.tcl]
+
 # The scan enable and test mode are held by case analysis here, but need their trees for the shift.
 repair_design -case_ports
 global_connect

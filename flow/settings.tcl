@@ -96,6 +96,16 @@ set place_density 0.60
 set place_seed 1
 set region_density_limit 0.55
 
+# Core reset tree: leaves of at most this many reset pins, a buffer every third bisection level, and leaves
+# of a few pins on the branch to the clock gates' enables
+set reset_synchronizer u_core_reset_sync
+set reset_leaf_size 32
+set reset_branch_leaf_size 4
+set reset_level_step 3
+set reset_leaf_cell sky130_fd_sc_hd__buf_8
+set reset_trunk_cell sky130_fd_sc_hd__buf_16
+set reset_inverter_cell sky130_fd_sc_hd__inv_4
+
 # Global routing, and the placer's view of room for routes: the share of each layer's tracks kept back for
 # detailed routing
 set groute_layer_adjustments {met1-met4 0.2}

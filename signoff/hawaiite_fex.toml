@@ -17,6 +17,11 @@ lef = "build/hawaiite_fex/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/hawaiite_fex/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# Setup margin at ss kept for a metal-only change, which reroutes the nets around it
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.20
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
