@@ -32,7 +32,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth cells equiv early ci signoff spares spares-negative pins fourstate fourstate-negative reset-core-negative versions check-place check-place-negative FORCE
+.PHONY: all synth cells equiv early ci signoff spares spares-negative pins fourstate fourstate-netlist fourstate-negative reset-core-negative versions check-place check-place-negative FORCE
 
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
@@ -145,6 +145,13 @@ fourstate: $(RTL) $(FOURSTATE_TB)
 		|| { grep -v "Reading\|Writing" $(FOURSTATE_DIR)/run.log | tail -8; exit 1; }
 	@grep "passed, .* failed" $(FOURSTATE_DIR)/run.log
 
+# the same run on the routed netlist, on the kit's cell models without their delays
+fourstate-netlist: $(FOURSTATE_TB)
+	@mkdir -p $(FOURSTATE_DIR)
+	$(call SIM_RUN,hawaiite_fex_fourstate,$(KIT_MODELS) $(FINAL_NETLIST) $(FOURSTATE_TB),$(SIM_NETLIST) +stitched) \
+		> $(FOURSTATE_DIR)/netlist.log 2>&1 || { grep -v "Reading\|Writing" $(FOURSTATE_DIR)/netlist.log | tail -8; exit 1; }
+	@grep "passed, .* failed" $(FOURSTATE_DIR)/netlist.log
+
 fourstate-negative: $(RTL) $(FOURSTATE_TB)
 	@mkdir -p $(FOURSTATE_DIR)
 	@if $(call SIM_RUN,hawaiite_fex_fourstate,$(KIT_MODELS) $(RTL) $(FOURSTATE_TB),+short_reset) \
@@ -182,7 +189,7 @@ early: $(EARLY)
 
 # both revisions from the checkout to GDS and the hand-off views, the base first, the own checks of each
 # routed layout, then each revision's whole sign-off run (about an hour each), which must end in SIGNOFF PASS
-OWN_CHECKS = fourstate scan-shift clock-skew idle-ratio check-utilization
+OWN_CHECKS = fourstate fourstate-netlist scan-shift clock-skew idle-ratio check-utilization
 
 signoff: final views
 	$(MAKE) $(OWN_CHECKS)

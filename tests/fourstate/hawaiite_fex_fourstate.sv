@@ -43,14 +43,18 @@ module hawaiite_fex_fourstate;
     ring_rst_n = 1'b1;
   end
 
-  // control outputs after both resets have been released and synchronized
+  // Control outputs after both resets have been released and synchronized. In a stitched netlist each
+  // scan_out follows the last flop of its chain, which may have no reset, so it is left out there.
+  logic [7:0] scan_checked;
+
   initial begin
+    scan_checked = $test$plusargs("stitched") ? 8'h00 : 8'hff;
     wait (rst_n && ring_rst_n);
     repeat (4) @(posedge ring_clk);
     repeat (400) begin
       @(negedge clk);
       checked++;
-      if ($isunknown({hit_valid, ring_out_frame, ring_out_data, scan_out})) begin
+      if ($isunknown({hit_valid, ring_out_frame, ring_out_data, scan_out & scan_checked})) begin
         unknown++;
         if (unknown <= 5) begin
           $display("unknown control output at %0t: hit_valid %b ring_out_frame %b ring_out_data %b scan_out %b",
