@@ -170,3 +170,38 @@ W8     The final revision in the base floorplan, placed     serious   In a froze
        over the 55% limit, and 16,004 gcell edges                      pass continues from the stitched places. Largest     stage's summary (4,745, routed clean).
        overflowing at route.                                           region 54.2%, routed clean.
 =====  ===================================================  ========  ===================================================  =====================================================
+
+Reading of release 1.0
+----------------------
+
+A reading of release 1.0 as a block about to be handed to a chip team found
+the cases below. Nothing was run for the reading. Each was fixed at its
+cause, and both revisions were then signed off again (runs whole5 and
+rwhole2).
+
+=====  ===================================================  ========  ===================================================  =====================================================
+No.    Failing case                                         Severity  Fix or outcome                                       Covered by
+=====  ===================================================  ========  ===================================================  =====================================================
+X1     Neither layout holds spare cells, so a change found  serious   60 groups of 12 spare cells (two each of inv_2,      Sign-off runs whole5 and rwhole2 (every check with
+       after the base layers are fixed needs new masks for            nand2_2, nor2_2, one mux2_2, a21oi_2, o21ai_2,       the spares in); the document Spare cells (make spares
+       every layer.                                                   buf_4 and sdfrtp_1, tied by a conb_1) on a 200 um    checks that both revisions hold the same fixed
+                                                                      grid, one within 140 um of every row location,       groups); make check-floorplan (chains without spares,
+                                                                      placed and fixed in the floorplan stage, inputs      region densities).
+                                                                      tied inactive, outside the scan chains. Largest
+                                                                      region of the final revision 54.7% with them.
+X2     The core reset's release was left to the optimizer:  serious   A planned distribution built in the placement        Sign-off slack at ss and ff in runs whole5 and
+       one flop through 45 repair buffers to 3,258 reset              stage: the repair buffers taken out, a four-level    rwhole2 (recovery and removal included), the
+       pins and the 19 clock-gate enables, 11 ns long. In             tree by recursive bisection for the reset pins and   setup_slack_ns goal, gatesim's reset_core and
+       rwhole1 a gate's enable kept 5.6 ps of setup slack             a branch of its own for the logic loads. No RTL      reset_ring runs on the routed netlists, and make
+       and a set pin 0.12 ns of recovery slack.                       change and no added cycle. Setup repair now aims     fourstate-netlist.
+                                                                      past the 0.20 ns goal, which both configurations
+                                                                      carry.
+X3     The own checks' extraction, clock-skew timing and    minor     They run in the layout tool. Only the pictures stay  make clock-skew and make idle-ratio with their
+       power analysis ran in OpenROAD, though no run                  in OpenROAD, because the layout tool accepts         negative targets; the figures before and after are in
+       showed the layout tool failing at them.                        save_image without drawing                           tools/README.rst.
+                                                                      (tools/logs/picture.txt).
+X4     The reset_core check that a write finished before a  minor     A faulty register bank that runs its last launched   make reset-core-negative, run in CI.
+       core reset is not run again after it was never seen            access again after each release (tests/faults).
+       to fail on a faulty copy.                                      reset_core fails on it at the CTRL read-back after
+                                                                      the swept reset.
+=====  ===================================================  ========  ===================================================  =====================================================

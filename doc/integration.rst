@@ -14,8 +14,8 @@ is in the specification.
 ``build/hawaiite_fex/handoff``, and ``make restorer-final restorer-views``
 those of the final revision to ``build/hawaiite_fex_restorer/handoff``, with
 the same file names. The figures in this note come from the base revision's
-views and from the layouts that runs whole4 (base) and rwhole1 (final)
-signed off, both built from commit ``b050fd3``, unless a line names another
+views and from the layouts that runs whole5 (base) and rwhole2 (final)
+signed off, both built from commit ``2a5d2c4``, unless a line names another
 source.
 
 =====================  =================================================
@@ -96,12 +96,12 @@ within the specification's 0.625 ns in both revisions.
 =========  ==================  ==================
 Clock      Base (ss/tt/ff)     Final (ss/tt/ff)
 =========  ==================  ==================
-clk        0.555/0.329/0.157   0.479/0.276/0.149
-ring_clk   0.058/0.040/0.034   0.091/0.060/0.043
+clk        0.440/0.231/0.132   0.378/0.183/0.106
+ring_clk   0.040/0.029/0.029   0.025/0.021/0.023
 =========  ==================  ==================
 
 These come from ``make clock-skew`` and ``make restorer-clock-skew`` on the
-layouts that runs whole4 and rwhole1 signed off.
+layouts that runs whole5 and rwhole2 signed off.
 
 Both resets are active low and asserted asynchronously. Each is released
 through a synchronizer in its own domain, and a domain leaves reset at the
@@ -116,9 +116,10 @@ from the ring is then low. At power-up:
 2. Keep ``ring_rst_n`` low for at least three ``clk`` cycles.
 3. Release the two resets, in either order.
 
-The four-state check of the RTL holds both resets for 40 ``ring_clk``
-cycles and releases them together, and it found no control output unknown
-in the 400 cycles that followed, in either revision. Later, either reset can be
+The four-state check holds both resets for 40 ``ring_clk`` cycles and
+releases them together. On the RTL and on the routed netlist of either
+revision it found no control output unknown in the 400 cycles that
+followed. Later, either reset can be
 pulsed alone. A core reset keeps the SRAM contents, and the ring keeps
 answering while the core is in reset (interface document, section Resets).
 
@@ -202,37 +203,21 @@ Clock insertion delay
 
 The chip's clock tree must allow for the delay from each clock pin to the
 block's sinks. The timing models carry it as the earliest and latest clock
-tree paths. The table gives them for a rising edge at the pin with no
-transition time. At a transition of 0.75 ns at the pin they are about 0.3 ns
-longer at ss.
+tree paths. Our clock check gives the insertion delay of every sink for a
+rising edge at the pin, without derates (``make clock-skew`` and ``make
+restorer-clock-skew``):
 
-======  ======================  ======================
-Corner  ``clk`` (ns)            ``ring_clk`` (ns)
-======  ======================  ======================
-ss      3.72 to 4.27            2.11 to 2.17
-tt      2.05 to 2.33            1.15 to 1.20
-ff      1.36 to 1.51            0.77 to 0.80
-======  ======================  ======================
+======  ==============  ==============  ==============  ==============
+Corner  Base ``clk``    Base            Final ``clk``   Final
+                        ``ring_clk``                    ``ring_clk``
+======  ==============  ==============  ==============  ==============
+ss      3.90 to 4.34    2.00 to 2.04    4.44 to 4.81    1.83 to 1.85
+tt      2.16 to 2.39    1.09 to 1.12    2.43 to 2.62    1.01 to 1.03
+ff      1.43 to 1.56    0.72 to 0.75    1.62 to 1.72    0.66 to 0.69
+======  ==============  ==============  ==============  ==============
 
-These figures are for the base revision. For the final revision our clock
-check gives the insertion delay of the sinks as follows (``make
-restorer-clock-skew``, no derates):
-
-======  ======================  ======================
-Corner  ``clk`` (ns)            ``ring_clk`` (ns)
-======  ======================  ======================
-ss      4.40 to 4.88            2.09 to 2.18
-tt      2.52 to 2.80            1.20 to 1.26
-ff      1.60 to 1.75            0.76 to 0.80
-======  ======================  ======================
-
-The summary of ``make final`` for the base revision counts the sinks by
-kind. At ss the ``clk`` registers lie at 3.956 to 4.262 ns (mean 4.064 ns)
-and its SRAM clock pins at 3.865 to 4.418 ns, and the ``ring_clk`` registers
-at 2.187 to 2.245 ns. At ff the ``clk`` registers lie at 1.429 to 1.549 ns
-(mean 1.484 ns) and the ``ring_clk`` registers at 0.792 to 0.826 ns. With
-the derates of on-chip variation and over both corners, the clock latency
-report of that stage spans 1.338 to 4.639 ns for ``clk``.
+All figures are in ns. The on-chip variation derates of the timing
+analysis are not in them.
 
 What the timing models contain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,7 +251,7 @@ The models leave out the following:
 
 - Shift mode. They are made in functional mode, where ``test_mode`` and
   ``scan_en`` are held low and have no arcs. Shift timing was signed off on
-  the block (+4.192 ns setup at ss in run whole4, +4.276 ns in rwhole1).
+  the block (+4.158 ns setup at ss in run whole5, +4.399 ns in rwhole2).
 - Exceptions of the constraints that name ``-through`` or ``-to`` points. A
   model may therefore be tighter than the constraints of the block.
 - Power. The models have no power data (see Power below).
@@ -302,12 +287,12 @@ gives.
 ==========================================  ==============  ==============  ===================
 Figure                                      Base            Final           Source
 ==========================================  ==============  ==============  ===================
-Workload power at tt, SRAMs included        143.5 mW        151.3 mW        runs whole4, rwhole1
-Static IR drop at that power, VPWR          0.61%           0.59%           runs whole4, rwhole1
-Static IR drop at that power, VGND          0.56%           0.57%           runs whole4, rwhole1
-Workload, standard cells and clock tree     73.36 mW        81.17 mW        own check
-Idle, standard cells and clock tree         3.33 mW         3.82 mW         own check
-Idle over workload, standard cells          4.54%           4.71%           own check (limit 15%)
+Workload power at tt, SRAMs included        143.8 mW        151.6 mW        runs whole5, rwhole2
+Static IR drop at that power, VPWR          0.63%           0.59%           runs whole5, rwhole2
+Static IR drop at that power, VGND          0.58%           0.57%           runs whole5, rwhole2
+Workload, standard cells and clock tree     74.48 mW        82.24 mW        own check
+Idle, standard cells and clock tree         3.86 mW         3.72 mW         own check
+Idle over workload, standard cells          5.18%           4.52%           own check (limit 15%)
 ==========================================  ==============  ==============  ===================
 
 The limit on static IR drop is 3% per rail, and the block uses about a fifth
@@ -317,10 +302,9 @@ per 1000 cycles (133 in the final revision, with the restorer on). In idle
 synchronizers, the handshake and the ring node run. Our check takes its
 activity from a zero-delay simulation of the routed netlist, with each
 register started from a defined value and no net unknown. It counts no
-glitches and leaves out the SRAMs. The standard-cell figure of the sign-off
-power check for the base is 74.28 mW on the same workload, 1.2% above ours.
-The run record Idle ratio from defined register starts traces the
-difference.
+glitches and leaves out the SRAMs. The standard-cell figures of the sign-off
+power check on the same workloads are 74.61 mW (base) and 82.40 mW (final),
+0.2% above ours.
 
 Test
 ----
@@ -346,10 +330,42 @@ ends on the first stage of a synchronizer.
 In functional mode each ``scan_out`` follows the last flop of its chain and
 toggles with it, and the chip may leave it open.
 
+The 60 spare flops are scan flops too, but they stand outside the chains,
+with ``SCE`` and ``SCD`` tied low. A register that a later change builds
+from one is not scanned unless the change also threads it into a chain.
+
+Metal-only changes
+------------------
+
+Both revisions hold 60 groups of spare cells, one within 150 um of every
+row location (specification, section Spare cells). The document Spare
+cells lists them. A small change is made in met1 to met4 and the contacts
+and vias up to via3. The cells, taps, fill and decap and every layer below
+met1 stay as they are, and met5 and via4 carry only the grid, so they stay
+too.
+
+A change takes the spares nearest the logic it touches. Each input that it
+uses is cut from the group's tie net and joined to the logic, and the
+output drives the load. A spare flop takes its clock from the clock tree's
+leaf net that drives the registers around it (nets ``clknet_leaf_*``, or
+the leaf of a gated clock for a register of a gated domain), and its
+``RESET_B`` from the nearest leaf of the core reset's tree (nets
+``reset_tree_7_*``), so that it leaves reset in the same cycle as its
+neighbours. Each new sink adds a pin load of a few femtofarads to its leaf,
+so skew and hold are read again. The changed nets are then routed again on
+the signed-off database, with every other wire kept.
+
+The change is signed off with a configuration of its own, with the
+resynthesized RTL as the reference (sign-off help, section equiv, rtl) and a
+``[frozen]`` table that starts from the signed-off DEF and keeps
+``base_layers``, ``pins``, ``pin_order`` and ``outline``. Its ``except``
+lists ``spare_*``, with the reason that the spare cells the change connects
+are the only cells whose connections may differ.
+
 Revisions
 ---------
 
-Both revisions are signed off (runs whole4 and rwhole1). The final revision
+Both revisions are signed off (runs whole5 and rwhole2). The final revision
 adds a baseline restorer to each channel and is laid out in the same
 outline, with the same pins, macro places and supply. The two revisions
 differ at the ports in nothing, and the sign-off run of the final revision

@@ -405,7 +405,8 @@ The RTL is frozen at commit ``ad94170``, with ``FIR_TAPS`` = 3 and 58,480
 cells after synthesis (11,835 registers). The freeze fixes the outline, with
 a die of 2397.40 x 1598.48 um, a core of 2377.28 x 1577.60 um at (10.12,
 10.88) and the pins and macro places of section Floorplan. The placed
-utilization is 43.09% as the floorplan counts it (``make check-floorplan``).
+utilization was 43.09% as the floorplan counts it (``make check-floorplan``),
+and is 43.35% with the spare cells and the reset tree.
 A later RTL change needs a reason from a report, a review or a failing test,
 and the final revision must fit this outline and these pins.
 
@@ -566,6 +567,56 @@ not rely on a copy of the reset of the other domain. Its flops start unknown
 at power-up and settle within three cycles, because the request is low while
 the ring is in reset.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The synchronized core reset leaves the test-mode mux behind the second stage
+of ``u_core_reset_sync`` and reaches 3,258 asynchronous reset and set pins
+and 19 logic inputs, the same in both revisions. Most of the logic inputs
+are the ``~rst_n`` terms of the clock gates' enables, which keep each gated
+domain clocked while the core is in reset. The release is timed like any
+other path. It leaves the second stage at one rising edge and must reach
+every reset pin before the next, less the recovery time, and every gate's
+enable less the gate's setup time. The clock gates sit near the root of the
+clock tree and take the clock about 2 ns before the registers, so their
+enables bind.
+
+Left to the optimizer, the release ran from one flop through a chain of 45
+repair buffers, 11 ns from its clock edge to the farthest pin, and in the
+final revision it kept 5.6 ps of setup slack at a clock gate's enable and
+0.12 ns of recovery slack (run rwhole1). We now build the distribution in
+the placement stage, after the timing-driven placement and before the first
+repair (``flow/reset_tree.tcl``), in the same way for both revisions:
+
+- The repeaters that synthesis and placement put on the release are taken
+  out. The few inverted loads hang on one inverter beside the mux.
+- The reset pins are split by recursive bisection of their places, each
+  time along the longer side at the median, until every group holds at
+  most 32 pins. A ``buf_8`` drives each of the 128 leaf groups, and a
+  ``buf_16`` drives each group of eight below it, so the tree has 16 and 2
+  buffers above the leaves and one root, four levels from the mux to a
+  reset pin.
+- The 19 logic inputs get a branch of their own from the mux, with leaves
+  of at most four pins, so that the gates' enables never wait behind the
+  reset tree.
+
+The optimizer may still size these buffers and add repeaters where a wire
+is too long for the slew limit, but it no longer builds the tree. No
+register is added, so each domain still leaves reset at the second rising
+edge after its reset pin rises, as the interface document gives.
+
+==========================================  ===============  ===============
+Path from the release, sign-off             Base (whole5)    Final (rwhole2)
+==========================================  ===============  ===============
+Worst recovery at ss                        +4.018 ns        +3.941 ns
+Worst removal at ff                         +0.214 ns        +0.170 ns
+Worst setup of a clock gate's enable at ss  +4.64 ns         +5.53 ns
+==========================================  ===============  ===============
+
+The enables' figures come from the layout flow's own extraction, because
+the sign-off reports list only the worst paths, where these no longer are.
+The worst setup path of either revision is now an ordinary data path.
+
 Timing budgets
 --------------
 
@@ -622,7 +673,8 @@ um2, 7% added for the port buffers and repairs of placement, and 2,091,717
 um2 of SRAM, 44% needs a core of about 3.75 mm2. At 3:2 that is a core of
 2377.3 x 1577.6 um in a die of 2397.4 x 1598.5 um, with at least 10 um of
 margin round the core for the tie-offs of the second SRAM ports. The macros
-then cover 56% of the core, and the placement measures 43.1%.
+then cover 56% of the core, and the placement measured 43.1% at the RTL
+freeze and 43.35% once the spare cells and the reset tree were added.
 
 =================  ===================================================================
 Row                Contents
@@ -670,6 +722,62 @@ routing. Each part of the floorplan must stay below 55% placed density, with
 room kept for the final revision's restorer (about 8% more logic). The
 chosen floorplan was judged against the plan's at global route over two
 placement seeds (run floorplan-alternative).
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a small change found after the base layers are fixed be
+made in the metal and via layers alone. The changes we expect are a term
+added to or taken from an enable or a select, an inverted condition, a flag
+delayed by a cycle, or a buffer on a long net. Each group therefore holds
+two each of ``inv_2``, ``nand2_2`` and ``nor2_2``, which together make any
+two-input function or its inverse, one ``mux2_2`` for a select, one
+``a21oi_2`` and one ``o21ai_2`` for a gated term, one ``buf_4`` and one
+``sdfrtp_1``, the resettable scan flop that the design's registers become.
+A ``conb_1`` ties the group's inputs. The twelve cells take 38.2 um of one
+row, about 104 um2.
+
+The groups stand on a square grid of 200 um. A grid point with a row within
+100 um takes a group at the nearest row location, and any row location that
+is then more than 150 um from every group takes a group of its own. A cell
+that a change needs is thus at most 150 um from a group in a straight line,
+about 200 um along the tracks. In the frozen outline this gives 60 groups,
+59 on the grid and one added, and the farthest row location is 140 um from
+a group.
+
+=======================  ======
+Part of the floorplan    Groups
+=======================  ======
+street 1                 23
+street 2                 12
+south-west pocket        10
+north-west pocket        6
+west strip               3
+middle-row gaps          3
+template strip           2
+edge-row gaps            1
+=======================  ======
+
+The 720 cells take 6,231 um2, 0.7% of the cell area, and the utilization
+and every part's density count them. With them and the reset tree the base
+revision places at 43.35% and the final revision at 46.92%, whose densest
+part, the north-west pocket, stands at 54.7%.
+
+``flow/spares.tcl`` places the groups in the floorplan stage, after the taps
+and before any other cell, on free sites next to each group's point, and
+fixes them. Every spare input is tied inactive. The flop's ``RESET_B`` goes
+to the tie cell's high output, and every other input, the flop's clock
+included, to its low output, so the flop never toggles. The outputs stay
+open. The tie cell stands between the group's two inverters with one free
+site on each side, because ``conb_1`` breaks the kit's npc.2 spacing beside
+some cells. The gates and tie cells are marked so that the optimizer
+neither sizes, moves nor removes them. The flop is fixed but not marked,
+because a flop marked that way stops the clock tree builder. Spares are
+found by their name prefix ``spare_`` (``spare_g07_nand2_2_1`` is the
+second NAND of group 7). The scan stitch and our chain check pass over
+them, so they stand outside the chains. The document Spare cells, which
+``make spares`` writes, lists each group with its place, and both revisions
+hold the same groups in the same places.
 
 Power grid
 ~~~~~~~~~~

@@ -150,7 +150,8 @@ Still left out
   without cell delays.
 - The activity of the 576 SRAM output nets in our power analysis (0.13 mW
   at the workload). The fix belongs in the power run's script, which this
-  change did not touch.
+  change did not touch. Release 1.1 moved the power analysis to the layout
+  tool, which counts these nets (tools/README.rst).
 - Memory words start at 0, not at random. A filled memory adds 0.11 mW to
   the workload.
 - Register starts were tried with two seeds only, and the bench with its

@@ -42,8 +42,11 @@ the input register, which the documents do not state. ``CH_HIT_COUNT`` is
 checked only within bounds, because the filter pipeline's depth is not in
 the documents either.
 
-Not covered: the sweep's second check, that a write finished before the core
-reset is not run again after it, was never seen to fail on a faulty copy.
+Not covered here: the sweep's second check, that a write finished before
+the core reset is not run again after it, was not seen to fail on a faulty
+copy in this run. Release 1.1 added that faulty copy (a register bank that
+runs its last launched access again after each release), and ``make
+reset-core-negative`` shows the check failing on it.
 The copy above fails the first check (an answer during the reset), and a
 copy that delays the answer hangs in an earlier sweep, so neither reaches
 the second. The second seed of the marker run gave way to ``enable``,

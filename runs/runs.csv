@@ -76,3 +76,9 @@ restorer-incremental-eco-run3,route,-0.908,-15.4,0.020,2818,3,888918,density 0.4
 restorer-incremental-eco-run4,route,-0.947,,0.031,2879,0,,clean route; west strip 71.5%; repair round stopped; path not taken
 release-1.0-af59ac3,signoff,0.591,,0.031,,0,790636,clean clone: make signoff and --release both SIGNOFF PASS (base)
 release-1.0-af59ac3,signoff,0.006,,0.096,,0,852683,clean clone: make signoff and --release both SIGNOFF PASS (final revision)
+reset-tree1,eco,0.502,0.000,0.113,3811,0,877642,final revision; spares and reset tree fixed against the optimizer; 178 pins over the slew limit
+reset-tree2,eco,0.114,0.000,0.104,,0,873538,final revision; tree wires left to repair; worst path a hit finder multiplier
+reset-tree3,final,0.529,0.000,0.101,3481,0,880160,final revision; setup repaired to +0.30/+0.25 ns; slew 0
+reset-tree3-base,final,1.230,0.000,0.112,5111,0,820668,base revision with the same flow
+rwhole2,signoff,0.837,,0.093,,0,853660,SIGNOFF PASS (final revision); recovery +3.941 ns; removal +0.170 ns at ff
+whole5,signoff,1.300,,0.087,,0,794168,SIGNOFF PASS (base); recovery +4.018 ns; removal +0.214 ns at ff

@@ -5,35 +5,35 @@ hawaiite_fex,bench_idle_end_ns,306525
 hawaiite_fex,bench_idle_start_ns,6529
 hawaiite_fex,bench_workload_end_ns,534400
 hawaiite_fex,bench_workload_start_ns,420629
-hawaiite_fex,cell_area_um2,790636
+hawaiite_fex,cell_area_um2,794168
 hawaiite_fex,core_area_um2,3.7504e+06
 hawaiite_fex,die_area_um2,3.8322e+06
 hawaiite_fex,excepted_endpoints,275
 hawaiite_fex,exceptions,16
-hawaiite_fex,hold_slack_ns,0.03097
+hawaiite_fex,hold_slack_ns,0.08742
 hawaiite_fex,max_delays_ns,17.5
 hawaiite_fex,period_ns,12.5
-hawaiite_fex,power_mw,143.464
-hawaiite_fex,setup_slack_ns,0.59072
+hawaiite_fex,power_mw,143.786
+hawaiite_fex,setup_slack_ns,1.3
 hawaiite_fex,synth_cells,58471
 hawaiite_fex,timed_endpoints,50296
-hawaiite_fex,wire_length_um,3.81462e+06
+hawaiite_fex,wire_length_um,3.77617e+06
 hawaiite_fex_restorer,bench_channel_hits_per_kcycle,133
 hawaiite_fex_restorer,bench_cycles,47171
 hawaiite_fex_restorer,bench_idle_end_ns,306525
 hawaiite_fex_restorer,bench_idle_start_ns,6529
 hawaiite_fex_restorer,bench_workload_end_ns,559413
 hawaiite_fex_restorer,bench_workload_start_ns,445632
-hawaiite_fex_restorer,cell_area_um2,852683
+hawaiite_fex_restorer,cell_area_um2,853660
 hawaiite_fex_restorer,core_area_um2,3.7504e+06
 hawaiite_fex_restorer,die_area_um2,3.8322e+06
 hawaiite_fex_restorer,excepted_endpoints,275
 hawaiite_fex_restorer,exceptions,16
-hawaiite_fex_restorer,hold_slack_ns,0.096096
+hawaiite_fex_restorer,hold_slack_ns,0.092772
 hawaiite_fex_restorer,max_delays_ns,17.5
 hawaiite_fex_restorer,period_ns,12.5
-hawaiite_fex_restorer,power_mw,151.276
-hawaiite_fex_restorer,setup_slack_ns,0.005591
+hawaiite_fex_restorer,power_mw,151.577
+hawaiite_fex_restorer,setup_slack_ns,0.837229
 hawaiite_fex_restorer,synth_cells,61970
 hawaiite_fex_restorer,timed_endpoints,56356
-hawaiite_fex_restorer,wire_length_um,4.07991e+06
+hawaiite_fex_restorer,wire_length_um,4.06756e+06
