@@ -88,16 +88,21 @@ foreach inst [$block getInsts] {
 if {$release_stage eq {}} {
   error "reset_tree: no second stage in $reset_synchronizer"
 }
-set release_net {}
+# The test-mode mux is the load of the second stage with a select. Synthesis may take an inverting mux,
+# whose output is then the inverted release.
+set muxes {}
 foreach iterm [[[$release_stage findITerm Q] getNet] getITerms] {
   set load [$iterm getInst]
-  if {$load ne $release_stage && [$load findITerm X] ne "NULL"} {
-    set release_net [[$load findITerm X] getNet]
+  if {$load ne $release_stage && [$load findITerm S] ne "NULL" && [$load findITerm A1] ne "NULL"} {
+    lappend muxes $load
   }
 }
-if {$release_net eq {}} {
-  error "reset_tree: no test-mode mux after [$release_stage getName]"
+if {[llength $muxes] != 1} {
+  error "reset_tree: [llength $muxes] test-mode muxes after [$release_stage getName]"
 }
+set mux_output [lindex [lmap pin [[lindex $muxes 0] getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+set release_net [$mux_output getNet]
+set release_inverted [expr {[[$mux_output getMTerm] getName] eq "Y"}]
 
 # Every load behind the repeaters that synthesis and the placer's repairs put on the release, with its polarity
 proc reset_loads {net inverted} {
@@ -118,9 +123,9 @@ proc reset_loads {net inverted} {
   return $loads
 }
 set reset_repeaters {}
-set loads [reset_loads $release_net 0]
+set loads [reset_loads $release_net $release_inverted]
 
-# Those repeaters go, and the inverted loads hang on one inverter beside the mux.
+# Those repeaters go. Each load hangs on the release or on one inverter of it beside the mux.
 foreach repeater $reset_repeaters {
   foreach iterm [$repeater getITerms] {
     set net [$iterm getNet]
@@ -131,21 +136,23 @@ foreach repeater $reset_repeaters {
   odb::dbInst_destroy $repeater
 }
 set mux_place [[[lindex [$release_net getITerms] 0] getInst] getLocation]
-set inverted_net {}
+set polarity_nets [dict create $release_inverted $release_net]
 set async_pins {}
 set logic_pins {0 {} 1 {}}
 foreach entry $loads {
   lassign $entry iterm inverted
-  if {$inverted && $inverted_net eq {}} {
-    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $reset_inverter_cell] reset_inverter]
+  if {![dict exists $polarity_nets $inverted]} {
+    set name [expr {$inverted ? "reset_inverted" : "reset_released"}]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $reset_inverter_cell] \
+      [expr {$inverted ? "reset_inverter" : "reset_release_inverter"}]]
     $inverter setLocation {*}$mux_place
     $inverter setPlacementStatus PLACED
-    set inverted_net [odb::dbNet_create $block reset_inverted]
+    dict set polarity_nets $inverted [odb::dbNet_create $block $name]
     [$inverter findITerm A] connect $release_net
-    [$inverter findITerm Y] connect $inverted_net
+    [$inverter findITerm Y] connect [dict get $polarity_nets $inverted]
   }
   $iterm disconnect
-  $iterm connect [expr {$inverted ? $inverted_net : $release_net}]
+  $iterm connect [dict get $polarity_nets $inverted]
   if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
     if {$inverted} {
       error "reset_tree: [[$iterm getInst] getName] takes the reset inverted"
@@ -154,6 +161,9 @@ foreach entry $loads {
   } else {
     dict lappend logic_pins $inverted $iterm
   }
+}
+if {![llength $async_pins]} {
+  error "reset_tree: no reset pin found behind [$release_net getName]"
 }
 
 set tree_buffers [build_reset_tree $async_pins $reset_leaf_size $reset_level_step reset_tree]
