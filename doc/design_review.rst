@@ -176,20 +176,20 @@ Reading of release 1.0
 
 A reading of release 1.0 as a block about to be handed to a chip team found
 the cases below. Nothing was run for the reading. Each was fixed at its
-cause, and both revisions were then signed off again (runs whole5 and
+cause, and both revisions were then signed off again (runs whole6 and
 rwhole2).
 
 =====  ===================================================  ========  ===================================================  =====================================================
 No.    Failing case                                         Severity  Fix or outcome                                       Covered by
 =====  ===================================================  ========  ===================================================  =====================================================
-X1     Neither layout holds spare cells, so a change found  serious   60 groups of 12 spare cells (two each of inv_2,      Sign-off runs whole5 and rwhole2 (every check with
+X1     Neither layout holds spare cells, so a change found  serious   60 groups of 12 spare cells (two each of inv_2,      Sign-off runs whole6 and rwhole2 (every check with
        after the base layers are fixed needs new masks for            nand2_2, nor2_2, one mux2_2, a21oi_2, o21ai_2,       the spares in); the document Spare cells (make spares
        every layer.                                                   buf_4 and sdfrtp_1, tied by a conb_1) on a 200 um    checks that both revisions hold the same fixed
                                                                       grid, one within 140 um of every row location,       groups); make check-floorplan (chains without spares,
                                                                       placed and fixed in the floorplan stage, inputs      region densities).
                                                                       tied inactive, outside the scan chains. Largest
                                                                       region of the final revision 54.7% with them.
-X2     The core reset's release was left to the optimizer:  serious   A planned distribution built in the placement        Sign-off slack at ss and ff in runs whole5 and
+X2     The core reset's release was left to the optimizer:  serious   A planned distribution built in the placement        Sign-off slack at ss and ff in runs whole6 and
        one flop through 45 repair buffers to 3,258 reset              stage: the repair buffers taken out, a four-level    rwhole2 (recovery and removal included), the
        pins and the 19 clock-gate enables, 11 ns long. In             tree by recursive bisection for the reset pins and   setup_slack_ns goal, gatesim's reset_core and
        rwhole1 a gate's enable kept 5.6 ps of setup slack             a branch of its own for the logic loads. No RTL      reset_ring runs on the routed netlists, and make

@@ -14,8 +14,8 @@ is in the specification.
 ``build/hawaiite_fex/handoff``, and ``make restorer-final restorer-views``
 those of the final revision to ``build/hawaiite_fex_restorer/handoff``, with
 the same file names. The figures in this note come from the base revision's
-views and from the layouts that runs whole5 (base) and rwhole2 (final)
-signed off, both built from commit ``2a5d2c4``, unless a line names another
+views and from the layouts that runs whole6 (base) and rwhole2 (final)
+signed off, both built from commit ``dc30e1e``, unless a line names another
 source.
 
 =====================  =================================================
@@ -96,12 +96,12 @@ within the specification's 0.625 ns in both revisions.
 =========  ==================  ==================
 Clock      Base (ss/tt/ff)     Final (ss/tt/ff)
 =========  ==================  ==================
-clk        0.440/0.231/0.132   0.378/0.183/0.106
-ring_clk   0.040/0.029/0.029   0.025/0.021/0.023
+clk        0.488/0.268/0.152   0.378/0.183/0.106
+ring_clk   0.045/0.027/0.027   0.025/0.021/0.023
 =========  ==================  ==================
 
 These come from ``make clock-skew`` and ``make restorer-clock-skew`` on the
-layouts that runs whole5 and rwhole2 signed off.
+layouts that runs whole6 and rwhole2 signed off.
 
 Both resets are active low and asserted asynchronously. Each is released
 through a synchronizer in its own domain, and a domain leaves reset at the
@@ -211,9 +211,9 @@ restorer-clock-skew``):
 Corner  Base ``clk``    Base            Final ``clk``   Final
                         ``ring_clk``                    ``ring_clk``
 ======  ==============  ==============  ==============  ==============
-ss      3.90 to 4.34    2.00 to 2.04    4.44 to 4.81    1.83 to 1.85
-tt      2.16 to 2.39    1.09 to 1.12    2.43 to 2.62    1.01 to 1.03
-ff      1.43 to 1.56    0.72 to 0.75    1.62 to 1.72    0.66 to 0.69
+ss      3.76 to 4.24    2.02 to 2.06    4.44 to 4.81    1.83 to 1.85
+tt      2.06 to 2.32    1.11 to 1.13    2.43 to 2.62    1.01 to 1.03
+ff      1.36 to 1.51    0.73 to 0.76    1.62 to 1.72    0.66 to 0.69
 ======  ==============  ==============  ==============  ==============
 
 All figures are in ns. The on-chip variation derates of the timing
@@ -251,7 +251,7 @@ The models leave out the following:
 
 - Shift mode. They are made in functional mode, where ``test_mode`` and
   ``scan_en`` are held low and have no arcs. Shift timing was signed off on
-  the block (+4.158 ns setup at ss in run whole5, +4.399 ns in rwhole2).
+  the block (+4.194 ns setup at ss in run whole6, +4.399 ns in rwhole2).
 - Exceptions of the constraints that name ``-through`` or ``-to`` points. A
   model may therefore be tighter than the constraints of the block.
 - Power. The models have no power data (see Power below).
@@ -287,12 +287,12 @@ gives.
 ==========================================  ==============  ==============  ===================
 Figure                                      Base            Final           Source
 ==========================================  ==============  ==============  ===================
-Workload power at tt, SRAMs included        143.8 mW        151.6 mW        runs whole5, rwhole2
-Static IR drop at that power, VPWR          0.63%           0.59%           runs whole5, rwhole2
-Static IR drop at that power, VGND          0.58%           0.57%           runs whole5, rwhole2
-Workload, standard cells and clock tree     74.48 mW        82.24 mW        own check
-Idle, standard cells and clock tree         3.86 mW         3.72 mW         own check
-Idle over workload, standard cells          5.18%           4.52%           own check (limit 15%)
+Workload power at tt, SRAMs included        143.5 mW        151.6 mW        runs whole6, rwhole2
+Static IR drop at that power, VPWR          0.62%           0.59%           runs whole6, rwhole2
+Static IR drop at that power, VGND          0.57%           0.57%           runs whole6, rwhole2
+Workload, standard cells and clock tree     74.25 mW        82.24 mW        own check
+Idle, standard cells and clock tree         3.44 mW         3.72 mW         own check
+Idle over workload, standard cells          4.63%           4.52%           own check (limit 15%)
 ==========================================  ==============  ==============  ===================
 
 The limit on static IR drop is 3% per rail, and the block uses about a fifth
@@ -303,8 +303,8 @@ synchronizers, the handshake and the ring node run. Our check takes its
 activity from a zero-delay simulation of the routed netlist, with each
 register started from a defined value and no net unknown. It counts no
 glitches and leaves out the SRAMs. The standard-cell figures of the sign-off
-power check on the same workloads are 74.61 mW (base) and 82.40 mW (final),
-0.2% above ours.
+power check on the same workloads are 74.36 mW (base) and 82.40 mW (final),
+0.1% and 0.2% above ours.
 
 Test
 ----
@@ -365,7 +365,7 @@ are the only cells whose connections may differ.
 Revisions
 ---------
 
-Both revisions are signed off (runs whole5 and rwhole2). The final revision
+Both revisions are signed off (runs whole6 and rwhole2). The final revision
 adds a baseline restorer to each channel and is laid out in the same
 outline, with the same pins, macro places and supply. The two revisions
 differ at the ports in nothing, and the sign-off run of the final revision

@@ -406,7 +406,7 @@ cells after synthesis (11,835 registers). The freeze fixes the outline, with
 a die of 2397.40 x 1598.48 um, a core of 2377.28 x 1577.60 um at (10.12,
 10.88) and the pins and macro places of section Floorplan. The placed
 utilization was 43.09% as the floorplan counts it (``make check-floorplan``),
-and is 43.35% with the spare cells and the reset tree.
+and is 43.36% with the spare cells and the reset tree.
 A later RTL change needs a reason from a report, a review or a failing test,
 and the final revision must fit this outline and these pins.
 
@@ -572,7 +572,8 @@ Reset distribution
 
 The synchronized core reset leaves the test-mode mux behind the second stage
 of ``u_core_reset_sync`` and reaches 3,258 asynchronous reset and set pins
-and 19 logic inputs, the same in both revisions. Most of the logic inputs
+in the final revision (2,046 in the base) and 19 logic inputs. Most of the
+logic inputs
 are the ``~rst_n`` terms of the clock gates' enables, which keep each gated
 domain clocked while the core is in reset. The release is timed like any
 other path. It leaves the second stage at one rising edge and must reach
@@ -589,13 +590,16 @@ the placement stage, after the timing-driven placement and before the first
 repair (``flow/reset_tree.tcl``), in the same way for both revisions:
 
 - The repeaters that synthesis and placement put on the release are taken
-  out. The few inverted loads hang on one inverter beside the mux.
+  out. Each load then hangs on the mux's output or on one inverter of it
+  beside the mux, as its polarity needs. In the base revision synthesis
+  chose an inverting mux, so the reset pins hang on that inverter.
 - The reset pins are split by recursive bisection of their places, each
   time along the longer side at the median, until every group holds at
-  most 32 pins. A ``buf_8`` drives each of the 128 leaf groups, and a
-  ``buf_16`` drives each group of eight below it, so the tree has 16 and 2
-  buffers above the leaves and one root, four levels from the mux to a
-  reset pin.
+  most 32 pins. A ``buf_8`` drives each leaf group, and a ``buf_16`` drives
+  each group of eight below it. In the final revision that makes 128
+  leaves, 16 and 2 buffers above them and one root, four levels from the
+  mux to a reset pin. The base has 64 leaves, 8 buffers above them and a
+  root.
 - The 19 logic inputs get a branch of their own from the mux, with leaves
   of at most four pins, so that the gates' enables never wait behind the
   reset tree.
@@ -606,15 +610,16 @@ register is added, so each domain still leaves reset at the second rising
 edge after its reset pin rises, as the interface document gives.
 
 ==========================================  ===============  ===============
-Path from the release, sign-off             Base (whole5)    Final (rwhole2)
+Path from the release                       Base (whole6)    Final (rwhole2)
 ==========================================  ===============  ===============
-Worst recovery at ss                        +4.018 ns        +3.941 ns
-Worst removal at ff                         +0.214 ns        +0.170 ns
-Worst setup of a clock gate's enable at ss  +4.64 ns         +5.53 ns
+Worst recovery at ss                        +4.016 ns        +3.941 ns
+Worst removal at ff                         +0.385 ns        +0.170 ns
+Worst setup of a clock gate's enable at ss  +6.21 ns         +5.53 ns
 ==========================================  ===============  ===============
 
-The enables' figures come from the layout flow's own extraction, because
-the sign-off reports list only the worst paths, where these no longer are.
+Recovery and removal are the sign-off runs' figures. The enables' figures
+come from the layout flow's own extraction, because the sign-off reports
+list only the worst paths, where these no longer are.
 The worst setup path of either revision is now an ordinary data path.
 
 Timing budgets
@@ -674,7 +679,7 @@ um2 of SRAM, 44% needs a core of about 3.75 mm2. At 3:2 that is a core of
 2377.3 x 1577.6 um in a die of 2397.4 x 1598.5 um, with at least 10 um of
 margin round the core for the tie-offs of the second SRAM ports. The macros
 then cover 56% of the core, and the placement measured 43.1% at the RTL
-freeze and 43.35% once the spare cells and the reset tree were added.
+freeze and 43.36% once the spare cells and the reset tree were added.
 
 =================  ===================================================================
 Row                Contents
@@ -760,7 +765,7 @@ edge-row gaps            1
 
 The 720 cells take 6,231 um2, 0.7% of the cell area, and the utilization
 and every part's density count them. With them and the reset tree the base
-revision places at 43.35% and the final revision at 46.92%, whose densest
+revision places at 43.36% and the final revision at 46.92%, whose densest
 part, the north-west pocket, stands at 54.7%.
 
 ``flow/spares.tcl`` places the groups in the floorplan stage, after the taps

@@ -79,6 +79,8 @@ release-1.0-af59ac3,signoff,0.006,,0.096,,0,852683,clean clone: make signoff and
 reset-tree1,eco,0.502,0.000,0.113,3811,0,877642,final revision; spares and reset tree fixed against the optimizer; 178 pins over the slew limit
 reset-tree2,eco,0.114,0.000,0.104,,0,873538,final revision; tree wires left to repair; worst path a hit finder multiplier
 reset-tree3,final,0.529,0.000,0.101,3481,0,880160,final revision; setup repaired to +0.30/+0.25 ns; slew 0
-reset-tree3-base,final,1.230,0.000,0.112,5111,0,820668,base revision with the same flow
+reset-tree3-base,final,1.230,0.000,0.112,5111,0,820668,base revision with the same flow; no reset tree (script found no reset pin)
 rwhole2,signoff,0.837,,0.093,,0,853660,SIGNOFF PASS (final revision); recovery +3.941 ns; removal +0.170 ns at ff
-whole5,signoff,1.300,,0.087,,0,794168,SIGNOFF PASS (base); recovery +4.018 ns; removal +0.214 ns at ff
+whole5,signoff,1.300,,0.087,,0,794168,SIGNOFF PASS (base without its reset tree, the script found no reset pin); recovery +4.018 ns; removal +0.214 ns at ff
+whole6,signoff,0.521,,0.094,,0,789943,SIGNOFF PASS (base with its reset tree); recovery +4.016 ns; removal +0.385 ns at ff
+reset-tree4-base,final,0.415,0.000,0.113,5292,0,816443,base revision with its reset tree (2046 pins under 73 buffers)

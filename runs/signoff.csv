@@ -5,19 +5,19 @@ hawaiite_fex,bench_idle_end_ns,306525
 hawaiite_fex,bench_idle_start_ns,6529
 hawaiite_fex,bench_workload_end_ns,534400
 hawaiite_fex,bench_workload_start_ns,420629
-hawaiite_fex,cell_area_um2,794168
+hawaiite_fex,cell_area_um2,789943
 hawaiite_fex,core_area_um2,3.7504e+06
 hawaiite_fex,die_area_um2,3.8322e+06
 hawaiite_fex,excepted_endpoints,275
 hawaiite_fex,exceptions,16
-hawaiite_fex,hold_slack_ns,0.08742
+hawaiite_fex,hold_slack_ns,0.094168
 hawaiite_fex,max_delays_ns,17.5
 hawaiite_fex,period_ns,12.5
-hawaiite_fex,power_mw,143.786
-hawaiite_fex,setup_slack_ns,1.3
+hawaiite_fex,power_mw,143.533
+hawaiite_fex,setup_slack_ns,0.52068
 hawaiite_fex,synth_cells,58471
 hawaiite_fex,timed_endpoints,50296
-hawaiite_fex,wire_length_um,3.77617e+06
+hawaiite_fex,wire_length_um,3.76506e+06
 hawaiite_fex_restorer,bench_channel_hits_per_kcycle,133
 hawaiite_fex_restorer,bench_cycles,47171
 hawaiite_fex_restorer,bench_idle_end_ns,306525

@@ -84,8 +84,9 @@ and load once more after hold::
     final: worst hold slack ff 0.101 ns, total 0.000 ns
     final: pins over their limits: slew 0, capacitance 0, fanout 0
 
-The base revision, laid out with the same flow, ends at +1.230 ns setup and
-+0.112 ns hold in the flow's timing.
+The base revision, laid out with the same flow, ended at +1.230 ns setup
+and +0.112 ns hold in the flow's timing, still without its tree, as the next
+section shows.
 
 =====================================  ===========  ===========  ===========  ===========
 Final revision, flow's own figures     release 1.0  reset-tree1  reset-tree2  reset-tree3
@@ -105,19 +106,42 @@ gather in the west, where most reset pins are.
 .. image:: ../doc/images/spares_small.png
    :alt: final revision with the 60 spare groups and the reset tree's buffers marked
 
-Sign-off runs whole5 and rwhole2
---------------------------------
+The base without its tree (reset-tree4)
+---------------------------------------
 
-Both revisions were then signed off again with ``--record``, on the layouts
-that ``make final views`` and ``make restorer-final restorer-views`` built
-from the flow of commit ``2a5d2c4``, side by side (eight and ten jobs)::
+Reading the placement logs after run whole5 showed that the base had no
+reset tree::
+
+    reset_tree: 0 repeaters removed
+    reset_tree: 0 reset pins under 0 buffers, 1 logic pins under 1
+
+In the base, synthesis chose an inverting mux (``mux2i_1``, output ``Y``)
+for the test-mode mux, and the script looked for the output ``X`` of a
+plain one. It took a repair buffer on the second stage's output for the mux
+and buffered that buffer's single load. The script now finds the mux by its
+select pin, follows the polarity of an inverting mux, and stops when it
+finds no reset pin. The final revision's layout came out byte-identical.
+The base now has its tree, 2,046 reset pins under 73 buffers and 19 logic
+pins under 10, and ends at +0.415 ns setup and +0.113 ns hold in the flow's
+timing. Run whole5 thus signed off the base with the optimizer's reset
+distribution, and run whole6 signs off the base with its tree.
+
+Sign-off runs whole5, whole6 and rwhole2
+----------------------------------------
+
+Both revisions were signed off again with ``--record``. Runs rwhole2 and
+whole5 ran side by side (ten and eight jobs) on the layouts built from the
+flow of commit ``2a5d2c4``, and whole6 on the base rebuilt from the flow of
+commit ``dc30e1e`` (the final revision's layout did not change)::
 
     signoff run signoff/hawaiite_fex_restorer.toml -j 10 --record --out build/signoff/rwhole2
     signoff run signoff/hawaiite_fex.toml -j 8 --record --out build/signoff/whole5
+    signoff run signoff/hawaiite_fex.toml -j 10 --record --out build/signoff/whole6
 
-Verdicts, 28 and 24 minutes::
+Verdicts, 28, 24 and 24 minutes::
 
-    SIGNOFF PASS hawaiite_fex: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hawaiite_fex: 29 passed; not applicable: frozen, rebuilt, levels, faults, record  (whole5)
+    SIGNOFF PASS hawaiite_fex: 29 passed; not applicable: frozen, rebuilt, levels, faults, record  (whole6)
     SIGNOFF PASS hawaiite_fex_restorer: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Worst paths from the reports, func mode::
@@ -126,27 +150,31 @@ Worst paths from the reports, func mode::
     whole5   hold ff      +0.0874 ns  u_hit_merge.sep_entry[207] to u_separator.timing1_marks[4]
     whole5   recovery ss  +4.0184 ns  u_core_reset_sync.reset_stage2 to u_ch0.revolution_index[2]
     whole5   removal ff   +0.2141 ns  u_core_reset_sync.reset_stage2 to u_ch1.u_polezero.a_negative[0]
+    whole6   setup ss     +0.5207 ns  u_separator.queue_count[0] to u_separator.product1_amplitude[1]
+    whole6   hold ff      +0.0942 ns  u_separator.window_address[6] to u_ch0.u_window_ram.u_sram
+    whole6   recovery ss  +4.0162 ns  u_core_reset_sync.reset_stage2 to u_ch3.u_histogram.write_pointer[0]
+    whole6   removal ff   +0.3845 ns  u_core_reset_sync.reset_stage2 to u_regs.gen_channel[3].hit_count[14]
     rwhole2  setup ss     +0.8372 ns  u_ch3.u_baseline.rising to u_ch3.u_baseline.raised[18]
     rwhole2  hold ff      +0.0928 ns  u_ch3.u_fir.taps[1][4] to u_ch1.u_fir.sum_rows[2][6]
     rwhole2  recovery ss  +3.9406 ns  u_core_reset_sync.reset_stage2 to u_timebase.rev_count[24]
     rwhole2  removal ff   +0.1695 ns  u_core_reset_sync.reset_stage2 to u_ch3.u_window_writer.window_index[3]
-    both     goals        setup_slack_ns 1.3 and 0.83723 (at least 0.2)
+    goals    setup_slack_ns 1.3 (whole5), 0.52068 (whole6) and 0.83723 (rwhole2), at least 0.2
 
-================================  ===============  ===============  ===============  ===============
-Figure                            whole4 (base)    whole5 (base)    rwhole1 (final)  rwhole2 (final)
-================================  ===============  ===============  ===============  ===============
-Setup, func, ss (ns)              +0.591           +1.300           +0.006           +0.837
-Recovery, func, ss (ns)           +3.274           +4.018           +0.119           +3.941
-Removal, func, ff (ns)            +0.102           +0.214           +0.199           +0.170
-Hold, func, ff (ns)               +0.031           +0.087           +0.096           +0.093
-Setup, shift, ss (ns)             +4.192           +4.158           +4.276           +4.399
-IR drop VPWR / VGND               0.61% / 0.56%    0.63% / 0.58%    0.59% / 0.57%    0.59% / 0.57%
-Workload power at tt (mW)         143.5            143.8            151.3            151.6
-Cell area (um2)                   790,636          794,168          852,683          853,660
-Antenna nets, DRC markers         0, 0             0, 0             0, 0             0, 0
-Coverage lines / branches         99.2% / 96.7%    99.2% / 96.7%    99.1% / 96.2%    99.1% / 96.2%
-Mutants, all / control            28/30, 19/20     28/30, 19/20     28/30, 19/20     28/30, 19/20
-================================  ===============  ===============  ===============  ===============
+==========================  ===============  ===============  ===============  ===============  ===============
+Figure                      whole4 (base)    whole5 (base)    whole6 (base)    rwhole1 (final)  rwhole2 (final)
+==========================  ===============  ===============  ===============  ===============  ===============
+Setup, func, ss (ns)        +0.591           +1.300           +0.521           +0.006           +0.837
+Recovery, func, ss (ns)     +3.274           +4.018           +4.016           +0.119           +3.941
+Removal, func, ff (ns)      +0.102           +0.214           +0.385           +0.199           +0.170
+Hold, func, ff (ns)         +0.031           +0.087           +0.094           +0.096           +0.093
+Setup, shift, ss (ns)       +4.192           +4.158           +4.194           +4.276           +4.399
+IR drop VPWR / VGND         0.61% / 0.56%    0.63% / 0.58%    0.62% / 0.57%    0.59% / 0.57%    0.59% / 0.57%
+Workload power at tt (mW)   143.5            143.8            143.5            151.3            151.6
+Cell area (um2)             790,636          794,168          789,943          852,683          853,660
+Antenna nets, DRC markers   0, 0             0, 0             0, 0             0, 0             0, 0
+Coverage lines / branches   99.2% / 96.7%    99.2% / 96.7%    99.2% / 96.7%    99.1% / 96.2%    99.1% / 96.2%
+Mutants, all / control      28/30, 19/20     28/30, 19/20     28/30, 19/20     28/30, 19/20     28/30, 19/20
+==========================  ===============  ===============  ===============  ===============  ===============
 
 The whole4 and rwhole1 columns are read from the reports of the release 1.0
 runs, whose layouts are byte-identical to theirs. The removal figure of
@@ -154,34 +182,40 @@ whole4 is that of the ring's reset, which was then the worst. The other
 removal and recovery figures are the core reset's.
 
 Neither the spare cells nor the reset tree lies on the worst hold path of
-either run. The base's worst hold was an input, ``adc_ch1_data[12]`` into
-its sample register (31 ps in whole4); after the layout was placed and
-repaired again, every path from the sample inputs holds more than the
-87 ps of the new worst path, which runs between the hit merge and the
-separator. The reset tree's own hold check, removal, keeps 0.17 ns or more.
+any of these runs. The base's worst hold was an input, ``adc_ch1_data[12]``
+into its sample register (31 ps in whole4). After the layout was placed and
+repaired again, every path from the sample inputs holds more than the new
+worst path, 94 ps in whole6, which runs from the separator into a window
+RAM. The reset tree's own hold check, removal, keeps 0.17 ns or more.
 
-The own checks passed on both layouts:
+The base's setup slack fell from +1.300 ns in whole5, without its tree, to
++0.521 ns in whole6, on a path of the separator. The tree and its branch
+changed the placement around them, and the path is no reset path. It keeps
+more than twice the goal of +0.20 ns.
+
+The own checks passed on the layouts of whole6 and rwhole2:
 
 =================================  ===================  ===================
 Own check                          Base                 Final revision
 =================================  ===================  ===================
 Scan shift                         8 chains, 1479 to    8 chains, 1630 to
                                    1480 flops           1631 flops
-Clock skew clk, ss / tt / ff (ns)  0.440/0.231/0.132    0.378/0.183/0.106
-Idle ratio (standard cells)        5.18% (3.856 of      4.52% (3.717 of
-                                   74.476 mW)           82.238 mW)
-Utilization routed                 49.48%               53.06%
+Clock skew clk, ss / tt / ff (ns)  0.488/0.268/0.152    0.378/0.183/0.106
+Idle ratio (standard cells)        4.63% (3.437 of      4.52% (3.717 of
+                                   74.248 mW)           82.238 mW)
+Utilization routed                 49.22%               53.06%
 Four-state, RTL and routed         400 passed, 0        400 passed, 0
 netlist                            failed, each         failed, each
 =================================  ===================  ===================
 
-The idle ratio of the base rose from 4.40% (the release 1.0 layout, in the
-layout tool) to 5.18%. The spare cells and the reset tree do not toggle in
-idle. The idle clock tree did: 108 of its nets on the ungated trunk toggle
-in the new layout, against 44 before, and the idle clock power rose from
-2.25 to 2.83 mW. The tree builder built a larger trunk over the new
-placement. We did not trace why, because the ratio stays far below the
-limit of 15%.
+The idle ratio of the base was 4.40% on the release 1.0 layout (in the
+layout tool), 5.18% on the layout of whole5 and 4.63% on that of whole6.
+The spare cells and the reset tree do not toggle in idle. The idle clock
+tree does: on the layout of whole5, 108 nets of the ungated trunk toggled
+against 44 on release 1.0's, and the idle clock power rose from 2.25 to
+2.83 mW, and on whole6's it is 2.41 mW. The tree builder builds a different
+trunk over each placement. We did not trace it further, because the ratio
+stays far below the limit of 15%.
 
 Not run: ``signoff run --only equiv,rtl`` on a placed database with the
 spares, before routing. Routing took about three minutes here, so both
