@@ -337,7 +337,7 @@ from one is not scanned unless the change also threads it into a chain.
 Metal-only changes
 ------------------
 
-Both revisions hold 60 groups of spare cells, one within 150 um of every
+Both revisions hold 60 groups of spare cells, one at most 140 um from every
 row location (specification, section Spare cells). The document Spare
 cells lists them. A small change is made in met1 to met4 and the contacts
 and vias up to via3. The cells, taps, fill and decap and every layer below
@@ -350,17 +350,18 @@ output drives the load. A spare flop takes its clock from the clock tree's
 leaf net that drives the registers around it (nets ``clknet_leaf_*``, or
 the leaf of a gated clock for a register of a gated domain), and its
 ``RESET_B`` from the nearest leaf of the core reset's tree (nets
-``reset_tree_7_*``), so that it leaves reset in the same cycle as its
-neighbours. Each new sink adds a pin load of a few femtofarads to its leaf,
+``reset_tree_7_*`` in the final revision, ``reset_tree_6_*`` in the base),
+so that it leaves reset in the same cycle as its neighbours. Each new sink adds a pin load of a few femtofarads to its leaf,
 so skew and hold are read again. The changed nets are then routed again on
 the signed-off database, with every other wire kept.
 
 The change is signed off with a configuration of its own, with the
-resynthesized RTL as the reference (sign-off help, section equiv, rtl) and a
-``[frozen]`` table that starts from the signed-off DEF and keeps
+resynthesized RTL as the reference and a ``[frozen]`` table that starts from the signed-off DEF and keeps
 ``base_layers``, ``pins``, ``pin_order`` and ``outline``. Its ``except``
 lists ``spare_*``, with the reason that the spare cells the change connects
-are the only cells whose connections may differ.
+are the only cells whose connections may differ. The sign-off command's help
+on logic (``signoff help logic``, sections frozen and equiv, rtl) gives the
+keys.
 
 Revisions
 ---------
