@@ -777,7 +777,8 @@ open. The tie cell stands between the group's two inverters with one free
 site on each side, because ``conb_1`` breaks the kit's npc.2 spacing beside
 some cells. The gates and tie cells are marked so that the optimizer
 neither sizes, moves nor removes them. The flop is fixed but not marked,
-because a flop marked that way stops the clock tree builder. Spares are
+because the clock tree builder is known to stop on a flop marked that way.
+We did not try it. Spares are
 found by their name prefix ``spare_`` (``spare_g07_nand2_2_1`` is the
 second NAND of group 7). The scan stitch and our chain check pass over
 them, so they stand outside the chains. The document Spare cells, which

@@ -84,3 +84,5 @@ rwhole2,signoff,0.837,,0.093,,0,853660,SIGNOFF PASS (final revision); recovery +
 whole5,signoff,1.300,,0.087,,0,794168,SIGNOFF PASS (base without its reset tree, the script found no reset pin); recovery +4.018 ns; removal +0.214 ns at ff
 whole6,signoff,0.521,,0.094,,0,789943,SIGNOFF PASS (base with its reset tree); recovery +4.016 ns; removal +0.385 ns at ff
 reset-tree4-base,final,0.415,0.000,0.113,5292,0,816443,base revision with its reset tree (2046 pins under 73 buffers)
+release-1.1-f50b10f,signoff,0.521,,0.094,,0,789943,clean clone: make signoff and --release both SIGNOFF PASS (base)
+release-1.1-f50b10f,signoff,0.837,,0.093,,0,853660,clean clone: make signoff SIGNOFF PASS; --release SIGNOFF PASS on its second run (final revision)
