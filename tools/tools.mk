@@ -22,6 +22,8 @@ EQUIV_VERSION = $(EQCHECK) --version
 PNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(1) -exit
 PNR = $(call PNR_RUN,$(TOOL_THREADS))
 PNR_VERSION = $(LAYPNR) --version
+# procedures that wrap the layout tool's own commands, for the stages that name them in PNR_HOOKS
+PNR_HOOKS = tools/pnr_hooks.tcl
 
 # simulation: $(SIM) -f FILES --top TOP; $(call SIM_RUN,TOP,FILES,PLUSARGS) runs one four-state simulation
 SIM = $(POPPY) sim
