@@ -188,7 +188,7 @@ Global registers
 =======  ================  ====  =========================================================
 Address  Name              Type  Fields (default)
 =======  ================  ====  =========================================================
-0x0000   ID                RO    31:16 0x4658, 11:8 FIR_TAPS, 7:0 revision (0x01, final 0x02)
+0x0000   ID                RO    31:16 0x4658, 11:8 FIR_TAPS, 7:0 revision (0x01, 0x02, 0x03)
 0x0001   CTRL              RW    3:0 CH_EN (0), 4 SEP_EN (0), 5 HIST_READ_CLEAR (0)
 0x0002   SEP_CFG           RW    0 TWO_PASS (1)
 0x0003   SEP_KINV          RW    11:0 KINV, 4096/k (0x400)
@@ -228,9 +228,11 @@ and the last of them is the centre tap, whose default is 0x400 (unity). With
 3 taps ``CH_FIR_H2`` and ``CH_FIR_H3`` answer NO_REGISTER, and with 5 taps
 ``CH_FIR_H3`` does. Offsets 0x10 to 0x17 belong to the baseline
 restorer (specification, section Baseline restorer). In the base revision all
-eight answer NO_REGISTER, and in the final revision 0x13 to 0x17 do. The two
-revisions differ at the ports in nothing and in the register map only in
-these offsets and the revision in ``ID``.
+eight answer NO_REGISTER, and in the final and metal revisions 0x13 to 0x17
+do. The revisions differ at the ports in nothing and in the register map only
+in these offsets and the revision in ``ID``, which reads 0x01 in the base
+revision, 0x02 in the final revision and 0x03 in the metal revision.
+Software tells them apart by that field alone.
 
 Histograms
 ~~~~~~~~~~
@@ -260,7 +262,19 @@ Processing, gives both cycles). A record that has left is delivered as
 usual. A write that sets the bit again starts the channel with a cleared hit
 finder, which takes no hit in its first 16 samples (specification, section
 Processing). Nothing from before the write is therefore completed or sent
-afterwards.
+afterwards. A hit that starts in the last 8 samples before the stop is never
+found, so it sends no record and is not counted after the restart.
+
+With the restorer enabled, the metal revision keeps every sample taken
+before the stop out of the restorer's average. The first 23 samples after
+the write that sets the bit each load the hold-off count as a hit would. The
+average therefore takes no step from the first sample after the restart
+until sample 31 + ``HOLDOFF`` at the earliest (counting the first sample as
+1), and then follows the baseline that the new samples show. This holds for every
+``HOLDOFF`` and for the first write that sets the bit after a reset. The
+final revision takes the samples held in the restorer's delay line into the
+average as soon as its count has run out (specification, section Baseline
+restorer).
 
 Template table
 ~~~~~~~~~~~~~~

@@ -103,7 +103,7 @@ bits. Both reset to 0, and so does the delay line. For each sample *n*, in
 this order::
 
     u = d[n-16]
-    H = HOLDOFF + 8                          if a hit starts at f[n-8]
+    H = HOLDOFF + 8                          if a hit starts at f[n-8], or n < m + 23
     R = R + ((256 * u - R) >> SHIFT)         if ENABLE and H = 0
     R = 0                                    if not ENABLE
     H = H - 1                                if H > 0
@@ -115,10 +115,41 @@ default 32) are fields of ``CH_RESTORE`` and ``CH_RESTORE_HOLD``. *R* stays
 within 256 times the range of *d*. On a constant *d* = *b* it settles with
 0 <= 256 *b* - *R* < 2^SHIFT, and *z* then settles at 0 or 1, or at up to
 2^(SHIFT-8) when ``SHIFT`` is above 8. A hit that starts while the count
-still runs reloads it. A hit that the finder does not take (it is not armed,
-for example in the first 16 samples after ``CH_EN`` is set) holds nothing
-off. For a hit that starts within the last 8 samples before ``CH_EN`` is
-cleared, whether its hold-off is loaded is left open.
+still runs reloads it. A hit that the finder does not take because it is not
+armed holds nothing off. The condition *n* < *m* + 23, where *m* is the
+first sample taken after ``CH_EN`` was last set, is the restart rule below.
+It belongs to revision 3, and revision 2 loads the count only for hits.
+
+When ``CH_EN`` is set again, the delay line and the filters still hold the
+samples from before the stop. In revision 3 each of the first 23 samples
+after ``CH_EN`` is set, *m* to *m* + 22, loads the count as a hit start
+does. These are the samples for which the finder's arming count is still
+below 16 when the restorer takes them: 7 samples while the pipeline refills
+and 16 while the finder arms. The average therefore takes no step from
+sample *m* to *m* + 29 + ``HOLDOFF``. Its first step after the restart is at
+sample *m* + 30 + ``HOLDOFF``, with *u* = *d[m + 14 + HOLDOFF]*, unless a
+found hit reloads the count first. From sample *m* on, no sample taken
+before the stop enters the average, for every ``HOLDOFF`` from 0 to 1023.
+The step of the last sample before the stop is made in the first cycle
+after the restart, because the pipeline still holds it, but it follows the
+rules of that sample like every step before *m*.
+
+A hit that starts within the last 8 samples before ``CH_EN`` is cleared is
+never found. The finder sees those samples only after the restart, while it
+is cleared and not armed, so the hit sends no record and loads no count
+after the restart. Its pulse lies before *m*, so the restart rule keeps it
+out of the average. A count that a hit before the stop left running is
+replaced by the loads at *m* to *m* + 22.
+
+The first ``CH_EN`` set after a reset follows the same rule, because the
+reset clears the arming count, the delay line and *R*. Setting ``ENABLE``
+while the channel runs is not a restart, and the average starts at the next
+sample with no hold-off. With ``ENABLE`` cleared the loads change nothing,
+since *R* stays 0.
+
+Revision 2 (release 1.1) loads the count only for hits. After a restart it
+takes the 16 samples held in the delay line into the average as soon as *H*
+is 0, so the rise of a pulse just before the stop can enter it.
 
 With ``ENABLE`` cleared the restorer changes nothing, and the final revision
 gives the same records as the base revision, times included. *R* is cleared
@@ -777,13 +808,60 @@ open. The tie cell stands between the group's two inverters with one free
 site on each side, because ``conb_1`` breaks the kit's npc.2 spacing beside
 some cells. The gates and tie cells are marked so that the optimizer
 neither sizes, moves nor removes them. The flop is fixed but not marked,
-because the clock tree builder is known to stop on a flop marked that way.
-We did not try it. Spares are
+because the layout tool's notes say that the clock tree builder stops on a
+flop marked that way. We have not tried it, and the metal revision uses no
+spare flop. Spares are
 found by their name prefix ``spare_`` (``spare_g07_nand2_2_1`` is the
 second NAND of group 7). The scan stitch and our chain check pass over
 them, so they stand outside the chains. The document Spare cells, which
-``make spares`` writes, lists each group with its place, and both revisions
-hold the same groups in the same places.
+``make spares`` writes, lists each group with its place, and every revision
+holds the same groups in the same places.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The metal revision is the final revision's routed layout with the
+restorer's restart rule (section Baseline restorer) and revision 3 in
+``ID``, made in spare cells and wiring alone. No cell is added, removed,
+moved or resized, fill included, and the document Spare cells lists the 20
+spares that it wires.
+
+In each channel the restorer takes the hit finder's hit through a tree of
+repeaters. The change cuts that tree where only the restorer's logic lies
+beyond it and drives those loads from a spare NAND2, whose inputs are the
+inverted hit (a spare inverter beside it) and bit 4 of the finder's arming
+count. That bit is 1 exactly when the count has reached 16, so the NAND2
+gives hit or arming. The arming count stands up to 1.3 mm from the
+restorer, so its copy is carried by spare buffers, or pairs of spare
+inverters, in hops of at most 450 um, chosen as the cheapest chain of
+groups around the macros. The first hop from the count's own flop is at most
+130 um, because that flop is a small one and also drives four loads of its
+own. The gaps between the middle row's macros are taken as closed, because
+they carry every route between the streets and have no tracks left.
+
+For ``ID``, the register bank's read word is loaded through an OAI21 gate
+into ``response_read_data[0]``. The change gates that gate's B1 input with
+a spare OAI21 and inverter, so that bit 0 is also set on a read of ``ID``.
+That gate is a small one and cannot drive a long wire, which is why the
+change enters at its input and not at its output.
+
+``scripts/metal_eco_plan.py`` finds these cells and nets on the routed
+netlist of the final revision. The restorer's loads are found by their
+fan-out, which must reach only the restorer's registers. The nets of the
+``ID`` change are found by their logic function on random register values,
+since synthesized names carry no meaning. The equivalence checks then prove
+the whole netlist against the new RTL. ``flow/eco_metal.tcl`` makes the
+edits and routes only the changed nets, on met1 and met2, while every other
+net stands as fixed shapes. ``scripts/splice_def.py`` puts the new wires
+into the edited layout.
+
+Each changed net is routed whole, so its old wires are removed, on every
+layer that they used. The change thus draws new shapes on li1 (the pads of
+new contacts), mcon, met1, via and met2, and removes old ones on those
+layers and on via2, met3, via3 and met4. met5 and via4, which carry the
+grid, stay as they are. Keeping the
+upper layers of the changed nets would need partial routes, which the flow
+does not make.
 
 Power grid
 ~~~~~~~~~~
