@@ -46,6 +46,7 @@ FINAL_NETLIST =
 -include flow/backend.mk
 -include scripts/checks.mk
 -include eco/restorer.mk
+-include eco/metal.mk
 
 all: synth $(LAYOUT_RESULTS)
 
@@ -187,17 +188,20 @@ EARLY = $(SYNTH_NETLIST)
 early: $(EARLY)
 	signoff run signoff/$(TOP).toml --early $(EARLY)
 
-# both revisions from the checkout to GDS and the hand-off views, the base first, the own checks of each
-# routed layout, then each revision's whole sign-off run (about an hour each), which must end in SIGNOFF PASS
+# every revision from the checkout to GDS and the hand-off views, the base first and the metal revision on the
+# final revision's routed layout, the own checks of each routed layout, then each revision's whole sign-off run
+# (about half an hour each), which must end in SIGNOFF PASS
 OWN_CHECKS = fourstate fourstate-netlist scan-shift clock-skew idle-ratio check-utilization
 
 signoff: final views
 	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) restorer-final restorer-views
 	$(MAKE) $(addprefix restorer-,$(OWN_CHECKS))
+	$(MAKE) metal-final metal-views metal-checks
 	$(MAKE) spares spares-negative
 	signoff run signoff/$(TOP).toml
 	signoff run signoff/$(REV_NAME).toml
+	signoff run signoff/$(METAL_NAME).toml
 
 # landing checks, as CI runs them
 ci:
@@ -209,11 +213,13 @@ versions:
 	@$(SIM_VERSION) 2>&1 | head -1
 	@$(EQUIV_VERSION) 2>&1 | tail -1
 
-# spare cell groups of both revisions' routed layouts, which must stand in the same places
+# spare cell groups of every revision's routed layout, which must stand in the same places, and the spares
+# that the metal revision uses
 spares: doc/spares.rst
-doc/spares.rst: $(BUILD)/final/final.def $(BUILD)/floorplan/spares.txt scripts/spare_table.py
+doc/spares.rst: $(BUILD)/final/final.def $(METAL_FINAL_DIR)/final.def $(BUILD)/floorplan/spares.txt scripts/spare_table.py
 	python3 scripts/spare_table.py $< --groups $(BUILD)/floorplan/spares.txt \
-		--same-as $(REV_DIR)/final/final.def -o $@
+		--same-as $(REV_DIR)/final/final.def --same-as $(METAL_FINAL_DIR)/final.def \
+		--used "metal revision=$(METAL_FINAL_DIR)/final.def" -o $@
 
 # Two bad inputs: the final revision's layout with one spare cell no longer fixed, and with one moved
 SPARES_CASE = $(BUILD)/spares_case

@@ -230,7 +230,8 @@ foreach point $group_points {
       }
       $iterm connect [expr {[[$iterm getMTerm] getName] in {RESET_B SET_B} ? $high : $low}]
     }
-    # The tree builder stops on a flop that may not be touched, so only the gates are marked.
+    # Only the gates are marked. The layout tool's notes say that a marked flop stops the clock tree
+    # builder, which we have not tried, and no change has used a spare flop yet.
     if {[$inst findITerm CLK] eq "NULL"} {
       $inst setDoNotTouch 1
     }

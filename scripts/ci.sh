@@ -69,6 +69,15 @@ step restorer-equiv make restorer-equiv FINAL_NETLIST=$restorer/place/placed.v
 step restorer-early signoff_partial build/ci/restorer_early.log signoff/hawaiite_fex_restorer.toml \
   --early $restorer/place/placed.def --out build/signoff/ci_restorer_early
 
+# Metal revision: the restart rule on the model and the RTL, and the copies on which its run must fail
+metal=build/hawaiite_fex_restorer_metal
+step metal-src make metal-src
+step metal-model python3 -m pytest -q $metal/src/tests/test_model.py
+step metal-cases cases_current $metal/src
+step metal-function signoff_partial build/ci/metal_function.log signoff/hawaiite_fex_restorer_metal.toml \
+  --only lock,design,bench --out build/signoff/ci_metal_function
+step restart-negative make restart-negative
+
 echo
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
