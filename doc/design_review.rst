@@ -205,3 +205,53 @@ X4     The reset_core check that a write finished before a  minor     A faulty r
        to fail on a faulty copy.                                      reset_core fails on it at the CTRL read-back after
                                                                       the swept reset.
 =====  ===================================================  ========  ===================================================  =====================================================
+
+Metal revision
+--------------
+
+The metal revision makes the restorer's restart rule and ID revision 3 in
+spare cells and wiring on release 1.1's routed final revision. The cases
+below were found while defining the rule, writing its test and making the
+change. Each row names the run or check that covers it.
+
+=====  ===================================================  ========  ===================================================  =====================================================
+No.    Failing case                                         Severity  Fix or outcome                                       Covered by
+=====  ===================================================  ========  ===================================================  =====================================================
+M1     The restorer's restart was left open for a hit in    serious   The restart rule (specification, section Baseline    restorer_restart (part of +test=restorer), model
+       the last 8 samples before a stop, and after a                  restorer): the first 23 samples after CH_EN is set   tests, make restart-negative, run mwhole2.
+       restart its delay line fed 16 samples from before              each load the hold-off count as a hit start, the
+       the stop into the average. Release 1.1's RTL fails             samples for which the finder's arming count is
+       the new restorer_restart case on a record of                   below 16. Cost per channel: one spare NAND2 and one
+       channel 0 at the second stop.                                  inverter, and buffers or inverter pairs that carry
+                                                                      the arming count's bit 4, 20 spare cells in all. A
+                                                                      single load of HOLDOFF + 8 would not do (row M3),
+                                                                      and a load of the larger of HOLDOFF + 8 and 16
+                                                                      needs about eleven muxes a channel.
+M2     [frozen] layers names the layers the change must     minor     The key names via4 and met5, the grid's layers. The  frozen in the early run m_early1 (failed) and in the
+       leave alone. An early run that named li1 and via2              layers that change are listed in the specification   whole run mwhole2.
+       to met5 failed: new contacts draw li1 pads, and the            (section Metal revision) and the integration notes.
+       old wires of each rerouted net are removed from                Keeping via2 to met4 would need partial routes of
+       via2 to met4.                                                  the changed nets.
+M3     A hold-off of HOLDOFF + 8 loaded once at the         serious   The 23 loads make the first step after a restart     restorer_restart with HOLDOFF 0 and 7 on two
+       restart lets delay-line samples from before the                fall at sample m + 30 + HOLDOFF with u = d[m + 14 +  channels; the model test for HOLDOFF 0, 1, 8, 32 and
+       stop into the average when HOLDOFF is below 8.                 HOLDOFF], which was taken after the stop for every   1023.
+                                                                      HOLDOFF.
+M4     The bench cannot choose the sample at which a CTRL   serious   16 stops with the pulse train's phase stepped by     restorer_restart, seen to fail on a case whose phase
+       write stops a channel, so a case could miss some               one line each, classes of records for every effect   does not step.
+       offsets of a hit start before the stop.                        line, and a check that fails the run unless every
+                                                                      channel covered offsets 1 to 8. The clearing write
+                                                                      moves one ring cycle when the measured latency says
+                                                                      that covers more offsets.
+M5     Every run reads ID first, and the old bench fails    serious   The bench takes revision 2 and 3 as restorer         All 12 runs and the base runs with the restorer
+       every run on revision 3 (46580303).                            revisions. The restart run takes revision 2 as       disabled on the metal revision's RTL; make restart-
+                                                                      well, so that on release 1.1's RTL it fails on a     negative.
+                                                                      record and not on the ID read.
+M6     A spare flop clocked from the nearest leaf of the    minor     The change is combinational and uses no spare flop.  The spare table (no flop among the used cells);
+       free-running clock would not stop with its channel,            The comment in flow/spares.tcl now says that a       equiv's clocks item in run mwhole2.
+       and equivalence would see another clock.                       marked flop stopping the tree builder is untried.
+M7     The first layouts of the change missed setup by up   serious   Repeaters in hops chosen around the macros, with     runs/metal-revision.rst; slack and electrical in runs
+       to 1.39 ns: the arming count's small flop drove 1.1            the middle row's gaps taken as closed, and the ID    m_slack1 and mwhole2.
+       to 1.4 mm of met1 and met2, and the register bank's            change entering at the gate's input. The flow's own
+       OAI21 drove a spare 110 um away at a slew of 1.5               timing read +0.006 ns, and sign-off +0.42 ns setup
+       ns.                                                            and +0.09 ns hold with no limit broken.
+=====  ===================================================  ========  ===================================================  =====================================================

@@ -11,9 +11,10 @@ the ports and registers do is in the interface document, and the processing
 is in the specification.
 
 ``make final views`` writes the hand-off views of the base revision to
-``build/hawaiite_fex/handoff``, and ``make restorer-final restorer-views``
-those of the final revision to ``build/hawaiite_fex_restorer/handoff``, with
-the same file names. The figures in this note come from the base revision's
+``build/hawaiite_fex/handoff``, ``make restorer-final restorer-views``
+those of the final revision to ``build/hawaiite_fex_restorer/handoff``, and
+``make metal-final metal-views`` those of the metal revision to
+``build/hawaiite_fex_restorer_metal/handoff``, with the same file names. The figures in this note come from the base revision's
 views and from the layouts that runs whole6 (base) and rwhole2 (final)
 signed off, both built from commit ``dc30e1e``, unless a line names another
 source.
@@ -312,9 +313,10 @@ Test
 Full scan uses eight chains, shifted at 20 MHz in shift mode. Chain *n* runs
 from ``scan_in[n]`` to ``scan_out[n]``. In the base revision the chains hold
 1479 or 1480 flops each, 11,835 in all, and in the final revision 1630 or
-1631, 13,047 in all. Our check shifts a walking one through each chain of
-each routed netlist and saw it come out after a number of cycles equal to
-the chain length. A full load therefore takes 1480 cycles (74 us at 20 MHz),
+1631, 13,047 in all. The metal revision keeps the final revision's chains,
+because its change uses no flop. Our check shifts a walking one through each
+chain of each routed netlist and saw it come out after a number of cycles
+equal to the chain length. A full load therefore takes 1480 cycles (74 us at 20 MHz),
 or 1631 in the final revision.
 
 For shifting, the tester sets ``test_mode`` and ``scan_en`` high, holds
@@ -332,22 +334,23 @@ toggles with it, and the chip may leave it open.
 
 The 60 spare flops are scan flops too, but they stand outside the chains,
 with ``SCE`` and ``SCD`` tied low. A register that a later change builds
-from one is not scanned unless the change also threads it into a chain.
+from one is not scanned unless the change also threads it into a chain. The
+metal revision's gates and repeaters lie in logic between scanned flops, so
+the scan patterns reach them as they reach the logic around them.
 
 Metal-only changes
 ------------------
 
-Both revisions hold 60 groups of spare cells, one at most 140 um from every
+Every revision holds 60 groups of spare cells, one at most 140 um from every
 row location (specification, section Spare cells). The document Spare
-cells lists them. A small change is made in met1 to met4 and the contacts
-and vias up to via3. The cells, taps, fill and decap and every layer below
-met1 stay as they are, and met5 and via4 carry only the grid, so they stay
-too.
+cells lists them. A change leaves every cell where it is, taps, fill and
+decap included, and every layer below li1. met5 and via4 carry only the
+grid, so they stay too.
 
 A change takes the spares nearest the logic it touches. Each input that it
 uses is cut from the group's tie net and joined to the logic, and the
 output drives the load. A spare flop takes its clock from the clock tree's
-leaf net that drives the registers around it (nets ``clknet_leaf_*``, or
+leaf net of the clock that its logic runs on (nets ``clknet_leaf_*``, or
 the leaf of a gated clock for a register of a gated domain), and its
 ``RESET_B`` from the nearest leaf of the core reset's tree (nets
 ``reset_tree_7_*`` in the final revision, ``reset_tree_6_*`` in the base),
@@ -356,22 +359,49 @@ so skew and hold are read again. The changed nets are then routed again on
 the signed-off database, with every other wire kept.
 
 The change is signed off with a configuration of its own, with the
-resynthesized RTL as the reference and a ``[frozen]`` table that starts from the signed-off DEF and keeps
-``base_layers``, ``pins``, ``pin_order`` and ``outline``. Its ``except``
-lists ``spare_*``, with the reason that the spare cells the change connects
-are the only cells whose connections may differ. The sign-off command's help
-on logic (``signoff help logic``, sections frozen and equiv, rtl) gives the
-keys.
+resynthesized RTL as the reference and a ``[frozen]`` table that starts from
+the signed-off DEF and keeps ``base_layers``, ``pins``, ``pin_order`` and
+``outline``. Its ``layers`` key names the layers that must stay unchanged.
+The spares need no ``except``: ``base_layers`` compares cells and places,
+and a rewired spare keeps both. An ``except`` is added only where a failure
+names a spare, with its reason. The sign-off command's help on logic
+(``signoff help logic``, sections frozen and equiv, rtl) gives the keys.
+
+Worked example: the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal revision (``signoff/hawaiite_fex_restorer_metal.toml``) adds the
+restorer's restart rule and ``ID`` revision 3 to the final revision of
+release 1.1 (specification, sections Baseline restorer and Metal
+revision). ``make metal-final`` builds it from that release's routed
+database, which make rebuilds from the checkout.
+
+- Spares: 20 cells of 11 groups, listed in the document Spare cells. Each
+  channel takes a NAND2 and an inverter beside its restorer, and its
+  arming flag travels over one to four hops of spare buffers or inverter
+  pairs. The ``ID`` change takes an OAI21 and an inverter.
+- Nets: 50 are routed again, 8 of them new, such as ``restart_hold_ch0`` to
+  ``restart_hold_ch3``, ``restart_arm_ch*`` and ``id_revision_enable``.
+  The sign-off run counts 42 rerouted nets of the final revision, with no
+  cell added, removed, resized or moved.
+- Layers: the new wires lie on met1 and met2, with contacts and vias up to
+  ``via``. The old wires of the changed nets are removed from every layer
+  they used, up to met4. The masks that change are li1, mcon, met1, via,
+  met2, via2, met3, via3 and met4. met5 and via4 stay, and ``[frozen]``
+  ``layers`` names them.
+- Software reads bits 7:0 of ``ID``: 0x02 is the final revision and 0x03 the
+  metal revision, whose restorer follows the restart rule. The register map
+  is otherwise the same (interface document, section Channel enable).
 
 Revisions
 ---------
 
-Both revisions are signed off (runs whole6 and rwhole2). The final revision
-adds a baseline restorer to each channel and is laid out in the same
-outline, with the same pins, macro places and supply. The two revisions
-differ at the ports in nothing, and the sign-off run of the final revision
-found its pins, their order and the outline unchanged from the base
-revision.
+All three revisions are signed off (runs whole6, rwhole2 and mwhole2). The
+final revision adds a baseline restorer to each channel and is laid out in
+the same outline, with the same pins, macro places and supply. The metal
+revision changes the final revision's wiring alone. The revisions differ at
+the ports in nothing, and the sign-off runs found the pins, their order and
+the outline unchanged, and in the metal revision every cell as well.
 
 In the register map they differ only in the restorer's registers and in the
 revision field of ``ID``. The registers of channel *N* are at ``0x0100 +
@@ -392,10 +422,16 @@ Register                        Base revision        Final revision
 With ``ENABLE`` at its reset value of 0 the final revision gives the same
 records as the base revision, and a configuration written for the base
 revision gives the same results (specification, section Baseline restorer).
+The metal revision has the final revision's register map and reads 0x03 in
+``ID``. It differs from the final revision only in the restorer's restart
+after ``CH_EN`` is set, and with ``ENABLE`` at 0 not at all.
 
 ``make final views`` rebuilds the base revision from the checkout into
 ``build/hawaiite_fex``. ``make restorer-final restorer-views`` rebuilds the
 final revision into ``build/hawaiite_fex_restorer``. It applies the restorer
 patch to a copy of the sources there, synthesizes the copy and lays it out
-in the base revision's floorplan, which it reads back. Both write their
-hand-off views to a ``handoff`` folder in their build folder.
+in the base revision's floorplan, which it reads back. ``make metal-final
+metal-views`` builds the metal revision into
+``build/hawaiite_fex_restorer_metal`` from the final revision's routed
+database, with the restart patch applied on top of the restorer patch. Each
+writes its hand-off views to a ``handoff`` folder in its build folder.

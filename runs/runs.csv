@@ -86,3 +86,16 @@ whole6,signoff,0.521,,0.094,,0,789943,SIGNOFF PASS (base with its reset tree); r
 reset-tree4-base,final,0.415,0.000,0.113,5292,0,816443,base revision with its reset tree (2046 pins under 73 buffers)
 release-1.1-f50b10f,signoff,0.521,,0.094,,0,789943,clean clone: make signoff and --release both SIGNOFF PASS (base)
 release-1.1-f50b10f,signoff,0.837,,0.093,,0,853660,clean clone: make signoff SIGNOFF PASS; --release SIGNOFF PASS on its second run (final revision)
+metal-try1,final,-1.387,-10.804,0.101,,0,880160,metal revision on met1-met2: arming flop wired straight to the NAND2; slew 29 load 5 pins over
+metal-try2,final,-0.604,-1.103,0.101,,0,880160,metal revision: buffer hops by straight-line distance; slew 15 load 2
+metal-try3,final,-0.473,-0.689,0.101,,0,880160,metal revision: inverted hit beside the gate; slew 9 load 1
+metal-try4,final,-0.248,-0.248,0.101,,0,880160,metal revision on met1-met3 with antenna bridges; slew 14 load 1
+metal-try5,final,-0.202,-0.202,0.101,,0,880160,metal revision on met1-met3: ID change at the gate's input; slew 2
+metal-try6,final,-0.205,-0.205,0.102,,0,880160,metal revision on met1-met4 (try 5's plan); slew 5
+metal-try7,final,-0.371,-0.824,0.101,,0,880160,metal revision on met1-met3: hops around the macros, nearest group first; slew 5
+metal-try8,final,0.126,0.000,0.101,,0,880160,metal revision on met1-met2: cheapest chain of groups; slew 5 (+0.131 on met1-met3, +0.119 on met1-met4)
+metal-try9,final,0.006,0.000,0.101,,0,880160,metal revision on met1-met2: first hop up to 130 um and middle-row gaps closed; no limit broken
+m_early1,signoff,,,,,,,equiv and rtl pass; frozen fails li1 and via2 to met4 as kept layers (base_layers pins pin_order outline pass)
+m_slack1,signoff,0.419,,0.092,,,,slack and electrical pass on try 9's layout
+mwhole1,signoff,0.419,,0.092,,0,853660,SIGNOFF FAIL on design alone (13 bench runs where 12 are allowed); every other check passed (metal revision)
+mwhole2,signoff,0.419,,0.092,,0,853660,SIGNOFF PASS (metal revision); frozen keeps every cell and via4 and met5; 42 nets rerouted

@@ -37,3 +37,22 @@ hawaiite_fex_restorer,setup_slack_ns,0.837229
 hawaiite_fex_restorer,synth_cells,61970
 hawaiite_fex_restorer,timed_endpoints,56356
 hawaiite_fex_restorer,wire_length_um,4.06756e+06
+hawaiite_fex_restorer_metal,bench_channel_hits_per_kcycle,133
+hawaiite_fex_restorer_metal,bench_cycles,47171
+hawaiite_fex_restorer_metal,bench_idle_end_ns,306525
+hawaiite_fex_restorer_metal,bench_idle_start_ns,6529
+hawaiite_fex_restorer_metal,bench_workload_end_ns,559413
+hawaiite_fex_restorer_metal,bench_workload_start_ns,445632
+hawaiite_fex_restorer_metal,cell_area_um2,853660
+hawaiite_fex_restorer_metal,core_area_um2,3.7504e+06
+hawaiite_fex_restorer_metal,die_area_um2,3.8322e+06
+hawaiite_fex_restorer_metal,excepted_endpoints,275
+hawaiite_fex_restorer_metal,exceptions,16
+hawaiite_fex_restorer_metal,hold_slack_ns,0.091913
+hawaiite_fex_restorer_metal,max_delays_ns,17.5
+hawaiite_fex_restorer_metal,period_ns,12.5
+hawaiite_fex_restorer_metal,power_mw,151.591
+hawaiite_fex_restorer_metal,setup_slack_ns,0.419467
+hawaiite_fex_restorer_metal,synth_cells,61673
+hawaiite_fex_restorer_metal,timed_endpoints,56356
+hawaiite_fex_restorer_metal,wire_length_um,4.07218e+06
