@@ -197,7 +197,7 @@ signoff: final views
 	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) restorer-final restorer-views
 	$(MAKE) $(addprefix restorer-,$(OWN_CHECKS))
-	$(MAKE) metal-final metal-views metal-checks
+	$(MAKE) metal-synth metal-final metal-views metal-checks
 	$(MAKE) spares spares-negative
 	signoff run signoff/$(TOP).toml
 	signoff run signoff/$(REV_NAME).toml
