@@ -14,10 +14,13 @@ is in the specification.
 ``build/hawaiite_fex/handoff``, ``make restorer-final restorer-views``
 those of the final revision to ``build/hawaiite_fex_restorer/handoff``, and
 ``make metal-final metal-views`` those of the metal revision to
-``build/hawaiite_fex_restorer_metal/handoff``, with the same file names. The figures in this note come from the base revision's
-views and from the layouts that runs whole6 (base) and rwhole2 (final)
-signed off, both built from commit ``dc30e1e``, unless a line names another
-source.
+``build/hawaiite_fex_restorer_metal/handoff``, with the same file names.
+The figures in this note come from the base revision's views and from the
+layouts that runs whole6 and whole7 (base), rwhole2 and rwhole3 (final) and
+mwhole2 (metal) signed off, unless a line names another source. The base and
+final layouts are those built from commit ``dc30e1e``, and the metal
+revision's is built on the final one by the flow of commit ``fc9b6d7``, which
+release 1.2 keeps.
 
 =====================  =================================================
 View                   File
@@ -285,16 +288,17 @@ Power and IR drop are estimates, because the SRAMs have typical views only
 and are taken at the specification's 4 mW each on top of what their Liberty
 gives.
 
-==========================================  ==============  ==============  ===================
-Figure                                      Base            Final           Source
-==========================================  ==============  ==============  ===================
-Workload power at tt, SRAMs included        143.5 mW        151.6 mW        runs whole6, rwhole2
-Static IR drop at that power, VPWR          0.62%           0.59%           runs whole6, rwhole2
-Static IR drop at that power, VGND          0.57%           0.57%           runs whole6, rwhole2
-Workload, standard cells and clock tree     74.25 mW        82.24 mW        own check
-Idle, standard cells and clock tree         3.44 mW         3.72 mW         own check
-Idle over workload, standard cells          4.63%           4.52%           own check (limit 15%)
-==========================================  ==============  ==============  ===================
+==========================================  ==============  ==============  ==============  ==========================
+Figure                                      Base            Final           Metal           Source
+==========================================  ==============  ==============  ==============  ==========================
+Workload power at tt, SRAMs included        143.5 mW        151.6 mW        151.6 mW        runs whole7, rwhole3,
+                                                                                            mwhole2
+Static IR drop at that power, VPWR          0.62%           0.59%           0.59%           the same runs
+Static IR drop at that power, VGND          0.57%           0.57%           0.57%           the same runs
+Workload, standard cells and clock tree     74.25 mW        82.24 mW        82.25 mW        own check
+Idle, standard cells and clock tree         3.44 mW         3.72 mW         3.72 mW         own check
+Idle over workload, standard cells          4.63%           4.52%           4.52%           own check (limit 15%)
+==========================================  ==============  ==============  ==============  ==========================
 
 The limit on static IR drop is 3% per rail, and the block uses about a fifth
 of it on each rail. The workload is the bench run at 132 hits per channel
@@ -306,6 +310,13 @@ register started from a defined value and no net unknown. It counts no
 glitches and leaves out the SRAMs. The standard-cell figures of the sign-off
 power check on the same workloads are 74.36 mW (base) and 82.40 mW (final),
 0.1% and 0.2% above ours.
+
+The metal revision's idle ratio is its own check on its own layout and
+netlist. Its 20 wired spares add 0.011 mW to the workload (82.249 against
+82.238 mW) and 0.002 mW to idle (3.719 against 3.717 mW). The arming flags
+that they carry change only at a restart, and the hit that they pass drove
+the same loads before. The ratio stays at 4.52%. Spares that stay on
+their ties do not toggle in any revision.
 
 Test
 ----

@@ -99,3 +99,6 @@ m_early1,signoff,,,,,,,equiv and rtl pass; frozen fails li1 and via2 to met4 as 
 m_slack1,signoff,0.419,,0.092,,,,slack and electrical pass on try 9's layout
 mwhole1,signoff,0.419,,0.092,,0,853660,SIGNOFF FAIL on design alone (13 bench runs where 12 are allowed); every other check passed (metal revision)
 mwhole2,signoff,0.419,,0.092,,0,853660,SIGNOFF PASS (metal revision); frozen keeps every cell and via4 and met5; 42 nets rerouted
+whole7,signoff,0.521,,0.094,,0,789943,SIGNOFF PASS with --record (base; layout byte-identical to whole6)
+rwhole3,signoff,0.837,,0.093,,0,853660,SIGNOFF PASS with --record (final revision; layout byte-identical to rwhole2)
+release-1.2-7d2f7f0,signoff,0.419,,0.092,,0,853660,clean clone: make signoff FAIL on the metal revision (its synthesis was not built: size equiv gatesim record); base and final PASS; --release base and final PASS
