@@ -102,3 +102,6 @@ mwhole2,signoff,0.419,,0.092,,0,853660,SIGNOFF PASS (metal revision); frozen kee
 whole7,signoff,0.521,,0.094,,0,789943,SIGNOFF PASS with --record (base; layout byte-identical to whole6)
 rwhole3,signoff,0.837,,0.093,,0,853660,SIGNOFF PASS with --record (final revision; layout byte-identical to rwhole2)
 release-1.2-7d2f7f0,signoff,0.419,,0.092,,0,853660,clean clone: make signoff FAIL on the metal revision (its synthesis was not built: size equiv gatesim record); base and final PASS; --release base and final PASS
+release-1.2-026c834,signoff,0.521,,0.094,,0,789943,clean clone: make signoff and --release both SIGNOFF PASS (base)
+release-1.2-026c834,signoff,0.837,,0.093,,0,853660,clean clone: make signoff and --release both SIGNOFF PASS (final revision)
+release-1.2-026c834,signoff,0.419,,0.092,,0,853660,clean clone: make signoff and --release both SIGNOFF PASS (metal revision)
