@@ -1,10 +1,12 @@
 # gatesyn script for hawaiite_fex
-# gatesyn tools/synth.tcl -out DIR -sdc FILE [-parameter NAME=VALUE].. [-stages] RTL..
+# gatesyn tools/synth.tcl -out DIR -sdc FILE [-parameter NAME=VALUE].. [-clock-gate CELL [-clock-gate-bits MOST]] [-stages] RTL..
 
 set out ""
 set sdc ""
 set parameters {}
 set stages 0
+set clock_gate ""
+set clock_gate_bits 0
 set sources {}
 while {[llength $argv]} {
     set argv [lassign $argv word]
@@ -12,12 +14,14 @@ while {[llength $argv]} {
         -out { set argv [lassign $argv out] }
         -sdc { set argv [lassign $argv sdc] }
         -parameter { set argv [lassign $argv value]; lappend parameters -parameter $value }
+        -clock-gate { set argv [lassign $argv clock_gate] }
+        -clock-gate-bits { set argv [lassign $argv clock_gate_bits] }
         -stages { set stages 1 }
         default { lappend sources $word }
     }
 }
 if {$out eq "" || $sdc eq "" || ![llength $sources]} {
-    error "usage: gatesyn tools/synth.tcl -out DIR -sdc FILE \[-parameter NAME=VALUE\].. \[-stages\] RTL.."
+    error "usage: gatesyn tools/synth.tcl -out DIR -sdc FILE \[-parameter NAME=VALUE\].. \[-clock-gate CELL \[-clock-gate-bits MOST\]\] \[-stages\] RTL.."
 }
 file mkdir $out
 
@@ -64,6 +68,13 @@ foreach cell [get_cells -hierarchical *u_cell] {
 }
 if {[llength $gates]} {
     set_dont_touch $gates
+}
+
+# Register groups (low-power revision): each load enable shared by 8 or more register bits gets a gate of
+# its own in place of the recirculating multiplexers. The register bank keeps the gates that its RTL
+# writes. Synthesis ties the gates' test enable low, and the layout flow connects it to scan_en.
+if {$clock_gate ne ""} {
+    set_clock_gating -cells $clock_gate -min_bits 8 -max_bits $clock_gate_bits -except u_regs
 }
 
 if {$stages} {
