@@ -36,7 +36,10 @@ include tools/tools.mk
 
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
-SYNTH_SETTINGS = $(foreach value,$(PARAMETERS),-parameter $(value))
+# A revision's own synthesis options (tools/tools.mk) and the constraints that synthesis reads
+SYNTH_OPTIONS ?=
+SYNTH_SDC ?= $(SDC_FUNC)
+SYNTH_SETTINGS = $(foreach value,$(PARAMETERS),-parameter $(value))$(if $(SYNTH_OPTIONS), $(SYNTH_OPTIONS))
 
 # Layout stages: flow/flow.mk reads the netlist and constraints above, adds its final results to
 # LAYOUT_RESULTS and names its last netlist in FINAL_NETLIST.
@@ -47,6 +50,7 @@ FINAL_NETLIST =
 -include scripts/checks.mk
 -include eco/restorer.mk
 -include eco/metal.mk
+-include eco/lowpower.mk
 
 all: synth $(LAYOUT_RESULTS)
 
@@ -55,11 +59,11 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
 	@$(STAMP) $@ --text="$(SYNTH) $(SYNTH_SETTINGS)" --text="$$($(SYNTH_VERSION))" \
-		tools/synth.tcl $(RTL) $(SDC_FILES) $(SYNTH_LIBS)
+		tools/synth.tcl $(RTL) $(SDC_FILES) $(filter-out $(SDC_FILES),$(SYNTH_SDC)) $(SYNTH_LIBS)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTH) -out $(SYNTH_DIR) -sdc $(SDC_FUNC) $(SYNTH_SETTINGS) -stages $(RTL) \
+	$(SYNTH) -out $(SYNTH_DIR) -sdc $(SYNTH_SDC) $(SYNTH_SETTINGS) -stages $(RTL) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cp $(SDC_FUNC) $(SYNTH_DIR)/synth.sdc
 	cp constraints/ports.sdc $(SYNTH_DIR)/ports.sdc

@@ -1,5 +1,9 @@
 # Settings and shared procedures of the stages after placement
 source [file join $flow_dir backend_settings.tcl]
+# A later revision's own settings on top of these
+if {[info exists ::env(REVISION_SETTINGS)]} {
+  source $::env(REVISION_SETTINGS)
+}
 
 foreach corner $corners {
   foreach {layer capacitance resistance} $layer_rc($corner) {

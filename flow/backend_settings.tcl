@@ -30,6 +30,8 @@ set layer_rc(ff) {
 # Clock tree
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# further options of the tree builder, which a revision's own settings may give
+set cts_options {}
 
 # Repair after the tree. Routed slew came out up to twice the placed estimate on the scan enable's tree.
 # Setup is repaired to the specification's goal of 0.20 ns at sign-off and a little beyond, because a

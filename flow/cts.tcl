@@ -16,7 +16,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # clk and ring_clk, through the clock gates, with the SRAM clock pins as sinks of the register tree
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_options
 report_cts -out_file $reports/cts.rpt
 
 # Port budgets now count from the mean clock arrival at the registers.

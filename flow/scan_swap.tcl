@@ -50,3 +50,33 @@ if {[llength $kept]} {
   error "scan_swap: no scan twin listed for [llength $kept] flops, such as [lindex $kept 0]"
 }
 puts "scan_swap: $swapped flops replaced by their scan twins"
+
+# Clock gates that synthesis inferred come with their test enable tied low. Each is opened by scan_en, as
+# the gates of the RTL are, so that the chains behind it shift.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable_net} {
+    continue
+  }
+  set tied 0
+  if {$net ne "NULL"} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[$driver getInst] getMaster] eq [$db findMaster sky130_fd_sc_hd__conb_1]
+          && [[$driver getMTerm] getName] eq "LO"} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied} {
+    error "scan_swap: clock gate [$inst getName] has its test enable on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable_net
+  incr opened
+}
+puts "scan_swap: $opened inferred clock gates opened by scan_en"
