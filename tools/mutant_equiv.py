@@ -9,6 +9,13 @@ import sys
 
 CELLS = "sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
 
+SRAM_512 = "sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+
+# Units that hold a macro or have no reset: the macros' Liberty and the reset input (None for none)
+UNITS = {
+    "fex_sram_512x32": ([SRAM_512], None),
+}
+
 # name, unit, file, text in the RTL, text in the mutant, equal to the RTL
 MUTANTS = [
     ("histogram_gate_test_enable", "fex_histogram", "rtl/fex_histogram.sv",
@@ -20,10 +27,15 @@ MUTANTS = [
     # The histogram's gate needs the request term, so this one must differ.
     ("histogram_request_term", "fex_histogram", "rtl/fex_histogram.sv",
      "sep_valid | request | (fifo_count", "sep_valid | (fifo_count", False),
+    # A port gate left open changes no read or write, since the macro ignores a deselected edge. The macro
+    # is compared at its pins, so the proof sees clk0 on clk instead of the gated clock and must fail.
+    # tests/sram_gate covers this mutant in simulation instead.
+    ("sram_port0_gate_open", "fex_sram_512x32", "build/hawaiite_fex_lowpower/src/rtl/fex_sram_512x32.sv",
+     "        .enable    (cs0),", "        .enable    (1'b1),", False),
 ]
 
 
-def prove(name, unit, path, original, changed, work, library, threads):
+def prove(name, unit, path, original, changed, work, libraries, reset, threads):
     folder = os.path.join(work, name)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(os.path.join(folder, "src"))
@@ -40,14 +52,17 @@ def prove(name, unit, path, original, changed, work, library, threads):
     # synthesis of the mutant
     netlist = os.path.join(folder, "net.v")
     stages = os.path.join(folder, "stages")
+    libraries_given = [word for library in libraries for word in ("--lib", library)]
     with open(os.path.join(folder, "synth.log"), "w") as log:
-        subprocess.run(["gatesyn", "--top", unit, "--lib", library, "--threads", threads, "--same-polarity",
-                        "--registers", "keep", "--reset", "rst_n", "--stages", stages, "-o", netlist,
-                        "rtl/fex_clock_gate.sv", mutant], stdout=log, stderr=subprocess.STDOUT, check=True)
+        subprocess.run(["gatesyn", "--top", unit, *libraries_given, "--threads", threads, "--same-polarity",
+                        "--registers", "keep", *(["--reset", reset] if reset else []), "--stages", stages,
+                        "-o", netlist, "rtl/fex_clock_gate.sv", mutant],
+                       stdout=log, stderr=subprocess.STDOUT, check=True)
 
     # reference of the RTL and the job, then the proof from reset
     subprocess.run([sys.executable, "tools/equiv_job.py", "--gatesyn", "gatesyn", "--work", folder, "--top", unit,
-                    "--netlist", netlist, "--lib", library, "--clock", "clk", "--reset", "rst_n=0",
+                    "--netlist", netlist, *libraries_given, "--clock", "clk",
+                    *(["--reset", f"{reset}=0"] if reset else []),
                     "--hints", stages, "--threads", threads, "--wall", "1800",
                     "rtl/fex_clock_gate.sv", path], check=True)
     with open(os.path.join(folder, "run.log"), "w") as log:
@@ -66,12 +81,13 @@ def main():
     args = parser.parse_args()
 
     work = os.path.realpath(args.work)
-    library = os.path.join(os.environ["PDK_ROOT"], CELLS)
     failed = 0
     for name, unit, path, original, changed, equal in MUTANTS:
         if args.names and name not in args.names:
             continue
-        status, verdict = prove(name, unit, path, original, changed, work, library, args.threads)
+        macros, reset = UNITS.get(unit, ([], "rst_n"))
+        libraries = [os.path.join(os.environ["PDK_ROOT"], library) for library in [CELLS] + macros]
+        status, verdict = prove(name, unit, path, original, changed, work, libraries, reset, args.threads)
         expected = 0 if equal else 1
         result = "as expected" if status == expected else "UNEXPECTED"
         failed += status != expected
