@@ -79,6 +79,8 @@ $(CHECK_DIR)/extract/%.spef: $(CHECK_DIR)/extract/%.stamp
 # clock skew and insertion delay of each clock at every corner, against the specification's bound
 SKEW_CORNERS = ss tt ff
 SKEW_LIMIT_NS ?= 0.625
+# clock pins that a revision holds off on purpose, each a pattern
+SKEW_HELD_OFF ?=
 SKEW_DIR = $(CHECK_DIR)/skew
 SKEW_RESULTS = $(foreach corner,$(SKEW_CORNERS),$(SKEW_DIR)/$(corner).txt)
 .SECONDARY: $(foreach corner,$(SKEW_CORNERS),$(SKEW_DIR)/$(corner).stamp $(CHECK_DIR)/extract/$(corner).stamp)
@@ -93,10 +95,11 @@ $(SKEW_DIR)/%.txt: $(SKEW_DIR)/%.stamp
 	mv $@.new $@
 
 clock-skew: $(SKEW_RESULTS) scripts/clock_skew.py
-	python3 scripts/clock_skew.py summary --limit $(SKEW_LIMIT_NS) --report $(CHECK_DIR)/clock_skew.txt $(SKEW_RESULTS)
+	python3 scripts/clock_skew.py summary --limit $(SKEW_LIMIT_NS) $(foreach pattern,$(SKEW_HELD_OFF),--held-off '$(pattern)') \
+		--report $(CHECK_DIR)/clock_skew.txt $(SKEW_RESULTS)
 
-# Two bad inputs: a bound below the skew measured at every corner, and the slow corner's layout with one
-# register's clock pin taken off its net.
+# Three bad inputs: a bound below the skew measured at every corner, the slow corner's layout with one
+# register's clock pin taken off its net, and clocked sinks named as held off.
 SKEW_CASE = $(CHECK_DIR)/skew_case
 
 clock-skew-negative: $(SKEW_RESULTS) scripts/clock_skew.py scripts/clock_skew.tcl scripts/read_layout.tcl
@@ -112,8 +115,12 @@ clock-skew-negative: $(SKEW_RESULTS) scripts/clock_skew.py scripts/clock_skew.tc
 		> /dev/null; then echo "clock skew passed a layout with a detached clock pin"; exit 1; fi
 	@grep -qF "FAIL ss: 1 sinks have no clock, such as $$(cut -d' ' -f1 $(SKEW_CASE)/detached.txt)" \
 		$(SKEW_CASE)/detached_report.txt || { cat $(SKEW_CASE)/detached_report.txt; echo "clock skew failed for another reason"; exit 1; }
-	@echo "clock skew fails a bound under its figures and a detached clock pin, as it should:"
-	@grep -h "^FAIL" $(SKEW_CASE)/bound.txt $(SKEW_CASE)/detached_report.txt
+	@if python3 scripts/clock_skew.py summary --limit 10 --held-off 'u_separator.*' --report $(SKEW_CASE)/held.txt \
+		$(SKEW_RESULTS) > /dev/null; then echo "clock skew passed clocked sinks that were to be held off"; exit 1; fi
+	@grep -q "^FAIL ss: [0-9]* sinks held off by u_separator.\* have a clock" $(SKEW_CASE)/held.txt \
+		|| { cat $(SKEW_CASE)/held.txt; echo "clock skew failed the held-off case for another reason"; exit 1; }
+	@echo "clock skew fails a bound under its figures, a detached clock pin and clocked sinks held off, as it should:"
+	@grep -h "^FAIL" $(SKEW_CASE)/bound.txt $(SKEW_CASE)/detached_report.txt $(SKEW_CASE)/held.txt
 
 # idle power over sustained-workload power at the typical corner, standard cells only. The bench runs
 # whole on the routed netlist and prints its window, a second run records the activity of exactly that

@@ -2,6 +2,7 @@
 """Clock skew and insertion delay of each clock at every corner, from the sink lists of scripts/clock_skew.tcl."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -50,6 +51,18 @@ def summary(args):
             failures.append(f"{path}: {error}")
             continue
         details.append(f"{corner} parasitics: {parasitics}")
+
+        # Sinks that the design holds off, such as a port whose gate is never enabled, must have no clock.
+        for pattern in args.held_off:
+            held = [sink for sink in unclocked if fnmatch.fnmatchcase(sink, pattern)]
+            clocked = [name for clock in CLOCKS for _, name in sinks.get(clock, []) if fnmatch.fnmatchcase(name, pattern)]
+            if clocked:
+                failures.append(f"{corner}: {len(clocked)} sinks held off by {pattern} have a clock, such as {clocked[0]}")
+            elif not held:
+                failures.append(f"{corner}: no sink is held off by {pattern}")
+            else:
+                details.append(f"{corner}: {len(held)} sinks held off by {pattern}, such as {held[0]}")
+        unclocked = [sink for sink in unclocked if not any(fnmatch.fnmatchcase(sink, p) for p in args.held_off)]
         if unclocked:
             failures.append(f"{corner}: {len(unclocked)} sinks have no clock, such as {unclocked[0]}")
         for clock in CLOCKS:
@@ -100,6 +113,8 @@ def main():
     commands = parser.add_subparsers(dest="action", required=True)
     judge = commands.add_parser("summary", help="judge the sink lists of every corner")
     judge.add_argument("--limit", type=float, required=True, help="largest skew of a clock, ns")
+    judge.add_argument("--held-off", action="append", default=[], metavar="PATTERN",
+                       help="sinks that must have no clock, left out of the skew")
     judge.add_argument("--report", required=True)
     judge.add_argument("corners", nargs="+", help="one sink list a corner")
     damage = commands.add_parser("detach", help="write a DEF with one clock pin off its net")
