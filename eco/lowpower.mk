@@ -36,13 +36,16 @@ lowpower-base-runs: $(LOW_DESIGN)
 
 # Stages and checks run in a second make, which reads the revision's design description. Synthesis gates
 # the register groups and reads the constraints in which the reset ports are timed. The histograms' second
-# ports are never selected, so their clock pins have no clock.
+# ports are never selected, so their clock pins have no clock. Without its multiplexers the revision has
+# about 7,500 cells fewer than the base revision, so it places below the 44% at which the base filled the
+# outline.
 lowpower-%: $(LOW_DESIGN) $(REV_START)
 	$(MAKE) DESIGN_JSON=$(LOW_DESIGN) BUILD=$(LOW_DIR) FLOORPLAN_SCRIPT=flow/floorplan_frozen.tcl \
 		FLOORPLAN_START=$(REV_START) BENCH_FILES="$(LOW_SRC)/tb/fex_tb_pkg.sv $(LOW_SRC)/tb/hawaiite_fex_tb.sv" \
 		BENCH_CASES=$(LOW_SRC)/tests/cases POWER_OPTIONS_workload=+restorer=on \
 		SYNTH_OPTIONS="$(LOWPOWER_SYNTH_OPTIONS)" SYNTH_SDC=constraints/func_gating.sdc \
-		REVISION_SETTINGS=flow/settings_lowpower.tcl SKEW_HELD_OFF="*u_hist_ram.u_sram/clk1" $*
+		REVISION_SETTINGS=flow/settings_lowpower.tcl REVISION_INPUTS=scripts/extract_corner.tcl \
+		SKEW_HELD_OFF="*u_hist_ram.u_sram/clk1" FROZEN_UTILIZATION_LOW=0.40 $*
 
 # Faults of the low-power revision's new logic
 

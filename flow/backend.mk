@@ -8,7 +8,9 @@ ROUTE_DIR = $(LAYOUT_DIR)/route
 ECO_DIR = $(LAYOUT_DIR)/eco
 FINAL_DIR = $(LAYOUT_DIR)/final
 HANDOFF_DIR = $(LAYOUT_DIR)/handoff
-BACKEND_COMMON = $(LAYOUT_COMMON) flow/backend_settings.tcl flow/backend_common.tcl $(REVISION_SETTINGS)
+# files that a revision's own settings read
+REVISION_INPUTS ?=
+BACKEND_COMMON = $(LAYOUT_COMMON) flow/backend_settings.tcl flow/backend_common.tcl $(REVISION_SETTINGS) $(REVISION_INPUTS)
 KLAYOUT_PYTHON ?= python3
 
 .PHONY: cts route eco final views

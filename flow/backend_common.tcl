@@ -1,9 +1,5 @@
 # Settings and shared procedures of the stages after placement
 source [file join $flow_dir backend_settings.tcl]
-# A later revision's own settings on top of these
-if {[info exists ::env(REVISION_SETTINGS)]} {
-  source $::env(REVISION_SETTINGS)
-}
 
 foreach corner $corners {
   foreach {layer capacitance resistance} $layer_rc($corner) {
@@ -219,4 +215,9 @@ proc utilization {} {
   set core [$::block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $::dbu / $::dbu}]
   list $area [expr {$area / ($core_area - $macro_area)}]
+}
+
+# A later revision's own settings and procedures on top of these
+if {[info exists ::env(REVISION_SETTINGS)]} {
+  source $::env(REVISION_SETTINGS)
 }

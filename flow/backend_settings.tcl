@@ -44,6 +44,7 @@ set cap_margin 20
 # round runs whenever setup on the routed wires is short of its margin.
 set eco_limit_margin 10
 set eco_setup_margin 0.25
+set eco_rounds 1
 
 # Global routing. The same share of tracks is kept back as the placer saw.
 set route_layer_adjustments $groute_layer_adjustments

@@ -1,5 +1,5 @@
-# ECO stage: one repair round on the routed design's extracted parasitics, for slack and for slew and load
-# limits
+# ECO stage: repair rounds on the routed design's extracted parasitics, for slack and for slew and load
+# limits, up to eco_rounds of them
 set input_db $::env(RESULTS)/route/route.odb
 set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
@@ -9,19 +9,11 @@ file mkdir $reports
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-extract_corners $reports
-set summary {}
-foreach line [timing_lines] {
-  lappend summary "routed: $line"
-}
-set setup_slack [worst_slack -max -scene ss]
-set hold_slack [worst_slack -min -scene ff]
-
-set limits_broken [tcl::mathop::+ {*}[limit_violations]]
-set repaired [expr {$setup_slack < $eco_setup_margin || $hold_slack < 0.0 || $limits_broken > 0}]
-if {!$repaired} {
-  lappend summary "nothing to repair"
-} else {
+# One round: repair on the present parasitics, legalise the new and resized cells alone, and route again the
+# nets whose pins changed or moved
+proc eco_round {reports} {
+  global block diode_cell antenna_margin filler_cells eco_limit_margin eco_setup_margin
+  upvar summary summary
   # Cells, places and the pins of each net before the round
   set before {}
   foreach inst [$block getInsts] {
@@ -100,6 +92,34 @@ if {!$repaired} {
   global_connect
   set antennas [route_with_antenna_repair $reports]
   lappend summary "router violations [router_violations $reports/drc.rpt]" "antenna violations $antennas"
+}
+
+extract_corners $reports
+set summary {}
+foreach line [timing_lines] {
+  lappend summary "routed: $line"
+}
+set repaired 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set setup_slack [worst_slack -max -scene ss]
+  set hold_slack [worst_slack -min -scene ff]
+  set limits_broken [tcl::mathop::+ {*}[limit_violations]]
+  if {$setup_slack >= $eco_setup_margin && $hold_slack >= 0.0 && $limits_broken == 0} {
+    break
+  }
+  if {$round > 1} {
+    foreach line [timing_lines] {
+      lappend summary "before round $round: $line"
+    }
+  }
+  eco_round $reports
+  set repaired 1
+  if {$round < $eco_rounds} {
+    extract_corners $reports
+  }
+}
+if {!$repaired} {
+  lappend summary "nothing to repair"
 }
 
 write_db $reports/eco.odb

@@ -154,8 +154,10 @@ $(SPARES_PICTURE): $(SPARES_PICTURE_FULL)
 	convert $< -resize 1000x -colors 64 $@
 
 # the placed layout held to the floorplan and scan targets, and the check's own failing case
+# A revision with fewer cells than the base gives the lowest utilization it places at (FROZEN_UTILIZATION_LOW).
+FROZEN_UTILIZATION_LOW ?=
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --views $(VIEWS_DIR) \
-	$(if $(FLOORPLAN_START),--frozen)
+	$(if $(FLOORPLAN_START),--frozen) $(if $(FROZEN_UTILIZATION_LOW),--frozen-low $(FROZEN_UTILIZATION_LOW))
 
 check-floorplan: $(PLACE_DIR)/placed.def $(SRAM_VIEWS)
 	$(FLOORPLAN_CHECK) --def $(PLACE_DIR)/placed.def --chains $(PLACE_DIR)/scan_chains.txt

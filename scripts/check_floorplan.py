@@ -245,7 +245,7 @@ def check_outline(layout):
     return f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um ({ratio:.3f}:1), core margin at least {margin:.2f} um"
 
 
-def check_utilization(layout, routed=False, frozen=False):
+def check_utilization(layout, routed=False, frozen=False, frozen_low=None):
     if not layout.rows:
         raise Failed("no rows")
     cells = 0.0
@@ -266,9 +266,10 @@ def check_utilization(layout, routed=False, frozen=False):
         if not low <= value <= high:
             raise Failed(f"{100 * value:.2f}% routed, outside {100 * low:.0f}% to {100 * high:.0f}%")
         return f"{100 * value:.2f}% routed (from {100 * low:.0f}% to {100 * high:.0f}%)"
-    # A later revision in the same outline lands between the first placement's goal and its own.
+    # A later revision in the same outline lands between the first placement's goal and its own, unless it
+    # is given a lower bound of its own because it has fewer cells than the first.
     if frozen:
-        low = goal - UTILIZATION_TOLERANCE
+        low = goal - UTILIZATION_TOLERANCE if frozen_low is None else frozen_low
         high = layout.number("final_utilization") + UTILIZATION_TOLERANCE
         if not low <= value <= high:
             raise Failed(f"{100 * value:.2f}% placed in the frozen outline, outside {100 * low:.0f}% to {100 * high:.0f}%")
@@ -694,6 +695,7 @@ def main():
     parser.add_argument("--only", nargs="+", choices=CHECKS, default=CHECKS)
     parser.add_argument("--routed", action="store_true", help="hold utilization to the routed layout's range")
     parser.add_argument("--frozen", action="store_true", help="a later revision in an earlier layout's outline")
+    parser.add_argument("--frozen-low", type=float, help="lowest placed utilization of that revision, a fraction")
     args = parser.parse_args()
 
     results = []
@@ -713,7 +715,7 @@ def main():
 
     functions = {
         "outline": lambda: check_outline(layout),
-        "utilization": lambda: check_utilization(layout, args.routed, args.frozen),
+        "utilization": lambda: check_utilization(layout, args.routed, args.frozen, args.frozen_low),
         "macros": lambda: check_macros(layout),
         "keepouts": lambda: check_keepouts(layout),
         "density": lambda: check_density(layout),
