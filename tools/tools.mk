@@ -46,4 +46,4 @@ SYNTH_LIBS = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(KIT_REF)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
 # Low-power revision: register groups gated by synthesis, named by the cell it uses
-LOWPOWER_SYNTH_OPTIONS = -clock-gate sky130_fd_sc_hd__sdlclkp_4 -clock-gate-bits 64
+LOWPOWER_SYNTH_OPTIONS = -clock-gate sky130_fd_sc_hd__sdlclkp_4 -clock-gate-bits 32
