@@ -45,6 +45,8 @@ set cap_margin 20
 set eco_limit_margin 10
 set eco_setup_margin 0.25
 set eco_rounds 1
+# 1 routes every signal net again after a round, 0 only those whose pins changed or moved
+set eco_reroute_all 0
 
 # Global routing. The same share of tracks is kept back as the placer saw.
 set route_layer_adjustments $groute_layer_adjustments

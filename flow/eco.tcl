@@ -12,7 +12,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # One round: repair on the present parasitics, legalise the new and resized cells alone, and route again the
 # nets whose pins changed or moved
 proc eco_round {reports} {
-  global block diode_cell antenna_margin filler_cells eco_limit_margin eco_setup_margin
+  global block diode_cell antenna_margin filler_cells eco_limit_margin eco_setup_margin eco_reroute_all \
+    route_layer_adjustments
   upvar summary summary
   # Cells, places and the pins of each net before the round
   set before {}
@@ -79,13 +80,31 @@ proc eco_round {reports} {
       dict set touched $name $net
     }
   }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  if {$eco_reroute_all} {
+    # Every signal net is routed again. Routed alone in full streets, the nets of a round found only detours
+    # round the macros, some of them ten times their length.
+    global_route -end_incremental
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
     }
+    foreach {layers adjustment} $route_layer_adjustments {
+      set_global_routing_layer_adjustment $layers $adjustment
+    }
+    global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+    lappend summary "ECO round: $changed_insts cells new, resized or moved, $rerouted signal nets routed again"
+  } else {
+    dict for {name net} $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    lappend summary "ECO round: $changed_insts cells new, resized or moved, [dict size $touched] nets routed again"
   }
-  global_route -end_incremental
-  lappend summary "ECO round: $changed_insts cells new, resized or moved, [dict size $touched] nets routed again"
 
   repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
   filler_placement $filler_cells

@@ -31,10 +31,12 @@ proc extract_corners {folder} {
 }
 
 # ECO
-# Signals from the separator's event queue in the south-west pocket cross to street 1 through the gap
-# west of channel 1's window, and after one round a few of their rerouted nets were still over the slew
-# and load limits. A second round repairs them on the new wires.
+# The separator's records cross from street 1 to the hit merge in street 2 through the gap west of channel
+# 1's window, whose tracks are full. Routed alone after a round, the nets that the round had buffered there
+# were led round the window, up to ten times their length, and stayed over the slew limit through a second
+# round. Routing every signal net again after the round left none over its limits.
 set eco_rounds 2
+set eco_reroute_all 1
 
 # Wire estimates before routing, fitted to that extraction (the capacitance in pF/um; resistance as before)
 set layer_rc(ss) {
