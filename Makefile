@@ -192,20 +192,28 @@ EARLY = $(SYNTH_NETLIST)
 early: $(EARLY)
 	signoff run signoff/$(TOP).toml --early $(EARLY)
 
-# every revision from the checkout to GDS and the hand-off views, the base first and the metal revision on the
-# final revision's routed layout, the own checks of each routed layout, then each revision's whole sign-off run
-# (about half an hour each), which must end in SIGNOFF PASS
+# every revision from the checkout to GDS and the hand-off views, the base first, the metal revision on the
+# final revision's routed layout and the low-power revision in the base floorplan, the own checks of each
+# routed layout, then each revision's whole sign-off run (half an hour to an hour each, two side by side),
+# which must end in SIGNOFF PASS. SIGNOFF_FLAGS adds options to those runs, such as --release.
 OWN_CHECKS = fourstate fourstate-netlist scan-shift clock-skew idle-ratio check-utilization
+SIGNOFF_CONFIGS = $(TOP) $(REV_NAME) $(METAL_NAME) $(LOW_NAME)
+SIGNOFF_JOBS ?= 2
+SIGNOFF_FLAGS ?=
 
 signoff: final views
 	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) restorer-final restorer-views
 	$(MAKE) $(addprefix restorer-,$(OWN_CHECKS))
 	$(MAKE) metal-synth metal-final metal-views metal-checks
+	$(MAKE) lowpower-final lowpower-views
+	$(MAKE) $(addprefix lowpower-,$(OWN_CHECKS)) sram-gate-test
 	$(MAKE) spares spares-negative
-	signoff run signoff/$(TOP).toml
-	signoff run signoff/$(REV_NAME).toml
-	signoff run signoff/$(METAL_NAME).toml
+	$(MAKE) -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+
+signoff-run-%:
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1; status=$$?; \
+		tail -3 $(BUILD)/signoff_$*.log; exit $$status
 
 # landing checks, as CI runs them
 ci:
@@ -220,9 +228,11 @@ versions:
 # spare cell groups of every revision's routed layout, which must stand in the same places, and the spares
 # that the metal revision uses
 spares: doc/spares.rst
-doc/spares.rst: $(BUILD)/final/final.def $(METAL_FINAL_DIR)/final.def $(BUILD)/floorplan/spares.txt scripts/spare_table.py
+doc/spares.rst: $(BUILD)/final/final.def $(METAL_FINAL_DIR)/final.def $(LOW_DIR)/final/final.def $(BUILD)/floorplan/spares.txt \
+	scripts/spare_table.py
 	python3 scripts/spare_table.py $< --groups $(BUILD)/floorplan/spares.txt \
 		--same-as $(REV_DIR)/final/final.def --same-as $(METAL_FINAL_DIR)/final.def \
+		--same-as $(LOW_DIR)/final/final.def \
 		--used "metal revision=$(METAL_FINAL_DIR)/final.def" -o $@
 
 # Two bad inputs: the final revision's layout with one spare cell no longer fixed, and with one moved

@@ -78,6 +78,21 @@ step metal-function signoff_partial build/ci/metal_function.log signoff/hawaiite
   --only lock,design,bench --out build/signoff/ci_metal_function
 step restart-negative make restart-negative
 
+# Low-power revision, through placement in the base floorplan, and the faults of its new logic
+lowpower=build/hawaiite_fex_lowpower
+step lowpower-src make lowpower-src
+step lowpower-model python3 -m pytest -q $lowpower/src/tests/test_model.py
+step lowpower-cases cases_current $lowpower/src
+step lowpower-function signoff_partial build/ci/lowpower_function.log signoff/hawaiite_fex_lowpower.toml \
+  --only lock,design,bench --out build/signoff/ci_lowpower_function
+step lowpower-place make lowpower-floorplan lowpower-place
+step lowpower-check-place make lowpower-check-place lowpower-check-floorplan
+step lowpower-equiv make lowpower-equiv FINAL_NETLIST=$lowpower/place/placed.v
+step lowpower-early signoff_partial build/ci/lowpower_early.log signoff/hawaiite_fex_lowpower.toml \
+  --early $lowpower/place/placed.def --out build/signoff/ci_lowpower_early
+step sram-gate make sram-gate-test sram-gate-negative
+step lowpower-negative make lowpower-negative
+
 echo
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
