@@ -47,6 +47,23 @@ lowpower-%: $(LOW_DESIGN) $(REV_START)
 		REVISION_SETTINGS=flow/settings_lowpower.tcl REVISION_INPUTS=scripts/extract_corner.tcl \
 		SKEW_HELD_OFF="*u_hist_ram.u_sram/clk1" FROZEN_UTILIZATION_LOW=0.40 $*
 
+# The routed layout with the clock gates marked, for the README
+LOW_PICTURE_FULL = $(LOW_DIR)/final/gates.png
+LOW_PICTURE = doc/images/lowpower_small.png
+
+.PHONY: lowpower-picture
+lowpower-picture: $(LOW_PICTURE)
+
+$(LOW_PICTURE_FULL): $(LOW_DIR)/final/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen NETLIST=$(LOW_DIR)/synth/synth.v SDC=$(SDC_FUNC) RESULTS=$(LOW_DIR) VIEWS=$(LOW_DIR)/views \
+		PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1500 PICTURE_HIGHLIGHT="clockgate* *_gate.u_cell" \
+		$(OPENROAD) -no_init -exit flow/picture.tcl > $(LOW_DIR)/final/gates_picture.log 2>&1 \
+		|| { tail -20 $(LOW_DIR)/final/gates_picture.log; exit 1; }
+
+$(LOW_PICTURE): $(LOW_PICTURE_FULL)
+	@mkdir -p $(@D)
+	convert $< -resize 1000x -colors 64 $@
+
 # Faults of the low-power revision's new logic
 
 .PHONY: sram-gate-test sram-gate-negative lowpower-negative
