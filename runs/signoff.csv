@@ -18,6 +18,25 @@ hawaiite_fex,setup_slack_ns,0.52068
 hawaiite_fex,synth_cells,58471
 hawaiite_fex,timed_endpoints,50296
 hawaiite_fex,wire_length_um,3.76506e+06
+hawaiite_fex_lowpower,bench_channel_hits_per_kcycle,133
+hawaiite_fex_lowpower,bench_cycles,47171
+hawaiite_fex_lowpower,bench_idle_end_ns,306525
+hawaiite_fex_lowpower,bench_idle_start_ns,6529
+hawaiite_fex_lowpower,bench_workload_end_ns,559413
+hawaiite_fex_lowpower,bench_workload_start_ns,445632
+hawaiite_fex_lowpower,cell_area_um2,804011
+hawaiite_fex_lowpower,core_area_um2,3.7504e+06
+hawaiite_fex_lowpower,die_area_um2,3.8322e+06
+hawaiite_fex_lowpower,excepted_endpoints,275
+hawaiite_fex_lowpower,exceptions,16
+hawaiite_fex_lowpower,hold_slack_ns,0.086647
+hawaiite_fex_lowpower,max_delays_ns,17.5
+hawaiite_fex_lowpower,period_ns,12.5
+hawaiite_fex_lowpower,power_mw,98.6048
+hawaiite_fex_lowpower,setup_slack_ns,0.602608
+hawaiite_fex_lowpower,synth_cells,50930
+hawaiite_fex_lowpower,timed_endpoints,56896
+hawaiite_fex_lowpower,wire_length_um,3.95577e+06
 hawaiite_fex_restorer,bench_channel_hits_per_kcycle,133
 hawaiite_fex_restorer,bench_cycles,47171
 hawaiite_fex_restorer,bench_idle_end_ns,306525
