@@ -255,3 +255,54 @@ M7     The first layouts of the change missed setup by up   serious   Repeaters 
        OAI21 drove a spare 110 um away at a slew of 1.5               timing read +0.006 ns, and sign-off +0.42 ns setup
        ns.                                                            and +0.09 ns hold with no limit broken.
 =====  ===================================================  ========  ===================================================  =====================================================
+
+Low-power revision
+------------------
+
+The low-power revision puts clock gates in front of the register groups and
+the SRAM ports of the metal revision's function, with revision 4 in ``ID``
+(specification, section Low-power revision). The cases below were found
+while the gating was planned and built. Each row names the run or check
+that covers it.
+
+=====  ===================================================  ========  ===================================================  =====================================================
+No.    Failing case                                         Severity  Fix or outcome                                       Covered by
+=====  ===================================================  ========  ===================================================  =====================================================
+L1     A separator stage gate opened on the stage's own     serious   Each register's gate takes exactly its load          Bench runs ``workload`` and ``pileup`` on revision
+       valid misses the edge at which stage 2's copy must             condition. The event copies, which load as the       4's RTL and routed netlist, records compared exactly.
+       take an event, because only the upstream valid is              frame advances, and the working registers, which     equiv and rtl in revision 4's whole sign-off run.
+       set then. Opened on the upstream valid, it clocks              load in the frame's steps, form separate groups.
+       the copied residual on every edge of the frame and             ``scripts/clock_gate_groups.py`` fails on a gate
+       overwrites it.                                                 that holds both.
+L2     The register bank as a gated group saves nothing,    serious   The register bank stays as it is, and synthesis      Bench run ``template`` (reset values) and the counter
+       because its registers already stand behind the                 leaves ``u_regs`` out of the inference. Its RTL      polls of ``workload`` on revision 4, and the
+       RTL's configuration and counter gates. A field gate            gates open in reset.                                 four-state check after reset.
+       opened only on its ring write never gives an edge
+       while the bench holds reset, and the template run
+       read 0 or unknown for a field whose reset value is
+       0x400.
+L3     One gate for a formed hit in each hit finder would   serious   Two groups a channel, each opened by its own load    The records of ``workload`` on revision 4's RTL and
+       clock the step-1 and step-8 registers together.                step.                                                routed netlist, and the pair check of
+       Opened at both steps, the event group loads again                                                                   ``scripts/clock_gate_groups.py`` on its synthesized
+       at step 8, when the running peak and sum may                                                                        netlist.
+       already belong to the next hit.
+L4     Enables taken from registers only are not workable.  serious   Combinational enables are allowed. Each gate's       Sign-off slack of revision 4, with the gate-enable
+       Many load conditions are combinational, such as the            enable is timed at its gate pin at ss with OCV       paths named in its run record.
+       separator queue's entry select, decoded from the               against the +0.20 ns setup goal.
+       write pointer and the arriving events, and a
+       registered copy would open the gate a cycle late.
+L5     The plan says that the window RAMs' write ports      minor     The write ports are gated too, by their select.      The bench runs on revision 4's RTL and revision 4's
+       load in every cycle, so a gate there would save                                                                     whole sign-off run.
+       nothing. The window writer selects port 0 only in
+       every second cycle (its write is bit 0 of the
+       window index), 50% of the metal revision's
+       workload.
+L6     With the reset ports under their exceptions (a       serious   Synthesis reads a copy of the functional             The count of inferred gates that synthesis reports
+       maximum delay without clock latency, no hold                   constraints in which both reset ports and            (321 over 8,064 bits), and equiv and rtl in revision
+       check), synthesis inferred no gate, so no group was            ``test_mode`` are timed                              4's whole sign-off run.
+       gated. Every core register is cleared by the reset             (``constraints/func_gating.sdc``). Layout and
+       synchronizer's output, which ``test_mode`` switches            sign-off keep the functional constraints.
+       to the raw reset port, and synthesis gates only
+       registers whose clear is timed or comes straight
+       from a reset port.
+=====  ===================================================  ========  ===================================================  =====================================================

@@ -107,6 +107,22 @@ ring_clk   0.045/0.027/0.027   0.025/0.021/0.023
 These come from ``make clock-skew`` and ``make restorer-clock-skew`` on the
 layouts that runs whole6 and rwhole2 signed off.
 
+In the low-power revision ``clk`` also passes through 339 more clock gates,
+321 in front of register groups and 18 in front of the SRAM ports
+(specification, section Low-power revision). A group gate takes the gated
+clock of its unit, or the free clock for the channels' revolution index and
+the timebase's marker count. Each SRAM port gate takes the free clock inside
+its wrapper, so every macro clock pin now stands behind a gate.
+The tree balances the registers and SRAM clock pins behind these gates
+against the ungated leaves, within the same 0.625 ns. The histogram's update
+needs this balance most. Its read data arrives after the falling edge of the
+port's clock, and the count plus one must reach the macro's write-data pins
+in the half cycle that follows, so a port clock that stands apart from the
+histogram's registers takes time from that half cycle. Port 1 of each
+histogram RAM has its select tied inactive, so its gate stays closed outside
+shift mode and that clock pin sees no edge. The revision's skew comes from
+``make lowpower-clock-skew`` on the layout that its sign-off run signs off.
+
 Both resets are active low and asserted asynchronously. Each is released
 through a synchronizer in its own domain, and a domain leaves reset at the
 second rising edge of its clock after the pin rises. Its ports accept
@@ -318,6 +334,21 @@ that they carry change only at a restart, and the hit that they pass drove
 the same loads before. The ratio stays at 4.52%. Spares that stay on
 their ties do not toggle in any revision.
 
+The low-power revision gates its register groups and the clocks of its SRAM
+ports (specification, section Low-power revision). Its sign-off
+configuration sets a goal of at most 130 mW for the workload power at tt,
+with the same 4 mW per SRAM, which is 14% below the metal revision. The
+specification estimates that the group gates save about 19 mW of
+standard-cell power and the port gates about 26.5 mW of the SRAMs' Liberty
+power. The sign-off figure shows the second saving because the kit's
+Liberty charges a deselected port's edge like an access, and how much of it
+a real macro gives is not known. The revision's workload power and static IR
+drop come from its own sign-off run, and its idle ratio from ``make
+lowpower-idle-ratio`` on its routed layout, under the same 15% limit. In
+idle the front gates are closed, so the group gates behind them take no
+edges, while the gates on the free clock and the 18 port gates add their
+clock pins.
+
 Test
 ----
 
@@ -342,6 +373,16 @@ ends on the first stage of a synchronizer.
 
 In functional mode each ``scan_out`` follows the last flop of its chain and
 toggles with it, and the chip may leave it open.
+
+In the low-power revision the 321 clock gates that synthesis inferred and
+the 18 SRAM port gates take ``scan_en`` on their test enable too. Synthesis
+leaves the inferred gates' test enable tied low, and the layout flow joins
+it to ``scan_en`` when it swaps the flops for scan flops, so every gate is
+open in shift mode and the registers behind it shift. The revision is
+synthesized and placed anew, so its chains are stitched again by location
+on its own placement. They hold the final revision's 13,047 flops in chains
+of 1630 or 1631. Its routed netlist takes the same walking-one check
+(``make lowpower-scan-shift``).
 
 The 60 spare flops are scan flops too, but they stand outside the chains,
 with ``SCE`` and ``SCD`` tied low. A register that a later change builds

@@ -863,6 +863,246 @@ grid, stay as they are. Keeping the
 upper layers of the changed nets would need partial routes, which the flow
 does not make.
 
+Low-power revision
+~~~~~~~~~~~~~~~~~~
+
+The low-power revision has the metal revision's function and reads 4 in the
+revision field of ``ID``. It is the final revision's RTL with the restart
+patch and ``eco/lowpower.patch`` applied to a copy (``make lowpower-src``),
+synthesized anew and laid out in the final revision's outline, with the same
+pins and macro places. It saves power in two ways. Synthesis puts a clock
+gate in front of each group of registers that load together, and each SRAM
+port's clock runs only in the cycles in which the port is selected. The
+processing, every cycle of this document and the register map are those of
+the metal revision.
+
+The revision synthesizes to 50,939 cells against 61,682 for the metal
+revision's RTL, with the same 13,047 registers. The difference is mostly
+the hold multiplexers that the gates replace.
+
+Register groups
+^^^^^^^^^^^^^^^
+
+In the earlier revisions a register that keeps its value takes its own
+output back through a multiplexer, because flops with an enable pin are
+barred (section Size). In this revision synthesis reads the load condition
+of each register as the RTL writes it, and gives each condition that 8 or
+more register bits share a ``sky130_fd_sc_hd__sdlclkp_4`` of its own in
+place of the multiplexers. The gate's enable is exactly that condition. No
+multiplexer is therefore left behind a gate, and registers that load at
+different times never share one. In the hit finder, for example, the
+registers that step 1 loads and those that step 8 loads stand behind
+separate gates, although both belong to one hit. A group of more than 32
+bits is split into gates of up to 32 flops that share one enable net. Each
+group gate takes the gated clock of its unit, below the unit's own gate,
+except those of the channels' revolution index and the timebase's marker
+count, which run on the free clock.
+
+Groups of fewer than 8 bits keep their multiplexers. A gate's clock pin
+takes about as much energy in a cycle as a flop's (table below), and its
+output more when it opens, so a small group that loads often gains nothing.
+Synthesis reports 321 gates over 8,064 bits, and no gate for 255 bits in
+small sets and for 34 bits whose enable comes late or is untimed. Those bits
+include the hit finder's arming count, hit position and quotient bits, the
+separator's stage flags and the hit merge's pointers and counts. Synthesis
+also gated the restorer's average in channels 0, 2 and 3, but not in
+channel 1.
+
+The register bank keeps the gates of its RTL, and synthesis leaves
+``u_regs`` out of the inference. Its configuration and counter registers
+already stand behind those gates, which open only on a ring write, on a
+counter event or in reset. In the metal revision's workload its
+configuration gates never opened, and the clock tree behind all of its
+gates took 0.087 mW (record Power and held registers of the metal revision,
+section Power by unit). A gate that opened only on a field's ring write
+would also give no edge while the reset is held. In simulation, where the
+reset is low from time zero and never falls, such a field then reads
+unknown after reset.
+
+Synthesis gates a register only where the register's clear is timed or comes
+straight from a reset port. Every core register is cleared by the output of
+``u_core_reset_sync``, whose multiplexer passes the raw ``rst_n`` in test
+mode. The functional constraints leave that path untimed, because ``rst_n``
+and ``ring_rst_n`` carry only a maximum delay without clock latency and no
+hold check, and ``test_mode`` has no input delay. With them synthesis
+inferred no gate at all. Synthesis therefore reads
+``constraints/func_gating.sdc``, a copy of the functional constraints in
+which both reset ports and ``test_mode`` have an input delay of 1 ns on
+their clocks. These timings serve synthesis alone. ``test_mode`` is static,
+and the tester holds the resets while shifting. Layout and sign-off keep the
+functional constraints. A trial on a copy of the RTL
+without the test-mode bypass gave 584 gates over 8,075 bits. That copy is
+not used, because scan needs the bypass (section Test).
+
+An enable may be combinational. The hit finder's step 1 reaches its gates
+straight from the step register, while the separator's queue decodes the
+entry to write from its write pointer and the arriving events. Each gate's
+enable is timed at its ``GATE`` pin at ss with OCV like any other path, and
+must meet the revision's setup goal of +0.20 ns. The gates take the clock
+ahead of the registers they feed, so an enable has less time than a data
+path between the same registers.
+
+Synthesis ties the test enable ``SCE`` of each gate it infers low. The
+layout flow joins it to ``scan_en`` when it swaps the flops for scan flops
+(``flow/scan_swap.tcl``), so every inferred gate opens in shift mode as the
+gates of the RTL do. The swap stops if an inferred gate's test enable is on
+anything but the tie cell's low output or ``scan_en``.
+
+The units and their group gates are below. The document Clock gates lists
+every gate with the registers behind it. ``scripts/clock_gate_groups.py``
+writes it from the synthesized netlist and fails if an inferred gate holds
+fewer than 8 flops, or if one gate clocks two register lists that must stay
+apart: the hit finder's step-1 and step-8 groups, the separator's event
+copies and its working registers, the hit merge's port register and skid
+buffer, and the histogram's ring request and hold register.
+
+==================  =====  =====  ===========================================================
+Unit                Gates  Flops  Enables
+==================  =====  =====  ===========================================================
+Hit finder (4)      64     1,288  Step 1 loads the event group (amplitude, first maximum,
+                                  integral, base time, window index and marks) with the
+                                  divisor of *t*, step 2 the divisor of *t1*, and step 8 the
+                                  record group (time, pile-up flag and *t1*). A hit's start
+                                  loads its start index and window. The peak, the sum and the
+                                  first maximum load while the hit is collected, the
+                                  remainders in step 1 or 2 and in steps 3 to 8, and the
+                                  pile-up product in steps 2 to 6. The sample's revolution
+                                  index counts until it saturates, and the restart index
+                                  loads when ``CH_EN`` is set.
+Histogram (4)       28     572    Each FIFO entry loads when a record is written to it, and
+                                  the RAM address when a record is taken or a ring access is
+                                  granted. A ring request loads its address and direction,
+                                  and the hold register loads on a request and at the capture
+                                  of the read data.
+Restorer (3)        3      72     The average, in channels 0, 2 and 3, which loads when it
+                                  accumulates and while the restorer is disabled.
+Channel (4)         4      68     The revolution index, which counts until it saturates and
+                                  restarts at a marker, on the free clock.
+Timebase            1      32     The marker count, at a marker or a clear, on the free
+                                  clock.
+Separator           136    3,367  Each queue entry loads when an event is written to it.
+                                  Each stage copies the event of the stage before when the
+                                  frame advances, one group a stage. The
+                                  working registers load in the steps that the RTL gives them,
+                                  such as the samples in steps 1 to 5, each template slot in
+                                  the step that forms its product and the record in steps 5
+                                  and 6.
+Hit merge           85     2,665  Each entry of the channel, separator and output FIFOs loads
+                                  when a record is written to it. The port
+                                  register loads when the port takes a record, the skid
+                                  buffer when a record leaves the output FIFO while the port
+                                  holds one, and the arbiter's priority and the output write
+                                  pointer on each move.
+All                 321    8,064
+==================  =====  =====  ===========================================================
+
+SRAM ports
+^^^^^^^^^^
+
+Each SRAM wrapper gates the clock of each macro port with that port's
+select (``u_port0_gate`` and ``u_port1_gate``, each a ``fex_clock_gate`` on
+the free clock), so the port sees an edge only in the cycles in which it is
+selected. The kit's Liberty charges a deselected edge like an access, and
+33.0 mW of the macros' 33.2 mW of Liberty power in the metal revision's
+workload were on their clock pins (record Power and held registers of the
+metal revision, section SRAMs by port). In test mode the selects are held
+inactive as before, and ``scan_en`` opens the gates while shifting. Each
+gate stands between the clock tree and its macro's clock pin, and the tree
+balances it against the ungated leaves (integration notes, section Clocks
+and resets).
+
+The selected shares below are those of the metal revision's workload
+window in that record. This revision has the same function, so we expect
+the same shares, but they are an estimate until its own run measures them.
+The savings are the record's estimate by the Liberty. They show in the
+sign-off figure because the Liberty charges deselected edges, and how much a
+real macro spends on such an edge is not known from the kit.
+
+==================  ====  ==========================================  ==============  ===============
+RAM                 Port  Select                                      Selected        Saving (mW,
+                                                                      (estimate)      estimate)
+==================  ====  ==========================================  ==============  ===============
+Histogram (4)       0     the histogram's RAM select (read or write)  24.7 to 25.3%   6.63
+Histogram (4)       1     tied inactive, the port is not used         never           8.84
+Window (4)          0     the window writer's write, every second     50.0%           3.07
+                          sample while ``CH_EN`` is set
+Window (4)          1     the separator's window read of the channel  6.4 to 7.9%     5.70
+Template            0     the separator's port 0 select (pass 1 and   23.1%           1.18
+                          ring accesses)
+Template            1     the separator's port 1 select (pass 2)      23.1%           1.18
+All nine                                                                              26.6
+==================  ====  ==========================================  ==============  ===============
+
+The window writer selects port 0 only in every second cycle, because it
+writes two samples a word. The plan took these ports to load in every
+cycle, and they are gated like the others.
+
+Estimated saving
+^^^^^^^^^^^^^^^^
+
+The estimate was made on the revision's first synthesis, whose groups held
+at most 16 bits (581 gates, 577 of them counted below). The revision as
+built holds up to 32 bits a gate and has 321 gates, so the gates' own
+clock pins take less than counted here. The measured figure follows the
+estimate.
+
+The estimate below takes the clock-pin energy of each cell from the kit's
+Liberty (``sky130_fd_sc_hd__tt_025C_1v80``) at a clock transition of 0.12
+ns, as the internal energy of a rising and a falling edge plus the pin's
+capacitance charged at 1.8 V. The flops are counted as the scan flops that
+the layout makes of them.
+
+==========================  =============  =============  ==============  ==============
+Cell                        Internal (pJ)  Pin (fF)       Per cycle (pJ)  At 80 MHz (uW)
+==========================  =============  =============  ==============  ==============
+``sdfxtp_1`` clock pin      0.0398         1.78           0.0456          3.65
+``sdfrtp_1`` clock pin      0.0473         2.44           0.0552          4.42
+``sdlclkp_4`` clock pin     0.0273         4.28           0.0412          3.30
+``sdlclkp_4`` output, open  0.053          16 to 52 load  0.053           4.2
+==========================  =============  =============  ==============  ==============
+
+Before, every flop of a group takes each edge that its unit's gate lets
+through. After, the group gate's clock pin takes those edges, while the
+flops and the gate's output take only the edges in which the group loads.
+The share of cycles that each unit's gate is open comes from the metal
+revision's workload (front gates always, separator 85%, hit merge 82%,
+histograms 45%, in the record's section Power by unit). The share in which a
+group loads follows from its enable in the RTL at the workload's rates, 133
+hits per channel in 1000 cycles and 0.058 separator events a cycle, the
+latter from the template ports' selected share. The leaf buffers of the
+clock tree and the multiplexers that synthesis removed are not counted.
+Every figure in this table is an estimate.
+
+In the table, the groups that load once a hit are those of steps 1, 2 and
+8, of the hit's start and of the first maximum. Those that load while the
+hit is collected are the peak, the sum, the remainders and the pile-up
+product.
+
+=========================================  =====  =====  ===========  ======  ======  ======
+Register groups (mW at tt, estimate)       Flops  Gates  Loads        Before  After   Saving
+=========================================  =====  =====  ===========  ======  ======  ======
+Hit finders, once a hit                    784    60     13%          2.86    0.61    2.25
+Hit finders, while collecting              368    28     40 to 100%   1.34    1.23    0.11
+Hit finders, sample and restart index      136    16     100% and 0%  0.51    0.35    0.16
+Channels, revolution index                 68     8      100%         0.26    0.32    -0.06
+Timebase, marker count                     32     2      about 0%     0.14    0.01    0.13
+Histograms                                 572    48     0 to 15%     0.95    0.15    0.80
+Separator, queue entries                   1,280  80     0.4%         3.97    0.24    3.73
+Separator, stage copies                    959    62     5.8%         2.98    0.39    2.58
+Separator, working registers               1,128  104    0 to 35%     3.50    0.89    2.61
+Hit merge, FIFO entries                    2,528  160    1.5 to 3.7%  7.56    0.72    6.84
+Hit merge, port register and skid buffer   137    9      59% and 0%   0.41    0.20    0.22
+Restorers, average (channels 1 and 2)      48     4      not known
+All but the restorers                      7,992  577                 24.48   5.11    19.37
+=========================================  =====  =====  ===========  ======  ======  ======
+
+The group gates should thus save about 19 mW of standard-cell power, most
+of it in the FIFO and queue entries, which load rarely. Groups that load in
+nearly every cycle, such as the revolution index, cost a little. The SRAM
+port gates add about 26.5 mW, their own clock pins and outputs taken off
+the 26.6 mW above. Together the estimate would bring the metal revision's
+151.6 mW to about 106 mW.
+
 Power grid
 ~~~~~~~~~~
 
