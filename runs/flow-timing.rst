@@ -166,53 +166,26 @@ budget from the register's early arrival with the pessimism credit and
 sign-off from its late arrival. The worst input path has 3.33 ns of setup
 slack at sign-off and the worst output 3.05 ns.
 
-Proposed setting
-----------------
+The setting taken
+-----------------
 
-For a new revision, the stages after routing should extract with OpenROAD
-and read the constraints again once the parasitics are in. Both go into one
-new file, ``flow/signoff_extraction.tcl``, which replaces
-``extract_corners`` of ``flow/backend_common.tcl`` when ``EXTRACT_RUN``
-names an OpenROAD command line::
-
-    if {[info exists ::env(EXTRACT_RUN)] && $::env(EXTRACT_RUN) ne ""} {
-      proc extract_corners {folder} {
-        set layout $folder/extract.def
-        write_def $layout
-        set lefs [list $::tech_lef $::layout_cell_lef {*}$::sram_lefs]
-        set script [file join [file dirname $::flow_dir] scripts extract_corner.tcl]
-        foreach corner $::corners {
-          exec env LEFS=$lefs LAYOUT_DEF=$layout CORNER=$corner RC_RULES=$::rc_rules($corner) \
-            SPEF=$folder/$corner.spef {*}$::env(EXTRACT_RUN) $script > $folder/extract_$corner.log 2>@1
-          read_spef -corner $corner $folder/$corner.spef
-        }
-        file delete $layout
-        read_sdc $::sdc_file
-        foreach corner $::corners {
-          read_spef -corner $corner $folder/$corner.spef
-        }
-      }
-    }
-
-Every stage that extracts (route, ECO, finish and the revisions' ECO
-stages) calls ``extract_corners``, so repair and reports then aim at
-sign-off's own parasitics. The file must be read after
-``flow/backend_common.tcl``, whose procedure it replaces. A revision
-switches it on by putting
-``EXTRACT_RUN="$(OPENROAD) -no_init -no_splash -threads 4 -exit"`` into its
-own stage environment, as the metal revision adds ``PNR_HOOKS`` to
-``METAL_ENV``, and by listing the file among its stage inputs. The released
-revisions neither set the variable nor read the file, so their stage stamps
-and layouts stay as they are, and so do the rules files and
-``extract_corner.tcl``.
+The low-power revision extracts with OpenROAD in every stage after routing
+and reads the constraints again once the parasitics are in, as sign-off
+does. The setting is in ``flow/settings_lowpower.tcl``, which
+``flow/backend_common.tcl`` reads last when ``REVISION_SETTINGS`` names it,
+so its ``extract_corners`` replaces the stock one. It runs
+``scripts/extract_corner.tcl`` in OpenROAD for each corner, on 4 threads,
+and reads the SPEF files after the constraints. Every stage that extracts
+(route, ECO and finish) calls it, so repair and reports aim at sign-off's
+own parasitics. The released revisions neither set the variable nor read
+the file, and they rebuild byte-identically.
 
 The wire estimates before routing were fitted to the layout tool's
 extraction (``scripts/fit_layer_rc.py`` on this layout gives met1 to met4
 2.33, 1.88, 2.19 and 1.76e-4 pF/um on it at ss, near the values in
-``flow/backend_settings.tcl``). The same revision should therefore set
+``flow/backend_settings.tcl``). The same settings file therefore sets
 ``layer_rc`` fitted to OpenROAD's extraction, with the resistances
-unchanged, in settings that are read before ``flow/backend_common.tcl``
-applies them:
+unchanged:
 
 ==========  ==============  ==============
 Layer       ss pF/um        ff pF/um
@@ -225,13 +198,13 @@ met4        1.962e-4        1.646e-4
 
 These come from ``scripts/fit_layer_rc.py`` on the final revision's DEF and
 the sign-off run's SPEF files (34,244 nets, within 12% and 11%). They make
-met3 and met4, the clock's layers, 7 to 16% heavier than now, so the tree
+met3 and met4, the clock's layers, 7 to 16% heavier than before, so the tree
 is built on a load nearer the one it will see.
 
-The correction below was shown with a copy of the file
-(``build/timing_compare/extraction.tcl``), run by ``demo_finish.tcl``,
-which does what ``flow/finish.tcl`` does from ``extract_corners`` on and
-then lists every endpoint. The wire estimates were not changed there.
+The correction below was first shown with a scratch copy of the procedure,
+run on the two released layouts by a script that does what
+``flow/finish.tcl`` does from ``extract_corners`` on and then lists every
+endpoint. The wire estimates were not changed there.
 
 Before and after
 ----------------
@@ -276,10 +249,9 @@ output ports (above), which the flow still times 0.38 ns too tight at ss.
 Not checked
 -----------
 
-- The setting ran only through the final stage's timing on the two routed
-  layouts. No revision was routed or repaired with it, so its effect on
-  the ECO round's repairs, and the run time of repeated extractions there,
-  are not known.
+- On the two released layouts the setting ran only through the final
+  stage's timing. The low-power revision is the first routed and repaired
+  with it (record Layout of the low-power revision).
 - If the flow must never read better than sign-off, its hold repair needs
   a margin of 5 ps over the timers' residue. The ECO round now repairs
   hold to 0, and that was not changed or tried.

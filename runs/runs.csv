@@ -105,3 +105,14 @@ release-1.2-7d2f7f0,signoff,0.419,,0.092,,0,853660,clean clone: make signoff FAI
 release-1.2-026c834,signoff,0.521,,0.094,,0,789943,clean clone: make signoff and --release both SIGNOFF PASS (base)
 release-1.2-026c834,signoff,0.837,,0.093,,0,853660,clean clone: make signoff and --release both SIGNOFF PASS (final revision)
 release-1.2-026c834,signoff,0.419,,0.092,,0,853660,clean clone: make signoff and --release both SIGNOFF PASS (metal revision)
+lp1,place,0.519,0.000,0.138,,,,low-power revision; groups of up to 16 bits (581 inferred gates); 43.17% placed
+lp1,cts,0.863,0.000,0.100,,,836705,2266 tree buffers (979 clkbuf_16); registers 4.186 to 4.513 ns at ss
+lp1,groute,-2.838,-110.340,-0.001,8459,,836705,over the limit of 8000; detailed routing not started
+lp2,route,0.513,0.000,-0.155,3857,0,808168,groups of up to 64 bits; clock rule on the trunk only; registers 4.704 to 5.986 ns at ss
+lp2,eco,-0.623,-9.096,0.074,,0,813513,late gated trees of spread groups
+lp3,route,0.356,0.000,-0.007,4019,0,829463,groups of up to 32 bits; layout tool's extraction
+lp3,eco,0.068,0.000,0.088,,0,834214,sign-off run p3: setup +0.140 hold +0.067 power 97.728 mW; 39 slew faults; own skew 0.642 ns
+lp4,route,0.881,0.000,0.025,3986,0,824536,OpenROAD extraction and refitted wire estimates; 131 slew faults
+lp4,eco,0.518,0.000,0.085,,0,,9 slew and 2 capacitance faults left; skew 0.547 ns at ss
+lp5,eco,-0.415,-1.194,0.083,,0,,two ECO rounds; 8 slew and 1 capacitance faults; rerouted nets led round the windows
+lp6,eco,0.600,0.000,0.087,,0,830512,every signal net routed again after the round; no pin over its limits
