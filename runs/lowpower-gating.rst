@@ -11,11 +11,9 @@ nothing, what made it work, and how the result was checked before layout.
 First synthesis: no gate
 ------------------------
 
-The first synthesis of the revision's RTL with inference on reported::
-
-    0 clock gates for 0 bits, of which 0 keep a multiplexer; no gate for 0 bits
-    in small sets and 178 with a late or untimed enable
-
+The first synthesis of the revision's RTL with inference on reported no
+gate at all, and only 178 bits whose enable it took for late or untimed
+(the synthesis notes are in ``tools/logs/clock_gating.txt``).
 The channel alone, synthesized as a top, got 22 gates for 279 bits, so the
 RTL's load conditions were found. The difference lies in the core reset.
 Every core register's clear comes from ``fex_reset_sync``, whose output is
@@ -24,16 +22,17 @@ mode. Synthesis gates a register only where its clear is timed to the clock
 or comes straight from a reset port. Trials on copies in the build folder
 showed which part of the clear stopped it:
 
-=========================================================  ==============================
-Trial                                                      Inferred gates
-=========================================================  ==============================
-RTL as is, functional constraints                          0
-A copy whose reset synchronizer passes the raw reset       592 for 8,171 bits
-A copy whose reset synchronizer gives only its flop        584 for 8,075 bits
-RTL as is, reset ports and ``test_mode`` timed             581 for 8,040 bits
-RTL as is, reset ports timed, exceptions on them kept      0
-RTL as is, reset ports timed, ``test_mode`` untimed        0
-=========================================================  ==============================
+==============================================================  ==============================
+Trial                                                           Inferred gates
+==============================================================  ==============================
+RTL as is, functional constraints                               0
+A copy whose reset synchronizer passes the raw reset            592 for 8,171 bits
+A copy whose reset synchronizer gives only its flop             584 for 8,075 bits
+RTL as is, reset ports and ``test_mode`` timed                  581 for 8,040 bits
+The same, with the reset ports' maximum delay kept              0
+The same, with the reset ports' hold false path kept            0
+The same, ``test_mode`` left untimed                            0
+==============================================================  ==============================
 
 The copies of the reset synchronizer were trials only. The test bypass
 stays, because scan needs the raw resets (specification, Test).
