@@ -135,3 +135,85 @@ again with every signal net, as in the routing stage, the same round's
 cells routed without a violation. The revision's settings therefore route
 every signal net again after each ECO round (``eco_reroute_all``), which
 the released revisions leave off.
+
+Run lp6 and the whole run lpwhole1
+----------------------------------
+
+With every signal net routed again after its round, the ECO left +0.600 ns
+of setup and +0.087 ns of hold in the flow's own timing, no pin over its
+limits, no router or antenna violation and a skew of 0.554 ns at ss (0.262
+at tt, 0.171 at ff). The whole sign-off run ``lpwhole1``
+(``signoff run signoff/hawaiite_fex_lowpower.toml --record -j 8``, 27
+minutes, part of it beside CI) gave::
+
+    SIGNOFF PASS hawaiite_fex_lowpower: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: ... synth_cells=50930 ... power_mw=98.605 period_ns=12.5 setup_slack_ns=0.60261 hold_slack_ns=0.086647
+
+Its figures at the points that the plan named:
+
+- Setup at ss +0.603 ns, from ``u_separator.template_word1[7]`` to
+  ``multiplier_sum_low[19]``, and the flow had read +0.600 ns. Hold at ff
+  +0.087 ns, inside a hit finder.
+- The gate enables at ss: the worst is a front gate's enable from the reset
+  synchronizer at +1.423 ns, and the worst of an inferred gate +1.649 ns
+  (the separator's queue entries, decoded from ``queue_count``). Of 354
+  enables timed at ``GATE`` pins none is near the goal. Hold at ff on the
+  gate pins is +0.183 ns at least, at a window's read-port gate.
+- The histogram loop at ss, from ``dout0`` to ``din0`` of channel 2's
+  histogram RAM, has +1.597 ns.
+- Static IR drop 0.38% on both rails, ``frozen`` passes on pins, pin order
+  and outline, and equiv and rtl prove the netlist with its inferred gates.
+- Mutants: 29 of 30 caught over all and 19 of 20 in the control units, one
+  more in each proved equivalent. The survivors are those of the earlier
+  revisions, the separator's step bound and its drop term.
+
+The workload's power by unit, from the metal revision's run ``mwhole2``
+and this one (``scripts/power_by_unit.py``, mW at tt, the channels' units
+summed over the four channels):
+
+============================  ==========  ==========  ==========  ==========  ==========  ==========
+Unit                          Sequential  Clock tree  Combin.     Sequential  Clock tree  Combin.
+                              (metal)     (metal)     (metal)     (rev. 4)    (rev. 4)    (rev. 4)
+============================  ==========  ==========  ==========  ==========  ==========  ==========
+Baselines                     1.841       0.818       1.414       1.819       0.976       1.231
+Restorers                     5.289       2.308       0.619       5.033       2.679       0.623
+Pole-zero filters             1.886       1.022       1.413       1.885       1.101       1.403
+FIRs                          2.968       1.564       1.564       2.942       1.776       1.540
+Hit finders                   8.377       4.768       4.430       5.488       4.690       4.167
+Histograms                    0.994       0.901       0.577       0.238       0.732       0.428
+Window writers and RAM ports  0.170       0.950       2.263       0.165       0.770       1.803
+Separator                     10.309      6.276       4.088       1.811       3.046       3.298
+Hit merge                     7.275       3.701       1.757       0.794       1.434       1.477
+Register bank                 0.446       0.781       0.101       0.446       0.805       0.126
+Ring node, timebase, rest     0.563       0.701       0.283       0.427       0.630       0.234
+Standard cells                40.120      23.788      18.508      21.051      18.640      16.331
+============================  ==========  ==========  ==========  ==========  ==========  ==========
+
+And by SRAM port, the Liberty's power summed over the macros of each kind:
+
+==================  ============  ============  ============  ============
+SRAMs               Port 0        Port 1        Port 0        Port 1
+                    (metal)       (metal)       (rev. 4)      (rev. 4)
+==================  ============  ============  ============  ============
+Histograms (4)      8.855         8.836         2.226         0.000
+Windows (4)         6.136         6.145         3.068         0.450
+Template            1.541         1.541         0.360         0.361
+==================  ============  ============  ============  ============
+
+In total the standard cells fell from 82.416 to 56.021 mW and the SRAMs'
+Liberty power from 33.175 to 6.584 mW, and with the 36 mW taken for the
+nine SRAMs the workload's power fell from 151.591 to 98.605 mW. The
+separator and the hit merge, whose registers load rarely, gave most of the
+standard cells' saving, and the histograms' unused second ports most of
+the SRAMs'. The units without groups (baselines, filters, restorers'
+delay lines) stayed as they were, and their share of the clock tree grew a
+little with the deeper tree. Our own power run on the same layout read
+55.950 mW of standard cells in the workload and 3.442 mW in idle, a ratio
+of 6.15% against the limit of 15%.
+
+The picture ``doc/images/lowpower_small.png`` (``make lowpower-picture``)
+shows the routed layout with its clock gates marked.
+
+What was not checked: the SRAM savings rest on the kit's Liberty, which
+charges a deselected edge like an access, and the figures leave out
+glitches, because the activity comes from a run without cell delays.

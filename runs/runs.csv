@@ -116,3 +116,4 @@ lp4,route,0.881,0.000,0.025,3986,0,824536,OpenROAD extraction and refitted wire 
 lp4,eco,0.518,0.000,0.085,,0,,9 slew and 2 capacitance faults left; skew 0.547 ns at ss
 lp5,eco,-0.415,-1.194,0.083,,0,,two ECO rounds; 8 slew and 1 capacitance faults; rerouted nets led round the windows
 lp6,eco,0.600,0.000,0.087,,0,830512,every signal net routed again after the round; no pin over its limits
+lpwhole1,signoff,0.603,,0.087,,0,804010,SIGNOFF PASS with --record (low-power revision); 98.605 mW; 50930 cells; IR 0.38%
