@@ -269,38 +269,38 @@ that covers it.
 No.    Failing case                                         Severity  Fix or outcome                                       Covered by
 =====  ===================================================  ========  ===================================================  =====================================================
 L1     A separator stage gate opened on the stage's own     serious   Each register's gate takes exactly its load          Bench runs ``workload`` and ``pileup`` on revision
-       valid misses the edge at which stage 2's copy must             condition. The event copies, which load as the       4's RTL and routed netlist, records compared exactly.
-       take an event, because only the upstream valid is              frame advances, and the working registers, which     equiv and rtl in revision 4's whole sign-off run.
-       set then. Opened on the upstream valid, it clocks              load in the frame's steps, form separate groups.
-       the copied residual on every edge of the frame and             ``scripts/clock_gate_groups.py`` fails on a gate
+       valid misses the edge at which stage 2's copy must             condition. The event copies, which load as the       4's RTL (``make lowpower-bench``) and gatesim on its
+       take an event, because only the upstream valid is              frame advances, and the working registers, which     routed netlist in run ``lpwhole1``, records compared
+       set then. Opened on the upstream valid, it clocks              load in the frame's steps, form separate groups.     exactly; equiv and rtl in ``lpwhole1``; the pair
+       the copied residual on every edge of the frame and             ``scripts/clock_gate_groups.py`` fails on a gate     check of ``scripts/clock_gate_groups.py``.
        overwrites it.                                                 that holds both.
 L2     The register bank as a gated group saves nothing,    serious   The register bank stays as it is, and synthesis      Bench run ``template`` (reset values) and the counter
-       because its registers already stand behind the                 leaves ``u_regs`` out of the inference. Its RTL      polls of ``workload`` on revision 4, and the
-       RTL's configuration and counter gates. A field gate            gates open in reset.                                 four-state check after reset.
-       opened only on its ring write never gives an edge
-       while the bench holds reset, and the template run
+       because its registers already stand behind the                 leaves ``u_regs`` out of the inference. Its RTL      polls of ``workload`` on revision 4 (``make
+       RTL's configuration and counter gates. A field gate            gates open in reset.                                 lowpower-bench`` and run ``lpwhole1``), and the
+       opened only on its ring write never gives an edge                                                                   four-state check after reset on its RTL and routed
+       while the bench holds reset, and the template run                                                                   netlist.
        read 0 or unknown for a field whose reset value is
        0x400.
 L3     One gate for a formed hit in each hit finder would   serious   Two groups a channel, each opened by its own load    The records of ``workload`` on revision 4's RTL and
-       clock the step-1 and step-8 registers together.                step.                                                routed netlist, and the pair check of
-       Opened at both steps, the event group loads again                                                                   ``scripts/clock_gate_groups.py`` on its synthesized
-       at step 8, when the running peak and sum may                                                                        netlist.
+       clock the step-1 and step-8 registers together.                step.                                                routed netlist (run ``lpwhole1``), and the pair check
+       Opened at both steps, the event group loads again                                                                   of ``scripts/clock_gate_groups.py`` on its
+       at step 8, when the running peak and sum may                                                                        synthesized netlist.
        already belong to the next hit.
-L4     Enables taken from registers only are not workable.  serious   Combinational enables are allowed. Each gate's       Sign-off slack of revision 4, with the gate-enable
-       Many load conditions are combinational, such as the            enable is timed at its gate pin at ss with OCV       paths named in its run record.
-       separator queue's entry select, decoded from the               against the +0.20 ns setup goal.
+L4     Enables taken from registers only are not workable.  serious   Combinational enables are allowed. Each gate's       Run ``lpwhole1``: the worst gate enable at ss has
+       Many load conditions are combinational, such as the            enable is timed at its gate pin at ss with OCV       +1.42 ns (a front gate) and the worst inferred one
+       separator queue's entry select, decoded from the               against the +0.20 ns setup goal.                     +1.65 ns (record Layout of the low-power revision).
        write pointer and the arriving events, and a
        registered copy would open the gate a cycle late.
-L5     The plan says that the window RAMs' write ports      minor     The write ports are gated too, by their select.      The bench runs on revision 4's RTL and revision 4's
-       load in every cycle, so a gate there would save                                                                     whole sign-off run.
-       nothing. The window writer selects port 0 only in
+L5     The plan says that the window RAMs' write ports      minor     The write ports are gated too, by their select.      The bench runs on revision 4's RTL, the SRAM gates'
+       load in every cycle, so a gate there would save                                                                     unit test (``make sram-gate-test``) and run
+       nothing. The window writer selects port 0 only in                                                                   ``lpwhole1``.
        every second cycle (its write is bit 0 of the
        window index), 50% of the metal revision's
        workload.
 L6     With the reset ports under their exceptions (a       serious   Synthesis reads a copy of the functional             The count of inferred gates that synthesis reports
-       maximum delay without clock latency, no hold                   constraints in which both reset ports and            (321 over 8,064 bits), and equiv and rtl in revision
-       check), synthesis inferred no gate, so no group was            ``test_mode`` are timed                              4's whole sign-off run.
-       gated. Every core register is cleared by the reset             (``constraints/func_gating.sdc``). Layout and
+       maximum delay without clock latency, no hold                   constraints in which both reset ports and            (321 over 8,064 bits,
+       check), synthesis inferred no gate, so no group was            ``test_mode`` are timed                              ``tools/logs/clock_gating.txt``), and equiv and rtl
+       gated. Every core register is cleared by the reset             (``constraints/func_gating.sdc``). Layout and        in run ``lpwhole1``.
        synchronizer's output, which ``test_mode`` switches            sign-off keep the functional constraints.
        to the raw reset port, and synthesis gates only
        registers whose clear is timed or comes straight

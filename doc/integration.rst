@@ -120,8 +120,10 @@ port's clock, and the count plus one must reach the macro's write-data pins
 in the half cycle that follows, so a port clock that stands apart from the
 histogram's registers takes time from that half cycle. Port 1 of each
 histogram RAM has its select tied inactive, so its gate stays closed outside
-shift mode and that clock pin sees no edge. The revision's skew comes from
-``make lowpower-clock-skew`` on the layout that its sign-off run signs off.
+shift mode and that clock pin sees no edge. On the layout of run
+``lpwhole1`` the skew of ``clk`` is 0.554, 0.262 and 0.171 ns at ss, tt and
+ff (``make lowpower-clock-skew``), and the histogram loop has +1.597 ns of
+setup at ss.
 
 Both resets are active low and asserted asynchronously. Each is released
 through a synchronizer in its own domain, and a domain leaves reset at the
@@ -304,17 +306,17 @@ Power and IR drop are estimates, because the SRAMs have typical views only
 and are taken at the specification's 4 mW each on top of what their Liberty
 gives.
 
-==========================================  ==============  ==============  ==============  ==========================
-Figure                                      Base            Final           Metal           Source
-==========================================  ==============  ==============  ==============  ==========================
-Workload power at tt, SRAMs included        143.5 mW        151.6 mW        151.6 mW        runs whole7, rwhole3,
-                                                                                            mwhole2
-Static IR drop at that power, VPWR          0.62%           0.59%           0.59%           the same runs
-Static IR drop at that power, VGND          0.57%           0.57%           0.57%           the same runs
-Workload, standard cells and clock tree     74.25 mW        82.24 mW        82.25 mW        own check
-Idle, standard cells and clock tree         3.44 mW         3.72 mW         3.72 mW         own check
-Idle over workload, standard cells          4.63%           4.52%           4.52%           own check (limit 15%)
-==========================================  ==============  ==============  ==============  ==========================
+==========================================  ==============  ==============  ==============  ==============  ==========================
+Figure                                      Base            Final           Metal           Low-power       Source
+==========================================  ==============  ==============  ==============  ==============  ==========================
+Workload power at tt, SRAMs included        143.5 mW        151.6 mW        151.6 mW        98.6 mW         runs whole7, rwhole3,
+                                                                                                            mwhole2, lpwhole1
+Static IR drop at that power, VPWR          0.62%           0.59%           0.59%           0.38%           the same runs
+Static IR drop at that power, VGND          0.57%           0.57%           0.57%           0.38%           the same runs
+Workload, standard cells and clock tree     74.25 mW        82.24 mW        82.25 mW        55.95 mW        own check
+Idle, standard cells and clock tree         3.44 mW         3.72 mW         3.72 mW         3.44 mW         own check
+Idle over workload, standard cells          4.63%           4.52%           4.52%           6.15%           own check (limit 15%)
+==========================================  ==============  ==============  ==============  ==============  ==========================
 
 The limit on static IR drop is 3% per rail, and the block uses about a fifth
 of it on each rail. The workload is the bench run at 132 hits per channel
@@ -342,9 +344,11 @@ specification estimates that the group gates save about 19 mW of
 standard-cell power and the port gates about 26.5 mW of the SRAMs' Liberty
 power. The sign-off figure shows the second saving because the kit's
 Liberty charges a deselected port's edge like an access, and how much of it
-a real macro gives is not known. The revision's workload power and static IR
-drop come from its own sign-off run, and its idle ratio from ``make
-lowpower-idle-ratio`` on its routed layout, under the same 15% limit. In
+a real macro gives is not known. Its sign-off run ``lpwhole1`` measured
+98.6 mW (56.0 mW of standard cells, 6.6 mW of the SRAMs' Liberty power and
+36 mW for the SRAMs) and a static IR drop of 0.38% on each rail, and ``make
+lowpower-idle-ratio`` gives an idle ratio of 6.15% (3.442 of 55.950 mW at
+tt), under the same 15% limit. In
 idle the front gates are closed, so the group gates behind them take no
 edges, while the gates on the free clock and the 18 port gates add their
 clock pins.
@@ -381,8 +385,8 @@ it to ``scan_en`` when it swaps the flops for scan flops, so every gate is
 open in shift mode and the registers behind it shift. The revision is
 synthesized and placed anew, so its chains are stitched again by location
 on its own placement. They hold the final revision's 13,047 flops in chains
-of 1630 or 1631. Its routed netlist takes the same walking-one check
-(``make lowpower-scan-shift``).
+of 1630 or 1631. On the layout of run ``lpwhole1`` a walking one passes
+through every chain of the routed netlist (``make lowpower-scan-shift``).
 
 The 60 spare flops are scan flops too, but they stand outside the chains,
 with ``SCE`` and ``SCD`` tied low. A register that a later change builds

@@ -1103,6 +1103,15 @@ port gates add about 26.5 mW, their own clock pins and outputs taken off
 the 26.6 mW above. Together the estimate would bring the metal revision's
 151.6 mW to about 106 mW.
 
+The revision's whole sign-off run (``lpwhole1``) measured 98.6 mW: 56.0 mW
+of standard cells against the metal revision's 82.4 mW, and 6.6 mW of the
+SRAMs' Liberty power against 33.2 mW (record Layout of the low-power
+revision). The SRAM ports saved what the estimate gave. The standard cells
+saved 26.4 mW against the estimated 19.4 mW, because the multiplexers that
+the gates replace no longer switch and the gated registers' outputs and
+the logic behind them move less. Setup at ss is +0.603 ns against the goal
+of +0.20 ns, and the worst gate enable has +1.42 ns.
+
 Power grid
 ~~~~~~~~~~
 
