@@ -348,7 +348,9 @@ a real macro gives is not known. Its sign-off run ``lpwhole1`` measured
 98.6 mW (56.0 mW of standard cells, 6.6 mW of the SRAMs' Liberty power and
 36 mW for the SRAMs) and a static IR drop of 0.38% on each rail, and ``make
 lowpower-idle-ratio`` gives an idle ratio of 6.15% (3.442 of 55.950 mW at
-tt), under the same 15% limit. In
+tt), under the same 15% limit. The ratio rose from the metal revision's
+4.52% because the workload's standard-cell power fell by a third while idle
+stayed near 3.4 mW, since in idle the front gates were closed already. In
 idle the front gates are closed, so the group gates behind them take no
 edges, while the gates on the free clock and the 18 port gates add their
 clock pins.
