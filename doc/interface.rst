@@ -188,7 +188,7 @@ Global registers
 =======  ================  ====  =========================================================
 Address  Name              Type  Fields (default)
 =======  ================  ====  =========================================================
-0x0000   ID                RO    31:16 0x4658, 11:8 FIR_TAPS, 7:0 revision (0x01, 0x02, 0x03)
+0x0000   ID                RO    31:16 0x4658, 11:8 FIR_TAPS, 7:0 revision (0x01 to 0x04)
 0x0001   CTRL              RW    3:0 CH_EN (0), 4 SEP_EN (0), 5 HIST_READ_CLEAR (0)
 0x0002   SEP_CFG           RW    0 TWO_PASS (1)
 0x0003   SEP_KINV          RW    11:0 KINV, 4096/k (0x400)
@@ -228,11 +228,13 @@ and the last of them is the centre tap, whose default is 0x400 (unity). With
 3 taps ``CH_FIR_H2`` and ``CH_FIR_H3`` answer NO_REGISTER, and with 5 taps
 ``CH_FIR_H3`` does. Offsets 0x10 to 0x17 belong to the baseline
 restorer (specification, section Baseline restorer). In the base revision all
-eight answer NO_REGISTER, and in the final and metal revisions 0x13 to 0x17
-do. The revisions differ at the ports in nothing and in the register map only
+eight answer NO_REGISTER, and in the final, metal and low-power revisions
+0x13 to 0x17 do. The revisions differ at the ports in nothing and in the register map only
 in these offsets and the revision in ``ID``, which reads 0x01 in the base
-revision, 0x02 in the final revision and 0x03 in the metal revision.
-Software tells them apart by that field alone.
+revision, 0x02 in the final revision, 0x03 in the metal revision and 0x04
+in the low-power revision. Software tells them apart by that field alone.
+The low-power revision behaves exactly as the metal revision at every port
+and register.
 
 Histograms
 ~~~~~~~~~~
@@ -265,8 +267,8 @@ Processing). Nothing from before the write is therefore completed or sent
 afterwards. A hit that starts in the last 8 samples before the stop is never
 found, so it sends no record and is not counted after the restart.
 
-With the restorer enabled, the metal revision keeps every sample taken
-before the stop out of the restorer's average. The first 23 samples after
+With the restorer enabled, the metal and low-power revisions keep every
+sample taken before the stop out of the restorer's average. The first 23 samples after
 the write that sets the bit each load the hold-off count as a hit would. The
 average therefore takes no step from the first sample after the restart
 until sample 31 + ``HOLDOFF`` at the earliest (counting the first sample as
