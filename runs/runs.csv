@@ -117,3 +117,8 @@ lp4,eco,0.518,0.000,0.085,,0,,9 slew and 2 capacitance faults left; skew 0.547 n
 lp5,eco,-0.415,-1.194,0.083,,0,,two ECO rounds; 8 slew and 1 capacitance faults; rerouted nets led round the windows
 lp6,eco,0.600,0.000,0.087,,0,830512,every signal net routed again after the round; no pin over its limits
 lpwhole1,signoff,0.603,,0.087,,0,804010,SIGNOFF PASS with --record (low-power revision); 98.605 mW; 50930 cells; IR 0.38%
+release-1.3-fb230a2,signoff,0.521,,0.094,,0,789943,clean clone: make signoff with --release runs SIGNOFF PASS (base)
+release-1.3-fb230a2,signoff,0.837,,0.093,,0,853660,clean clone: make signoff with --release runs SIGNOFF PASS (final revision)
+release-1.3-fb230a2,signoff,0.419,,0.092,,0,853660,clean clone: make signoff with --release runs SIGNOFF PASS (metal revision)
+release-1.3-fb230a2,signoff,0.603,,0.087,,0,804010,clean clone: make signoff with --release runs SIGNOFF PASS (low-power revision)
+whole8,signoff,0.521,,0.094,,0,789943,SIGNOFF PASS with --record (base; figures as recorded)
