@@ -73,7 +73,13 @@ The gate counts include the 19 gates of the RTL and the 18 SRAM port gates
 of the wrappers. ``doc/clock_gates.rst`` lists every gate with the
 registers behind it, and ``scripts/clock_gate_groups.py`` fails if an
 inferred gate drives fewer than 8 flops or if registers that load at
-different times share a gate.
+different times share a gate. It was seen to fail on copies of the first
+netlist (groups of up to 16 bits) in the build folder: with one
+``record_time`` flop moved behind a step-1 gate it reported that
+``clockgate$_16`` clocks ``event_marks[0]`` and ``record_time[0]``, which must
+not share a gate, and with one ``previous_index`` flop moved off its gate
+that ``clockgate$_32`` clocks 7 flops, fewer than 8. The bad copies were not
+kept.
 
 Checks before layout
 --------------------
