@@ -10,6 +10,10 @@ locked limits so that ``lock`` applies, and judged there on 21 December
 ::
 
     make signoff SIGNOFF_FLAGS="--release -j 8"                              (105 minutes)
+    signoff run signoff/hawaiite_fex.toml --release -j 8                      (25 minutes)
+    signoff run signoff/hawaiite_fex_restorer.toml --release -j 8             (28 minutes)
+    signoff run signoff/hawaiite_fex_restorer_metal.toml --release -j 8       (29 minutes)
+    signoff run signoff/hawaiite_fex_lowpower.toml --release -j 8             (27 minutes)
 
 ``make signoff`` built the four revisions to GDS and their hand-off views
 (the metal revision on the final revision's routed database, the low-power
@@ -21,6 +25,17 @@ two at a time, each with ``--release`` and 8 jobs. Every run was therefore
 a release run, held to the release bars with nothing open. The base and
 final revisions' runs took 37 and 39 minutes side by side, and the metal and
 low-power revisions' about 29 minutes after them.
+
+After ``make signoff``, each configuration's ``signoff run --release -j 8``
+was started again on its own in the clone, two at a time, with a folder of
+its own. That pass failed when the machine's disk filled: the base's and the
+final revision's runs ended in ERROR on ``power`` and ``ir`` (``ar: ...
+No space left on device`` while the activity bench was built), and the
+metal and low-power revisions' runs in ERROR on ``design``, ``bench`` and
+``coverage`` at their start. Nothing of the project caused it: scratch
+builds of earlier trials and two older clones had filled the cache. They
+were removed (76 GB free) and the pass was started again at 03:37. It
+passed on all four configurations, two at a time, as the table below shows.
 
 The final DEFs of the clean clone are byte-identical to those of the
 working checkout: the base, final and metal layouts to those of release
@@ -41,6 +56,14 @@ Run                                    Verdict
 ``make signoff``, metal revision       SIGNOFF PASS hawaiite_fex_restorer_metal: 31 passed; not
                                        applicable: rebuilt, levels, faults
 ``make signoff``, low-power revision   SIGNOFF PASS hawaiite_fex_lowpower: 31 passed; not
+                                       applicable: rebuilt, levels, faults
+``--release``, base                    SIGNOFF PASS hawaiite_fex: 30 passed; not applicable:
+                                       frozen, rebuilt, levels, faults
+``--release``, final revision          SIGNOFF PASS hawaiite_fex_restorer: 31 passed; not
+                                       applicable: rebuilt, levels, faults
+``--release``, metal revision          SIGNOFF PASS hawaiite_fex_restorer_metal: 31 passed; not
+                                       applicable: rebuilt, levels, faults
+``--release``, low-power revision      SIGNOFF PASS hawaiite_fex_lowpower: 31 passed; not
                                        applicable: rebuilt, levels, faults
 =====================================  ============================================================
 

@@ -122,3 +122,4 @@ release-1.3-fb230a2,signoff,0.837,,0.093,,0,853660,clean clone: make signoff wit
 release-1.3-fb230a2,signoff,0.419,,0.092,,0,853660,clean clone: make signoff with --release runs SIGNOFF PASS (metal revision)
 release-1.3-fb230a2,signoff,0.603,,0.087,,0,804010,clean clone: make signoff with --release runs SIGNOFF PASS (low-power revision)
 whole8,signoff,0.521,,0.094,,0,789943,SIGNOFF PASS with --record (base; figures as recorded)
+release-1.3-fb230a2,signoff,,,,,,,clean clone: separate --release runs of all four configurations SIGNOFF PASS at the second try (the first ended in ERROR when the disk filled)
