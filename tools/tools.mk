@@ -47,3 +47,6 @@ SYNTH_LIBS = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 
 # Low-power revision: register groups gated by synthesis, named by the cell it uses
 LOWPOWER_SYNTH_OPTIONS = -clock-gate sky130_fd_sc_hd__sdlclkp_4 -clock-gate-bits 32
+
+# Speed grade: revision 4's gating at 10.0 ns
+FAST_SYNTH_OPTIONS = $(LOWPOWER_SYNTH_OPTIONS)
