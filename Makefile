@@ -51,6 +51,7 @@ FINAL_NETLIST =
 -include eco/restorer.mk
 -include eco/metal.mk
 -include eco/lowpower.mk
+-include eco/fast.mk
 
 all: synth $(LAYOUT_RESULTS)
 

@@ -130,3 +130,25 @@ $(HANDOFF_DIR)/$(TOP).v: $(FINAL_DIR)/final.v
 $(HANDOFF_DIR)/$(TOP).sdc: $(FINAL_DIR)/final.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The worst setup endpoints of the placement and of the tree, by unit and by class, with the worst path of
+# each one-cycle loop of the channels, the histogram's read-increment-write and the channels' front gates
+ENDPOINT_DIR = $(LAYOUT_DIR)/endpoints
+ENDPOINT_COUNT = 200
+ENDPOINT_LOOPS = tracker_raised u_ch*.u_baseline.raised*/D tracker_lowered u_ch*.u_baseline.lowered*/D \
+	polezero u_ch*.u_polezero.corrected*/D average u_ch*.u_restorer.average*/D \
+	holdoff u_ch*.u_restorer.holdoff_count*/D histogram u_ch*.u_hist_ram.u_sram/din0* \
+	front_gates u_ch*.u_front_gate.u_cell/GATE
+
+.PHONY: endpoint-table
+endpoint-table: $(PLACE_DIR)/placed.odb $(CTS_DIR)/cts.odb flow/endpoints.tcl scripts/endpoint_table.py
+	@mkdir -p $(ENDPOINT_DIR)
+	@for stage in place/placed cts/cts; do \
+		name=$$(dirname $$stage); \
+		$(LAYOUT_ENV) INPUT_DB=$(LAYOUT_DIR)/$$stage.odb ENDPOINT_COUNT=$$(($(ENDPOINT_COUNT) * 2)) \
+			ENDPOINTS=$(ENDPOINT_DIR)/$$name.tsv LOOPS="$(ENDPOINT_LOOPS)" $(PNR) flow/endpoints.tcl \
+			> $(ENDPOINT_DIR)/$$name.log 2>&1 || { tail -5 $(ENDPOINT_DIR)/$$name.log; exit 1; }; \
+		python3 scripts/endpoint_table.py --count $(ENDPOINT_COUNT) $(ENDPOINT_DIR)/$$name.tsv \
+			> $(ENDPOINT_DIR)/$$name.txt || exit 1; \
+		echo "$$name: $$(head -1 $(ENDPOINT_DIR)/$$name.txt)"; \
+	done

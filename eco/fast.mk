@@ -1,0 +1,62 @@
+# Speed grade: revision 4's function, its clock gates included, with ID revision 5, closed with the core
+# clock at 10.0 ns and laid out anew in the base revision's floorplan
+
+FAST_NAME = hawaiite_fex_fast
+FAST_DIR = build/$(FAST_NAME)
+FAST_SRC = $(FAST_DIR)/src
+FAST_PATCH = eco/fast.patch
+FAST_DESIGN = $(FAST_DIR)/design.json
+FAST_PERIOD_NS = 10.0
+FAST_SDC = constraints/func_fast.sdc
+FAST_SYNTH_SDC = constraints/func_gating_fast.sdc
+
+.PHONY: fast-src fast-bench fast-base-runs
+
+fast-src: $(FAST_DESIGN)
+
+$(FAST_DIR)/src.stamp: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(REV_PATCH) $(METAL_PATCH) $(LOW_PATCH) $(FAST_PATCH) scripts/copy_design.py \
+		$(shell find $(REV_COPIED) -type f | sort)
+
+$(FAST_DESIGN): $(FAST_DIR)/src.stamp
+	rm -rf $(FAST_SRC) $@
+	mkdir -p $(FAST_SRC)
+	cp -r $(REV_COPIED) $(FAST_SRC)/
+	patch -d $(FAST_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $(REV_PATCH)
+	patch -d $(FAST_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $(METAL_PATCH)
+	patch -d $(FAST_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $(LOW_PATCH)
+	patch -d $(FAST_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $(FAST_PATCH)
+	python3 scripts/copy_design.py $(FAST_SRC) $@
+
+# The bench's twelve runs on the new RTL, and the base revision's runs with the restorer disabled, all at
+# the speed grade's period
+fast-bench: $(FAST_DESIGN)
+	BENCH_PERIOD_NS=$(FAST_PERIOD_NS) BENCH_RTL_DIR=$(FAST_SRC)/rtl BENCH_TB_DIR=$(FAST_SRC)/tb \
+		BENCH_BUILD_DIR=$(FAST_DIR)/bench BENCH_SUFFIX=+cases=$(FAST_SRC)/tests/cases scripts/run_bench.sh \
+		$(shell python3 -c 'import json,shlex; print(" ".join(shlex.quote(p.split(" +cases=")[0]) for p in json.load(open("$(FAST_DESIGN)"))["bench"]["plusargs"]))')
+
+fast-base-runs: $(FAST_DESIGN)
+	BENCH_PERIOD_NS=$(FAST_PERIOD_NS) BENCH_RTL_DIR=$(FAST_SRC)/rtl BENCH_TB_DIR=$(FAST_SRC)/tb \
+		BENCH_BUILD_DIR=$(FAST_DIR)/bench BENCH_SUFFIX=+cases=$(FAST_SRC)/tests/cases scripts/run_bench.sh
+
+# Stages and checks run in a second make, which reads the revision's design description, as revision 4's
+# do, with the speed grade's constraints, period and skew bound.
+FAST_MAKE = $(MAKE) FLOORPLAN_SCRIPT=flow/floorplan_frozen.tcl FLOORPLAN_START=$(REV_START) \
+	POWER_OPTIONS_workload=+restorer=on SDC_FUNC=$(FAST_SDC) SYNTH_SDC=$(FAST_SYNTH_SDC) \
+	BENCH_PERIOD_NS=$(FAST_PERIOD_NS) SKEW_LIMIT_NS=0.50 REVISION_INPUTS=scripts/extract_corner.tcl \
+	SKEW_HELD_OFF="*u_hist_ram.u_sram/clk1" FROZEN_UTILIZATION_LOW=0.40
+
+fast-%: $(FAST_DESIGN) $(REV_START)
+	$(FAST_MAKE) DESIGN_JSON=$(FAST_DESIGN) BUILD=$(FAST_DIR) \
+		BENCH_FILES="$(FAST_SRC)/tb/fex_tb_pkg.sv $(FAST_SRC)/tb/hawaiite_fex_tb.sv" BENCH_CASES=$(FAST_SRC)/tests/cases \
+		SYNTH_OPTIONS="$(FAST_SYNTH_OPTIONS)" REVISION_SETTINGS=flow/settings_fast.tcl $*
+
+# The measurement that comes before any change: revision 4's RTL and synthesis settings at 10.0 ns, placed
+# with the speed grade's layout settings
+FAST_MEASURE_DIR = build/fast_measure
+
+fast-measure-%: $(LOW_DESIGN) $(REV_START)
+	$(FAST_MAKE) DESIGN_JSON=$(LOW_DESIGN) BUILD=$(FAST_MEASURE_DIR) \
+		BENCH_FILES="$(LOW_SRC)/tb/fex_tb_pkg.sv $(LOW_SRC)/tb/hawaiite_fex_tb.sv" BENCH_CASES=$(LOW_SRC)/tests/cases \
+		SYNTH_OPTIONS="$(LOWPOWER_SYNTH_OPTIONS)" REVISION_SETTINGS=flow/settings_fast.tcl $*
