@@ -46,9 +46,39 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Insertion delay is the propagated arrival of the rising edge without the derates. A sink under an odd
-# number of inverters sees its rise half a period late, so that half period is taken off.
+# number of inverters sees its rise half a period late, so that half period is taken off. The inverters
+# are counted along the tree from the sink back to the clock's port, because an insertion delay can be
+# longer than half a period.
 unset_timing_derate
 set inverted 0
+array set net_inversions {}
+proc inversions {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return 0
+  }
+  set name [get_full_name $net]
+  if {[info exists ::net_inversions($name)]} {
+    return $::net_inversions($name)
+  }
+  set count 0
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver]} {
+    set cell [[sta::sta_to_db_inst [[lindex $driver 0] instance]] getMaster]
+    set master [$cell getName]
+    set input {}
+    foreach candidate [get_pins -quiet -of_objects [[lindex $driver 0] instance] -filter "direction==input"] {
+      if {[regexp {/(A|CLK)$} [get_full_name $candidate]]} {
+        set input $candidate
+      }
+    }
+    if {$input ne ""} {
+      set count [expr {[inversions $input] + ([regexp {__(clk)?inv_} $master] ? 1 : 0)}]
+    }
+  }
+  set ::net_inversions($name) $count
+  return $count
+}
 dict for {name pin} $sinks {
   set clocks [get_property $pin clocks]
   if {![llength $clocks]} {
@@ -57,9 +87,8 @@ dict for {name pin} $sinks {
   }
   foreach clock $clocks {
     set arrival [get_property $pin arrival_max_rise]
-    set half [expr {[get_property $clock period] / 2.0}]
-    if {$arrival >= $half} {
-      set arrival [expr {$arrival - $half}]
+    if {[inversions $pin] % 2} {
+      set arrival [expr {$arrival - [get_property $clock period] / 2.0}]
       incr inverted
     }
     puts $report [format "sink %s %s %.4f" [get_name $clock] $name $arrival]
