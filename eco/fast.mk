@@ -44,7 +44,7 @@ fast-base-runs: $(FAST_DESIGN)
 # do, with the speed grade's constraints, period and skew bound.
 FAST_MAKE = $(MAKE) FLOORPLAN_SCRIPT=flow/floorplan_frozen.tcl FLOORPLAN_START=$(REV_START) \
 	POWER_OPTIONS_workload=+restorer=on SDC_FUNC=$(FAST_SDC) SYNTH_SDC=$(FAST_SYNTH_SDC) \
-	BENCH_PERIOD_NS=$(FAST_PERIOD_NS) SKEW_LIMIT_NS=0.50 REVISION_INPUTS=scripts/extract_corner.tcl \
+	BENCH_PERIOD_NS=$(FAST_PERIOD_NS) SKEW_LIMIT_NS=0.50 REVISION_INPUTS="scripts/extract_corner.tcl tools/pnr_repair.tcl" \
 	SKEW_HELD_OFF="*u_hist_ram.u_sram/clk1" FROZEN_UTILIZATION_LOW=0.40
 
 fast-%: $(FAST_DESIGN) $(REV_START)
@@ -60,3 +60,22 @@ fast-measure-%: $(LOW_DESIGN) $(REV_START)
 	$(FAST_MAKE) DESIGN_JSON=$(LOW_DESIGN) BUILD=$(FAST_MEASURE_DIR) \
 		BENCH_FILES="$(LOW_SRC)/tb/fex_tb_pkg.sv $(LOW_SRC)/tb/hawaiite_fex_tb.sv" BENCH_CASES=$(LOW_SRC)/tests/cases \
 		SYNTH_OPTIONS="$(LOWPOWER_SYNTH_OPTIONS)" REVISION_SETTINGS=flow/settings_fast.tcl $*
+
+# Core cycles of the ring accesses in the workload and template runs, at both periods, for the interface
+# document's table. The synchronizer's two cycles come before and after each count.
+RING_PROBE = tests/probes/ring_core_cycles.sv
+RING_PROBE_RUNS = test=workload,restorer=on test=template,seed=3
+
+.PHONY: ring-core-cycles
+ring-core-cycles: $(FAST_DESIGN) $(RING_PROBE)
+	@mkdir -p $(FAST_DIR)/ring_probe
+	@for period in 12.5 $(FAST_PERIOD_NS); do for run in $(RING_PROBE_RUNS); do \
+		log=$(FAST_DIR)/ring_probe/$$run.$$period.log; \
+		$(call SIM_RUN,hawaiite_fex_tb,-DFUNCTIONAL $(wildcard $(FAST_SRC)/rtl/*.sv) $(KIT_MODELS) \
+			$(FAST_SRC)/tb/fex_tb_pkg.sv $(FAST_SRC)/tb/hawaiite_fex_tb.sv $(RING_PROBE),\
+			$$(echo +$$run | sed 's/,/ +/g') +cases=$(FAST_SRC)/tests/cases +period_ns=$$period) > $$log 2>&1 \
+			|| { tail -5 $$log; exit 1; }; \
+		grep -q "^BENCH PASS" $$log || { echo "$$run at $$period ns did not pass"; exit 1; }; \
+		grep -q "^RING " $$log || { echo "$$run at $$period ns counted no access"; exit 1; }; \
+		echo "$$run at $$period ns:"; grep "^RING " $$log; \
+	done; done

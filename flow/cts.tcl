@@ -12,6 +12,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 foreach port {LO HI} {
   repair_tie_fanout [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/$port] 0]
 }
+# A revision's settings may place cells for the tree first.
+if {[llength [info procs before_clock_tree]]} {
+  before_clock_tree
+}
 detailed_placement
 estimate_parasitics -placement
 

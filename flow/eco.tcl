@@ -8,12 +8,16 @@ set reports $results/eco
 file mkdir $reports
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# A revision's settings may leave the rounds to the limits alone and repair timing after them.
+if {![info exists eco_timing_repair]} {
+  set eco_timing_repair 1
+}
 
 # One round: repair on the present parasitics, legalise the new and resized cells alone, and route again the
 # nets whose pins changed or moved
 proc eco_round {reports} {
   global block diode_cell antenna_margin filler_cells eco_limit_margin eco_setup_margin eco_reroute_all \
-    route_layer_adjustments
+    route_layer_adjustments eco_timing_repair
   upvar summary summary
   # Cells, places and the pins of each net before the round
   set before {}
@@ -32,8 +36,10 @@ proc eco_round {reports} {
   with_case_lifted {
     repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
   }
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin 0.0
+  if {$eco_timing_repair} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin 0.0
+  }
   # Hold buffers can drive long wires over the slew limit, so their nets are repaired once more.
   with_case_lifted {
     repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
@@ -136,6 +142,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round < $eco_rounds} {
     extract_corners $reports
   }
+}
+if {[llength [info procs after_eco_rounds]]} {
+  after_eco_rounds $reports
+  set repaired 1
 }
 if {!$repaired} {
   lappend summary "nothing to repair"

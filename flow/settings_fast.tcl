@@ -7,6 +7,9 @@
 # and the stock rule on half of the tree's levels doubled the clock wiring's share of the streets and the
 # middle row's gaps. Only the trunk keeps the wider rule.
 set cts_options {-apply_ndr root_only}
+# At 10 ns the tree's skew is the risk. Without the small buffer the tree came 0.3 ns shorter at the same
+# skew, and the routed design kept 0.49 ns of setup slack against 0.07 ns.
+set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Extraction after routing
 # The layout tool's own extraction reads 7.8% more capacitance than sign-off's OpenROAD extraction with the
@@ -33,12 +36,72 @@ proc extract_corners {folder} {
 }
 
 # ECO
-# The separator's records cross from street 1 to the hit merge in street 2 through the gap west of channel
-# 1's window, whose tracks are full. Routed alone after a round, the nets that the round had buffered there
-# were led round the window, up to ten times their length, and stayed over the slew limit through a second
-# round. Routing every signal net again after the round left none over its limits.
-set eco_rounds 2
-set eco_reroute_all 1
+# Routing every signal net again after a round of repairs gave new detours each time: at 10 ns two rounds
+# went from +0.49 ns to -0.35 and +0.19 ns, and left 90 pins over the slew limit. The round here repairs
+# only the limits, with the scan enable's tree included, and routes the changed nets alone. Timing is then
+# repaired on the routed design in small steps, each routed and extracted, and a step that loses is taken
+# back.
+set eco_rounds 1
+set eco_reroute_all 0
+set eco_timing_repair 0
+
+source [file join [file dirname $::flow_dir] tools pnr_repair.tcl]
+
+proc after_eco_rounds {reports} {
+  upvar summary summary
+  set before [llength [$::block getInsts]]
+  remove_fillers
+  repair_on_routed_design $::eco_setup_margin $::rc_rules(ss)
+  filler_placement $::filler_cells
+  global_connect
+  lappend summary "repair on the routed design: [expr {[llength [$::block getInsts]] - $before}] cells more"
+
+  # That repair does not time the scan enable's tree, and its routing can leave a long wire over the slew
+  # limit there. One more round for the limits alone takes those.
+  extract_corners $reports
+  if {[tcl::mathop::+ {*}[limit_violations]]} {
+    foreach line [timing_lines] {
+      lappend summary "before the last round: $line"
+    }
+    eco_round $reports
+  }
+
+  # Routed alone in a full gap, a net can go round the macros. Two nets of the first layout ran 14 and 4.5
+  # times their span and broke the slew limit; routed again, they took 192 and 473 um.
+  set detours {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+      - [tcl::mathfunc::min {*}$ys]}]
+    if {[[$net getWire] getLength] > 3 * $span + 200 * $::dbu} {
+      lappend detours $net
+    }
+  }
+  if {[llength $detours]} {
+    foreach {layers adjustment} $::route_layer_adjustments {
+      set_global_routing_layer_adjustment $layers $adjustment
+    }
+    global_route -start_incremental
+    foreach net $detours {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    route_with_antenna_repair $reports
+  }
+  lappend summary "detours routed again: [llength $detours] nets"
+}
 
 # Wire estimates before routing, fitted to that extraction (the capacitance in pF/um; resistance as before)
 set layer_rc(ss) {
@@ -59,4 +122,46 @@ foreach corner $corners {
   }
   set_wire_rc -corner $corner -signal -layer $signal_rc_layer
   set_wire_rc -corner $corner -clock -layer $clock_rc_layer
+}
+
+# Clock gates at their loads
+# An inferred gate serves one group of registers, but the placer left some of them far from it: in revision
+# 4, one of the separator's groups took its clock 1.1 mm from its gate, through three levels of its own
+# tree, and an SRAM port's gate stood 150 um from the macro. Those branches arrived last. Before the tree
+# is built, each inferred gate moves to the centre of its registers and each SRAM port's gate to its
+# macro's clock pin; the unit gates stay where the placer put them, near the root.
+proc before_clock_tree {} {
+  set moved 0
+  set distance 0.0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]
+        || !([string match clockgate* $name] || [regexp {_port[01]_gate} $name])} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+    lassign [$inst getLocation] x0 y0
+    set distance [expr {$distance + abs($x - $x0) + abs($y - $y0)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts [format "before the tree: %d clock gates moved to their loads, %.0f um on average" $moved \
+    [expr {$moved ? $distance / $moved / $::dbu : 0}]]
 }
