@@ -19,7 +19,7 @@ each output comes from a register.
 =========================  =====  ===========  ===========================================
 Port                       Dir    Clock        Function
 =========================  =====  ===========  ===========================================
-``clk``                    in     .            core clock, 80 MHz (12.5 ns)
+``clk``                    in     .            core clock, 80 MHz (12.5 ns), 100 MHz (10.0 ns) in revision 5
 ``rst_n``                  in     async        core reset, active low
 ``adc_ch0_data[13:0]``     in     clk          channel 0 sample, unsigned, one per cycle
 ``adc_ch1_data[13:0]``     in     clk          channel 1 sample
@@ -103,8 +103,10 @@ Revolution marker
 -----------------
 
 ``rev_marker`` is asynchronous. Each high and each low phase must last at
-least 14 ns (one core period plus the synchronizer's setup and hold), or the
-marker may be missed. A rising edge starts a new revolution.
+least 14 ns, or the marker may be missed. At 80 MHz that is one core period
+plus the synchronizer's setup and hold. The 100 MHz grade keeps the same
+minimum, so that a board drives one marker for both grades, and a revision 5
+part run at 80 MHz still takes it. A rising edge starts a new revolution.
 
 The sample timebase is defined at the sample inputs. Let edge *k* be the
 first rising edge of ``clk`` at which the synchronizer samples ``rev_marker``
@@ -172,7 +174,22 @@ without a response. When ``ring_out`` is idle both outputs are low.
 A ring access crosses into the core by a four-phase handshake, and takes
 about 1.5 us from the last request byte to the first response byte. The core
 serves it between its other work, and a histogram access therefore waits for
-a cycle in which the histogram has no hit to count.
+a cycle in which the histogram has no hit to count. Most of that time is the
+ring's. The core's part is counted in core cycles, so it is shorter in the
+100 MHz grade:
+
+============================================  ===========  ==============  =============
+Core's part of an access                      Core cycles  80 MHz          100 MHz
+============================================  ===========  ==============  =============
+request synchronized                          2            25 ns           20 ns
+register access, then to the acknowledge      3            37.5 ns         30 ns
+histogram or template access, nothing waits   7 or 8       87.5 or 100 ns  70 or 80 ns
+request low to acknowledge low                3            37.5 ns         30 ns
+============================================  ===========  ==============  =============
+
+The cycle counts were measured in simulation on revision 5's RTL, in the
+workload and template runs at both periods (``make ring-core-cycles``). A histogram access that meets
+records waits until the histogram has none.
 
 Register map
 ------------
@@ -188,7 +205,7 @@ Global registers
 =======  ================  ====  =========================================================
 Address  Name              Type  Fields (default)
 =======  ================  ====  =========================================================
-0x0000   ID                RO    31:16 0x4658, 11:8 FIR_TAPS, 7:0 revision (0x01 to 0x04)
+0x0000   ID                RO    31:16 0x4658, 11:8 FIR_TAPS, 7:0 revision (0x01 to 0x05)
 0x0001   CTRL              RW    3:0 CH_EN (0), 4 SEP_EN (0), 5 HIST_READ_CLEAR (0)
 0x0002   SEP_CFG           RW    0 TWO_PASS (1)
 0x0003   SEP_KINV          RW    11:0 KINV, 4096/k (0x400)
@@ -231,10 +248,11 @@ restorer (specification, section Baseline restorer). In the base revision all
 eight answer NO_REGISTER, and in the final, metal and low-power revisions
 0x13 to 0x17 do. The revisions differ at the ports in nothing and in the register map only
 in these offsets and the revision in ``ID``, which reads 0x01 in the base
-revision, 0x02 in the final revision, 0x03 in the metal revision and 0x04
-in the low-power revision. Software tells them apart by that field alone.
-The low-power revision behaves exactly as the metal revision at every port
-and register.
+revision, 0x02 in the final revision, 0x03 in the metal revision, 0x04
+in the low-power revision and 0x05 in its 100 MHz grade. Software tells them
+apart by that field alone. The low-power revision and its 100 MHz grade
+behave exactly as the metal revision at every port and register, counted in
+core cycles.
 
 Histograms
 ~~~~~~~~~~
@@ -286,7 +304,8 @@ to a word at ``0x2000`` to ``0x20FF`` (specification, section Template). It
 is read and written through the ring only while ``CTRL.SEP_EN`` is 0. An
 access while the separator is enabled is answered REFUSED and changes
 nothing. While the separator still drains its queue after ``SEP_EN`` is
-cleared, an access waits up to 4 core cycles (50 ns) for the template RAM.
+cleared, an access waits up to 4 core cycles (50 ns at 80 MHz, 40 ns at
+100 MHz) for the template RAM.
 Its response then leaves at most one ring cycle later than with the
 separator idle.
 
