@@ -32,6 +32,12 @@ MUTANTS = [
     # tests/sram_gate covers this mutant in simulation instead.
     ("sram_port0_gate_open", "fex_sram_512x32", "build/hawaiite_fex_lowpower/src/rtl/fex_sram_512x32.sv",
      "        .enable    (cs0),", "        .enable    (1'b1),", False),
+    # The hit finder's record-time group loading on every edge, as its inferred gate tied open. Its outputs
+    # change while the valids are low, so the proof at the unit's ports must fail. tests/formal/record_time
+    # proves that no record or event that leaves the block changes.
+    ("hit_finder_record_time_gate_open", "fex_hit_finder", "rtl/fex_hit_finder.sv",
+     "        if (step[8]) begin\n            record_time <= time_value;",
+     "        if (1'b1) begin\n            record_time <= time_value;", False),
 ]
 
 
