@@ -18,6 +18,25 @@ hawaiite_fex,setup_slack_ns,0.52068
 hawaiite_fex,synth_cells,58471
 hawaiite_fex,timed_endpoints,50296
 hawaiite_fex,wire_length_um,3.76506e+06
+hawaiite_fex_fast,bench_channel_hits_per_kcycle,133
+hawaiite_fex_fast,bench_cycles,54849
+hawaiite_fex_fast,bench_idle_end_ns,246220
+hawaiite_fex_fast,bench_idle_start_ns,6229
+hawaiite_fex_fast,bench_workload_end_ns,519500
+hawaiite_fex_fast,bench_workload_start_ns,428280
+hawaiite_fex_fast,cell_area_um2,807610
+hawaiite_fex_fast,core_area_um2,3.7504e+06
+hawaiite_fex_fast,die_area_um2,3.8322e+06
+hawaiite_fex_fast,excepted_endpoints,275
+hawaiite_fex_fast,exceptions,16
+hawaiite_fex_fast,hold_slack_ns,0.015053
+hawaiite_fex_fast,max_delays_ns,15
+hawaiite_fex_fast,period_ns,10
+hawaiite_fex_fast,power_mw,116.455
+hawaiite_fex_fast,setup_slack_ns,0.228438
+hawaiite_fex_fast,synth_cells,54211
+hawaiite_fex_fast,timed_endpoints,56896
+hawaiite_fex_fast,wire_length_um,3.94873e+06
 hawaiite_fex_lowpower,bench_channel_hits_per_kcycle,133
 hawaiite_fex_lowpower,bench_cycles,47171
 hawaiite_fex_lowpower,bench_idle_end_ns,306525
