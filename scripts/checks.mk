@@ -12,7 +12,7 @@ SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
 NETLIST_MODELS = $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
 	$(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/verilog/$(master).v)
 
-.PHONY: scan-shift scan-shift-negative clock-skew clock-skew-negative idle-ratio idle-ratio-negative \
+.PHONY: scan-shift scan-shift-negative clock-skew clock-skew-negative idle-ratio idle-ratio-negative gate-slack \
 	check-utilization check-utilization-negative
 # Some inputs are named by a function of the target's stem.
 .SECONDEXPANSION:
@@ -246,3 +246,11 @@ check-utilization-negative: scripts/check_floorplan.py
 		|| { cat $(CHECK_DIR)/utilization_case/check.txt; echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan fails a routed layout without scan flops, as it should:"
 	@cat $(CHECK_DIR)/utilization_case/check.txt
+
+# Setup slack at ss of each class of clock gate's enable and of the hit_ready input's paths, on the routed
+# layout with the slow corner's parasitics. It reports; the sign-off slack check judges.
+gate-slack: scripts/gate_slack.tcl scripts/read_layout.tcl
+	@mkdir -p $(CHECK_DIR)
+	$(call corner_env,ss) REPORT=$(CHECK_DIR)/gate_slack.txt $(CHECK_RUN) scripts/gate_slack.tcl \
+		> $(CHECK_DIR)/gate_slack.log 2>&1 || { tail -5 $(CHECK_DIR)/gate_slack.log; exit 1; }
+	@cat $(CHECK_DIR)/gate_slack.txt
