@@ -306,3 +306,54 @@ L6     With the reset ports under their exceptions (a       serious   Synthesis 
        registers whose clear is timed or comes straight
        from a reset port.
 =====  ===================================================  ========  ===================================================  =====================================================
+
+Speed grade
+-----------
+
+Revision 5 runs revision 4's function with ``clk`` at 10.0 ns (specification,
+section Speed grade). Rows F1 to F5 were found in the plan before the work
+started, and rows F6 to F9 while it was done. Each row names the run or check
+that covers it.
+
+=====  ===================================================  ========  ===================================================  =====================================================
+No.    Failing case                                         Severity  Fix or outcome                                       Covered by
+=====  ===================================================  ========  ===================================================  =====================================================
+F1     A register added inside a channel moves the hit      serious   No register was added anywhere. Revision 4's RTL     Records of the workload, histogram, shapes, marker,
+       finder's record a sample later, so a ring write                synthesized at 10.0 ns met every loop and span       reset and backpressure runs on revision 5's RTL and
+       that clears CH_EN between x[n+24] and x[n+25] would            (+1.0 ns at placement, +0.58 ns after the tree,      routed netlist at 10.0 ns; equiv and rtl in run
+       be handled differently, and the restorer would take            record Revision 4 at 10.0 ns), and revision 5 is     ``fwhole2``. The enable and restorer runs fail at
+       a pulse sample into its average.                               revision 4's RTL with 5 in ``ID``.                   10.0 ns on their own plan checks (row F6) and pass at
+                                                                                                                           12.5 ns on revision 5's RTL.
+F2     The gate enables lose 2.5 ns at 10 ns. The front     serious   Synthesis at 10.0 ns and the layout closed them      ``make fast-gate-slack`` on the routed layout at ss:
+       gates' enable crosses the die from the reset                   without copies of the enable registers. The unit     front gates +0.706 ns, other unit gates +0.605 ns,
+       synchronizer, and the separator queue's entry gates            gates stay near the root.                            group gates +0.766 ns, port gates +4.09 ns. Slack in
+       decode its count.                                                                                                   run ``fwhole2``, idle ratio 6.11% and skew in the own
+                                                                                                                           checks.
+F3     Prefix adders and enable copies land in the west     serious   Nothing was added to the RTL. The first placement    Placement summaries of ``make fast-measure-place``
+       pockets, whose density was near the 55% rule.                  read 49.1% in the north-west pocket and under 50%    and ``make fast-place``, and ``make fast-check-
+                                                                      in every region.                                     utilization`` (50.29% routed).
+F4     A registered histogram read lets a ring access       serious   The read stays unregistered. The half-cycle read-    The locked histogram and template runs pass at 10.0
+       between a hit's read and write count a hit twice or            increment-write kept +1.31 ns at placement and       ns on revision 5's RTL and routed netlist. No grant
+       lose a write.                                                  +0.73 ns after the tree, so neither forwarding nor   rule was added, so there is no grant mutant.
+                                                                      a ring-grant rule was needed.
+F5     A marker minimum of one 10 ns period plus setup and  serious   The minimum stays 14 ns in both grades (interface    The locked marker run and the backpressure run with
+       hold would never be simulated, and a revision 5                document, section Revolution marker).                the marker case pass at 10.0 ns.
+       part at 80 MHz would miss a 12 ns marker.
+F6     The locked bench plans ring accesses by sample line  serious   Not fixable here, since the bench and cases are      Listed in ``signoff/pending`` with each run's
+       for a 12.5 ns core clock. At 10.0 ns an access                 locked. The same runs fail the same way at 10.0 ns   message. The runs pass at 12.5 ns on revision 5's RTL
+       spans more samples, and the pileup, enable and                 on the base and metal revisions' RTL.                (record Layout of the speed grade).
+       restorer runs stop on their own plan checks.
+F7     The skew check took half a period off every sink     serious   A sink counts as inverted by the inverters on its    ``make clock-skew`` gives the same figures as before
+       whose insertion delay was over half the period, a              tree.                                                on the base and low-power layouts, and ``make clock-
+       rule meant for inverted sinks. At 10 ns the tree's                                                                  skew-negative`` still fails its bad inputs.
+       4 to 5 ns crossed 5 ns, and the late sinks read 5
+       ns early.
+F8     Routing every signal net again after an ECO round    serious   The speed grade's ECO repairs limits first, then     Run ``fwhole2``: setup +0.228 ns at ss, hold +0.015
+       gave new detours each time at 10 ns, and the rounds            timing on the routed design in routed steps, then    ns, no pin over a limit (record Layout of the speed
+       went from +0.49 ns to -0.35 and +0.19 ns.                      limits again, and routes detours anew.               grade).
+F9     The clock's skew at ss stays over 0.50 ns. Most      serious   Open. Gates at their loads and the larger clock      ``make fast-clock-skew``: 0.779 ns at ss, 0.379 ns at
+       registers stand behind two gates, the tree takes               buffers took it from 0.84 to 0.68 ns routed. Seven   tt and 0.240 ns at ff, listed in the README. The
+       4.1 to 4.9 ns at ss, and the routed branches come              other tries are in record Layout of the speed        setup and hold checks of run ``fwhole2`` include the
+       0.18 ns later than the tree's estimate on average,             grade.                                               skew.
+       unevenly.
+=====  ===================================================  ========  ===================================================  =====================================================

@@ -342,7 +342,13 @@ Hit merge
 The merge has an input FIFO of 4 records for the hit finder of each channel
 and one of 8 for the separator, a round-robin arbiter that moves one record
 a cycle into a 16-record output FIFO, and a skid buffer at the port, so that
-``hit_ready`` reaches only one register. A record that finds its input FIFO
+``hit_ready`` reaches only the output stage and never the FIFOs. In the base,
+final and metal revisions it reaches the data inputs of ``hit_valid``,
+``skid_valid`` and, through their hold multiplexers, the 64 ``hit_data``
+flops. In the low-power revision and its speed grade it reaches
+``hit_valid``, ``skid_valid`` and the enables of the two inferred gates of
+``hit_data``. At 10.0 ns those paths keep +0.98 ns to the gates and +2.08 ns
+to the flops at ss (``make fast-gate-slack``). A record that finds its input FIFO
 full is dropped. The merge keeps a lost flag for each channel, sets it on
 each drop of a record of that channel (here or at the separator queue) and
 copies it into the next record of that channel that enters an input FIFO.
@@ -658,7 +664,9 @@ Timing budgets
 
 The slow corner is ss_100C_1v60 with 5% OCV and 375 ps setup uncertainty,
 and hold is checked at ff_n40C_1v95 with 50 ps. Of the 12.5 ns period, about
-11.3 ns remain for clock-to-output, logic and setup.
+11.3 ns remain for clock-to-output, logic and setup. In the 100 MHz grade
+(section Speed grade) 9.625 ns remain after the uncertainty, and 9.425 ns
+with the +0.20 ns goal.
 
 - Pole-zero loop: the Booth select, about three carry-save levels, one fast
   adder and the saturation, about 9 ns. The update of the restorer (a
@@ -667,15 +675,16 @@ and hold is checked at ff_n40C_1v95 with 50 ps. Of the 12.5 ns period, about
 - Histogram: about 5 ns from the read data of the SRAM to its write-data
   setup, and the controller therefore sits at the pins of its macro.
 - Samples enter a register directly (6.5 ns left after the 5.6 ns input
-  delay). Hit outputs come from registers, and ``hit_ready`` feeds one.
+  delay). Hit outputs come from registers, and ``hit_ready`` feeds only the
+  output stage of the hit merge (section Hit merge).
 - Paths between a pocket and the far end of a street (up to 2.5 mm) are
   registered at both ends.
 
 Each clock gets a separate tree after placement, with the architectural
 clock gates near its root and the SRAM clock pins balanced with the
 registers. The skew between any two sinks of one clock (registers, latches
-and SRAM clock pins) must stay within 0.625 ns, 5% of the core period, at
-ss, tt and ff. That is the share of the period that the placement gate
+and SRAM clock pins) must stay within 0.625 ns, 5% of the core period (0.50 ns
+in the 100 MHz grade), at ss, tt and ff. That is the share of the period that the placement gate
 allows the worst slack, and it keeps the hold repair at ff small. Our check
 reports skew and insertion delay per clock and corner (``make clock-skew``).
 
@@ -1111,6 +1120,61 @@ saved 26.4 mW against the estimated 19.4 mW, because the multiplexers that
 the gates replace no longer switch and the gated registers' outputs and
 the logic behind them move less. Setup at ss is +0.603 ns against the goal
 of +0.20 ns, and the worst gate enable has +1.42 ns.
+
+Speed grade
+~~~~~~~~~~~
+
+Revision 5 is the low-power revision at 100 MHz, for a 100 MSPS ADC with
+the same interface. It has revision 4's function and clock gates and reads 5
+in the revision field of ``ID``. It is the final revision's sources with the
+restart, low-power and ``eco/fast.patch`` patches applied to a copy (``make
+fast-src``), synthesized at 10.0 ns with revision 4's gating options and laid
+out anew in the base revision's outline, pins, macro places, grid, spare
+groups and reset tree plan. Every cycle of this document holds for it. A
+latency in ns is 0.8 times revision 4's, since no register was added.
+
+Its constraints (``constraints/func_fast.sdc``) are the functional
+constraints with ``clk`` at 10.0 ns and the two crossing bounds, which are one
+core period, at 10.0 ns. The port budgets keep their figures in ns (samples
+5.6, hit stream and ready 5.0, ring 20), because the ADC's output delay and
+the board's flight times do not shrink with the clock, and ``ring_clk`` and
+scan shift stay at 20 MHz. Synthesis reads ``constraints/func_gating_fast.sdc``
+for the same reason as in revision 4.
+
+Synthesis at 10.0 ns closed what the plan expected to restructure. The
+tracker's update became a carry-lookahead chain after one full adder, and at
+placement every loop and fixed span kept at least +1.0 ns with ideal
+clocks (record Revision 4 at 10.0 ns). No prefix adder, histogram read
+register or enable copy was therefore written, and the histogram keeps its
+half-cycle read-increment-write and its timing (section Histogram). The
+netlist has 54,211 cells, 3,300 more than revision 4's, mostly faster
+adders and buffers.
+
+The layout places every inferred gate at the centre of its registers and
+each SRAM port's gate at its macro's clock pin before the tree is built, and
+builds the tree from ``clkbuf_8`` and ``clkbuf_16`` alone. Its ECO repairs
+the limits, then timing on the routed design in small routed steps, then
+the limits again, and routes detours anew (record Layout of the speed
+grade).
+
+==========================================  ================================  ===============================
+Figure                                      Revision 4 at 12.5 ns (lpwhole1)  Revision 5 at 10.0 ns (fwhole2)
+==========================================  ================================  ===============================
+setup at ss, goal +0.20 ns                  +0.603 ns                         +0.228 ns
+hold at ff                                  +0.087 ns                         +0.015 ns
+worst gate enable at ss                     +1.42 ns                          +0.605 ns
+workload power at tt, bound 130 mW          98.6 mW                           116.5 mW
+clock skew at ss / tt / ff, own check       0.554 / 0.262 / 0.171 ns          0.779 / 0.379 / 0.240 ns
+idle over workload, standard cells          6.15%                             6.11%
+utilization, routed                         50.07%                            50.29%
+sustained hits per channel per 1000 cycles  133                               133
+==========================================  ================================  ===============================
+
+The clock's skew at ss misses its bound of 0.50 ns, 5% of the period, while
+tt and ff meet it. Most registers stand behind two gates, so the tree takes
+4.1 to 4.9 ns at ss, and its routed branches come later than the tree's
+estimate by unequal amounts (review row F9). Sign-off's setup and hold
+checks include that skew.
 
 Power grid
 ~~~~~~~~~~

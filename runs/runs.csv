@@ -123,3 +123,17 @@ release-1.3-fb230a2,signoff,0.419,,0.092,,0,853660,clean clone: make signoff wit
 release-1.3-fb230a2,signoff,0.603,,0.087,,0,804010,clean clone: make signoff with --release runs SIGNOFF PASS (low-power revision)
 whole8,signoff,0.521,,0.094,,0,789943,SIGNOFF PASS with --record (base; figures as recorded)
 release-1.3-fb230a2,signoff,,,,,,,clean clone: separate --release runs of all four configurations SIGNOFF PASS at the second try (the first ended in ERROR when the disk filled)
+fast-measure,place,0.893,0.000,0.066,,,688390,revision 4's RTL synthesized at 10.0 ns in the base floorplan; ideal clocks; north-west pocket 49.1%
+fast-measure,cts,0.469,0.000,0.100,,,,revision 4's tree settings at 10.0 ns; worst is a front gate's enable
+fast-measure,groute,0.297,0.000,0.066,1148,,688390,placement's global-route judgement at 10.0 ns
+f1,route,0.273,0.000,-0.025,4736,0,,revision 5 with revision 4's layout settings; clock 4.707 to 5.543 ns at ss
+f1,eco,-0.508,-2.186,0.088,,0,,two ECO rounds routing every signal net again; 52 pins over the slew limit
+f2,route,0.069,0.000,-0.010,5344,0,,inferred and SRAM port gates at their loads; clock 4.507 to 5.166 ns at ss
+f2,eco,-0.261,-0.514,0.082,,0,,two ECO rounds routing every signal net again; 55 pins over the slew limit
+v1,route,0.490,0.000,0.008,5806,0,,f2 with clkbuf_8 and clkbuf_16 only; clock 4.127 to 4.806 ns at ss
+v2,route,0.163,0.000,-0.024,5957,0,,v1 with the tree's skew bound at 0.25 ns; clock 5.771 to 6.510 ns at ss
+v3,route,-0.118,-0.225,0.027,7666,0,,f2 with the wide clock rule on half the levels; clock 4.414 to 5.013 ns at ss
+e1,eco,0.189,0.000,0.092,,0,,v1 with two ECO rounds routing every signal net again; 90 pins over the slew limit
+f3,eco,0.225,0.000,0.015,,0,,v1 with limits first then repair on the routed design; 3 pins over the slew limit on two detours
+f5,eco,0.227,0.000,0.015,,0,,f3 with a last limits round and the detours routed again; no pin over a limit
+fwhole2,signoff,0.228,,0.015,,0,,revision 5 whole run with --record: FAIL on coverage and mutants (cannot run at 10.0 ns); 116.46 mW; listed since
