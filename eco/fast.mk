@@ -79,3 +79,20 @@ ring-core-cycles: $(FAST_DESIGN) $(RING_PROBE)
 		grep -q "^RING " $$log || { echo "$$run at $$period ns counted no access"; exit 1; }; \
 		echo "$$run at $$period ns:"; grep "^RING " $$log; \
 	done; done
+
+# The routed layout with the clock gates marked, for the README
+FAST_PICTURE_FULL = $(FAST_DIR)/final/gates.png
+FAST_PICTURE = doc/images/fast_small.png
+
+.PHONY: fast-picture
+fast-picture: $(FAST_PICTURE)
+
+$(FAST_PICTURE_FULL): $(FAST_DIR)/final/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen NETLIST=$(FAST_DIR)/synth/synth.v SDC=$(FAST_SDC) RESULTS=$(FAST_DIR) \
+		VIEWS=$(FAST_DIR)/views PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1500 \
+		PICTURE_HIGHLIGHT="clockgate* *_gate.u_cell" $(OPENROAD) -no_init -exit flow/picture.tcl \
+		> $(FAST_DIR)/final/gates_picture.log 2>&1 || { tail -20 $(FAST_DIR)/final/gates_picture.log; exit 1; }
+
+$(FAST_PICTURE): $(FAST_PICTURE_FULL)
+	@mkdir -p $(@D)
+	convert $< -resize 1000x -colors 64 $@
