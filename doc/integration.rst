@@ -149,6 +149,7 @@ The revolution marker ``rev_marker`` is sampled by a synchronizer on ``clk``,
 and a rising edge starts a revolution. Each high and each low phase must
 last at least 14 ns, one core period plus the synchronizer's setup and hold,
 or the marker may be missed (interface document, section Revolution marker).
+The 100 MHz grade keeps the same 14 ns, so one marker serves both grades.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -163,7 +164,10 @@ the count lowered by one, and a byte captured at edge *e* leaves it from edge
 *e* + 2. A node takes a request whose count is 0 and answers it with a
 response frame, which the other nodes pass on unchanged. The ring master
 keeps at most one request outstanding, and an access takes about 1.5 us from
-the last request byte to the first response byte.
+the last request byte to the first response byte. The core's part is a few
+core cycles: a register access is answered 5 core cycles after the request
+reaches the block's synchronizer, 62.5 ns at 80 MHz and 50 ns at 100 MHz
+(interface document, section Register ring).
 
 For example, with two other nodes between the master and the block, the
 master reads the ``ID`` register of the block (hop count 2, read, address
@@ -219,6 +223,34 @@ In both modes each input is driven by a sky130_fd_sc_hd__buf_4, clocks,
 resets and marker included, and each output drives 15 fF. These are the
 drivers and loads of the sign-off configuration and its limits. Transitions
 in the block are held to 0.75 ns.
+
+Speed grade
+~~~~~~~~~~~
+
+Revision 5 runs ``clk`` at 10.0 ns (100 MHz) with the same uncertainties and
+the same port budgets in ns, because the ADC's output delay and the board's
+flight times do not shrink with the clock. ``ring_clk`` and scan shift stay
+at 50 ns. The bound on a core-ring crossing, one core period, is 10.0 ns.
+A board for the 100 MHz grade therefore has the same input and output
+windows as one for 80 MHz, and the block keeps 2.5 ns less of each period.
+Its timing models, made from its own layout (``make fast-views``), carry
+these figures.
+
+Its clock tree has longer insertion delays and more skew than the other
+revisions', because the gates stand in two levels and the routed branches
+came out unevenly slower than the tree was built for:
+
+======  ================  ====================  ==========================
+Corner  ``clk`` (ns)      skew of ``clk`` (ns)  ``ring_clk`` (ns)
+======  ================  ====================  ==========================
+ss      4.10 to 4.88      0.779                 2.13 to 2.20
+tt      2.22 to 2.60      0.379                 1.15 to 1.21
+ff      1.49 to 1.73      0.240                 0.78 to 0.83
+======  ================  ====================  ==========================
+
+The skew at ss is over the bound of 0.50 ns that the 100 MHz grade sets, an
+open item. Sign-off's setup and hold, which include it, pass with +0.228
+and +0.015 ns.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -306,17 +338,19 @@ Power and IR drop are estimates, because the SRAMs have typical views only
 and are taken at the specification's 4 mW each on top of what their Liberty
 gives.
 
-==========================================  ==============  ==============  ==============  ==============  ==========================
-Figure                                      Base            Final           Metal           Low-power       Source
-==========================================  ==============  ==============  ==============  ==============  ==========================
-Workload power at tt, SRAMs included        143.5 mW        151.6 mW        151.6 mW        98.6 mW         runs whole7, rwhole3,
-                                                                                                            mwhole2, lpwhole1
-Static IR drop at that power, VPWR          0.62%           0.59%           0.59%           0.38%           the same runs
-Static IR drop at that power, VGND          0.57%           0.57%           0.57%           0.38%           the same runs
-Workload, standard cells and clock tree     74.25 mW        82.24 mW        82.25 mW        55.95 mW        own check
-Idle, standard cells and clock tree         3.44 mW         3.72 mW         3.72 mW         3.44 mW         own check
-Idle over workload, standard cells          4.63%           4.52%           4.52%           6.15%           own check (limit 15%)
-==========================================  ==============  ==============  ==============  ==============  ==========================
+==========================================  ==============  ==============  ==============  ==============  ==============  ==========================
+Figure                                      Base            Final           Metal           Low-power       Revision 5      Source
+==========================================  ==============  ==============  ==============  ==============  ==============  ==========================
+Workload power at tt, SRAMs included        143.5 mW        151.6 mW        151.6 mW        98.6 mW         116.5 mW        runs whole7, rwhole3,
+                                                                                                                            mwhole2, lpwhole1, fwhole2
+Static IR drop at that power, worst rail    0.62%           0.59%           0.59%           0.38%           0.48%           the same runs
+Workload, standard cells and clock tree     74.25 mW        82.24 mW        82.25 mW        55.95 mW        72.20 mW        own check
+Idle, standard cells and clock tree         3.44 mW         3.72 mW         3.72 mW         3.44 mW         4.41 mW         own check
+Idle over workload, standard cells          4.63%           4.52%           4.52%           6.15%           6.11%           own check (limit 15%)
+==========================================  ==============  ==============  ==============  ==============  ==============  ==========================
+
+Revision 5's power is at 100 MHz, so its workload draws 25% more edges a
+second than the others'.
 
 The limit on static IR drop is 3% per rail, and the block uses about a fifth
 of it on each rail. The workload is the bench run at 132 hits per channel
