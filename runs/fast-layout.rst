@@ -137,3 +137,74 @@ and the routed netlist. ``make fast-gate-slack`` read the worst enable of
 each gate class at ss: front gates +0.706 ns, other unit gates +0.605 ns,
 inferred group gates +0.766 ns, SRAM port gates +4.090 ns, and ``hit_ready``
 +0.983 ns to the hit merge's two data gates and +2.076 ns to its flops.
+
+Loops before and after
+----------------------
+
+Worst setup slack at ss to each loop's endpoints, on the routed layouts
+with sign-off's constraints and OpenROAD's extraction (a short script on
+``scripts/read_layout.tcl``, run on both final layouts). The placed column
+is the measurement's, with ideal clocks.
+
+====================================  ================  ================  ===============
+Loop                                  Revision 4,       Revision 4 RTL    Revision 5,
+                                      routed, 12.5 ns   placed, 10.0 ns   routed, 10.0 ns
+====================================  ================  ================  ===============
+tracker, ``raised``                   +1.335            +1.051            +0.935
+tracker, ``lowered``                  +1.350            +1.010            +0.836
+pole-zero, ``corrected``              +1.257            +1.047            +0.972
+restorer's average                    +1.446            +1.044            +0.972
+restorer's hold-off count             +1.914            +1.136            +0.777
+histogram read-increment-write        +1.597            +1.310            +0.668
+hit finder's divider (``remainder``)  +1.301            +0.893            +0.620
+====================================  ================  ================  ===============
+
+Every loop keeps more than the +0.20 ns goal, so none was restructured.
+
+Power by unit
+-------------
+
+``scripts/power_by_unit.py`` on runs ``lpwhole1`` and ``fwhole2``, in mW at
+tt. Revision 5 runs the same workload 25% faster, and its standard cells
+draw 29% more, close to the clock's share:
+
+===========================  ==========  ==========  =====
+Unit (all channels summed)   Revision 4  Revision 5  Ratio
+===========================  ==========  ==========  =====
+hit finders                  14.35       18.88       1.32
+restorers                    8.34        10.46       1.26
+FIRs                         6.26        8.05        1.29
+pole-zero filters            4.39        5.82        1.33
+trackers                     4.03        5.36        1.33
+separator                    8.15        10.25       1.26
+hit merge                    3.70        4.76        1.29
+register bank                1.38        1.67        1.21
+standard cells, all          56.02       72.27       1.29
+sequential                   21.05       26.29       1.25
+clock tree                   18.64       24.47       1.31
+combinational                16.33       21.51       1.32
+SRAMs' Liberty               6.58        8.18        1.24
+SRAMs at 4 mW each           36.00       36.00       1.00
+total                        98.60       116.46      1.18
+===========================  ==========  ==========  =====
+
+The clock tree and the logic grow a little more than the clock. The tree
+has fewer buffers than revision 4's (2,034 against 2,306) but only of the
+two larger sizes, and the netlist synthesized at 10 ns has 3,300 cells more.
+
+Idle ratio
+----------
+
+In the idle run at 10.0 ns the standard cells draw 4.411 mW against 72.204
+mW in the workload window, 6.11% (revision 4: 6.15%). The channels are
+disabled in the idle run, so the front gates stop their trees, and what is
+left is the trunk up to the unit gates, the ring node and the register
+bank's polls. Both windows run at 10.0 ns, as sign-off's power run does.
+
+Picture
+-------
+
+``make fast-picture`` draws the routed layout with the clock gates marked
+(``doc/images/fast_small.png``, in the README). The inferred gates sit at
+the centres of their registers, most in the west pockets and along the
+middle row, where the channels and the separator are.
