@@ -129,6 +129,10 @@ not run because the locked pileup run fails at 10.0 ns with no mutant
 (review row F6), and OPEN on the three bench runs and their gate-level
 runs already listed. Both are listed in ``signoff/pending`` since.
 
+Run ``fwhole3``, the same command with both listed (25 minutes), gave
+SIGNOFF OPEN: 26 checks passed, with the same figures, and ``bench``,
+``coverage``, ``mutants`` and ``gatesim`` open.
+
 The own checks on the same layout: clock skew 0.779 / 0.379 / 0.240 ns at
 ss / tt / ff (bound 0.50 ns, missed at ss), idle ratio 6.11% (4.411 of
 72.204 mW), scan shift through 8 chains of 1630 to 1631 flops, 50.29%

@@ -137,3 +137,4 @@ e1,eco,0.189,0.000,0.092,,0,,v1 with two ECO rounds routing every signal net aga
 f3,eco,0.225,0.000,0.015,,0,,v1 with limits first then repair on the routed design; 3 pins over the slew limit on two detours
 f5,eco,0.227,0.000,0.015,,0,,f3 with a last limits round and the detours routed again; no pin over a limit
 fwhole2,signoff,0.228,,0.015,,0,,revision 5 whole run with --record: FAIL on coverage and mutants (cannot run at 10.0 ns); 116.46 mW; listed since
+fwhole3,signoff,0.228,,0.015,,0,,revision 5 whole run with --record and every item listed: SIGNOFF OPEN (26 passed; open: bench, coverage, mutants, gatesim); 116.46 mW
