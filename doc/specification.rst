@@ -335,6 +335,8 @@ the first. A bypass around the RAM is not needed for this, because no read
 can meet a pending write on one port. Ring accesses use the cycles in which
 no record waits. The histogram of each channel has an input FIFO of 4
 records, and a record that finds it full is counted in ``CH_HIST_DROP``.
+The 100 MHz grade keeps this timing: its half-cycle path from the read data
+to the write-data setup has +0.67 ns at ss (section Speed grade).
 
 Hit merge
 ~~~~~~~~~
