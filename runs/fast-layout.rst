@@ -212,3 +212,23 @@ Picture
 (``doc/images/fast_small.png``, in the README). The inferred gates sit at
 the centres of their registers, most in the west pockets and along the
 middle row, where the channels and the separator are.
+
+The bench at 10.0 ns
+--------------------
+
+``make fast-bench`` and ``make fast-base-runs`` ran the bench's twelve runs
+and the base revision's runs with the restorer disabled on revision 5's RTL
+at ``+period_ns=10.0``:
+
+- twelve runs: 9 passed (workload 133 hits per channel per 1000 cycles,
+  idle, backpressure, shapes, histogram, template, both reset runs, marker),
+  and pileup, enable and restorer failed on the bench's own plan checks;
+- base runs: 10 passed, and pileup and enable failed in the same way.
+
+The same three runs fail with the same messages at 10.0 ns on the base
+revision's RTL (pileup, enable) and on the metal revision's (pileup,
+enable, restorer), and pass at 12.5 ns on revision 5's RTL. Sign-off's bench
+and gate-level runs gave the same picture (runs ``fwhole2`` and ``fwhole3``),
+and the extra runs of the sign-off configuration (workload, the
+backpressure run with the marker case, both reset runs) passed. The
+messages are in ``signoff/pending``.
