@@ -138,3 +138,8 @@ f3,eco,0.225,0.000,0.015,,0,,v1 with limits first then repair on the routed desi
 f5,eco,0.227,0.000,0.015,,0,,f3 with a last limits round and the detours routed again; no pin over a limit
 fwhole2,signoff,0.228,,0.015,,0,,revision 5 whole run with --record: FAIL on coverage and mutants (cannot run at 10.0 ns); 116.46 mW; listed since
 fwhole3,signoff,0.228,,0.015,,0,,revision 5 whole run with --record and every item listed: SIGNOFF OPEN (26 passed; open: bench, coverage, mutants, gatesim); 116.46 mW
+release-1.4-37e5e9b,signoff,0.521,,0.094,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (base)
+release-1.4-37e5e9b,signoff,0.837,,0.093,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (final revision)
+release-1.4-37e5e9b,signoff,0.419,,0.092,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (metal revision)
+release-1.4-37e5e9b,signoff,0.603,,0.087,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (low-power revision)
+release-1.4-37e5e9b,signoff,0.228,,0.015,,0,,clean clone: make signoff with --release runs SIGNOFF FAIL on the four listed checks alone (speed grade)
