@@ -142,6 +142,22 @@ each gate class at ss: front gates +0.706 ns, other unit gates +0.605 ns,
 inferred group gates +0.766 ns, SRAM port gates +4.090 ns, and ``hit_ready``
 +0.983 ns to the hit merge's two data gates and +2.076 ns to its flops.
 
+Scan and insertion delay
+------------------------
+
+The floorplan stage swapped all 13,047 flops for their scan twins and joined
+the test enables of all 321 inferred gates to ``scan_en``; the RTL gates take
+it from their wrappers. The eight chains were stitched anew and hold 1,630 to
+1,631 flops each, and the own scan check shifted a walking one through all
+of them on the routed netlist.
+
+The tree's insertion delay is 4.10 to 4.88 ns at ss. The trunk over the die,
+from the clock pin to the unit gates near the root, takes 1.0 to 2.1 ns of
+it. The rest is the two levels of gates and the branches behind them, which
+the tree builder pads to the deepest one. Taking the smallest clock buffer
+out shortened it by 0.3 ns; a shorter tree needs fewer gate levels, which is
+a change of the gating, not of the layout (review row F9).
+
 Loops before and after
 ----------------------
 
