@@ -80,6 +80,23 @@ ring-core-cycles: $(FAST_DESIGN) $(RING_PROBE)
 		echo "$$run at $$period ns:"; grep "^RING " $$log; \
 	done; done
 
+# The separator's drain in the pileup run at both periods: per trial, when SEP_EN fell after the last
+# event, when a template access was done, and when the last record left, in core cycles
+DRAIN_PROBE = tests/probes/separator_drain.sv
+
+.PHONY: drain-timing
+drain-timing: $(FAST_DESIGN) $(DRAIN_PROBE)
+	@mkdir -p $(FAST_DIR)/drain_probe
+	@for period in 12.5 $(FAST_PERIOD_NS); do \
+		log=$(FAST_DIR)/drain_probe/pileup.$$period.log; \
+		$(call SIM_RUN,hawaiite_fex_tb,-DFUNCTIONAL $(wildcard $(FAST_SRC)/rtl/*.sv) $(KIT_MODELS) \
+			$(FAST_SRC)/tb/fex_tb_pkg.sv $(FAST_SRC)/tb/hawaiite_fex_tb.sv $(DRAIN_PROBE),\
+			+test=pileup +cases=$(FAST_SRC)/tests/cases +period_ns=$$period) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+		grep -q "^BENCH PASS" $$log || { echo "pileup at $$period ns did not pass"; exit 1; }; \
+		grep -q "^DRAIN " $$log || { echo "pileup at $$period ns drained nothing"; exit 1; }; \
+		echo "pileup at $$period ns:"; grep "^DRAIN \|template accesses answered" $$log; \
+	done
+
 # The routed layout with the clock gates marked, for the README
 FAST_PICTURE_FULL = $(FAST_DIR)/final/gates.png
 FAST_PICTURE = doc/images/fast_small.png
@@ -96,3 +113,32 @@ $(FAST_PICTURE_FULL): $(FAST_DIR)/final/final.def flow/picture.tcl
 $(FAST_PICTURE): $(FAST_PICTURE_FULL)
 	@mkdir -p $(@D)
 	convert $< -resize 1000x -colors 64 $@
+
+# Each plan check changed for 10.0 ns fails at 10.0 ns on its bad input, as listed in
+# tests/faults/fast_bench.tsv: revision 5's bench copy with a constant as planned for 12.5 ns (a fault
+# patch), or the case set planned for 12.5 ns, which the low-power revision's copy holds
+FAST_BENCH_NEGATIVE = tests/faults/fast_bench.tsv
+FAST_BENCH_FAULTS = $(wildcard tests/faults/fast_*.patch)
+FAST_NEGATIVE_DIR = $(FAST_DIR)/bench_negative
+
+.PHONY: fast-bench-negative
+fast-bench-negative: $(FAST_DESIGN) $(LOW_DESIGN) $(FAST_BENCH_NEGATIVE) $(FAST_BENCH_FAULTS) scripts/run_bench.sh
+	rm -rf $(FAST_NEGATIVE_DIR)
+	@for fault in cases_12.5 $(basename $(notdir $(FAST_BENCH_FAULTS))); do \
+		dir=$(FAST_NEGATIVE_DIR)/$$fault; mkdir -p $$dir; cp -r $(FAST_SRC)/tb $$dir/tb; \
+		if [ $$fault != cases_12.5 ]; then \
+			patch -d $$dir -p1 --forward --no-backup-if-mismatch --quiet < tests/faults/$$fault.patch || exit 1; fi; \
+	done
+	@while IFS='	' read -r fault run message; do \
+		dir=$(FAST_NEGATIVE_DIR)/$$fault; cases=$(FAST_SRC)/tests/cases; \
+		if [ $$fault = cases_12.5 ]; then cases=$(LOW_SRC)/tests/cases; fi; \
+		( BENCH_THREADS=2 BENCH_PERIOD_NS=$(FAST_PERIOD_NS) BENCH_RTL_DIR=$(FAST_SRC)/rtl BENCH_TB_DIR=$$dir/tb \
+			BENCH_BUILD_DIR=$$dir/$${run#+test=} BENCH_SUFFIX=+cases=$$cases scripts/run_bench.sh "$$run" \
+			> $$dir/$${run#+test=}.txt 2>&1 ) & \
+	done < $(FAST_BENCH_NEGATIVE); wait
+	@while IFS='	' read -r fault run message; do \
+		dir=$(FAST_NEGATIVE_DIR)/$$fault; log=$$dir/$${run#+test=}/test=$${run#+test=}.log; \
+		grep -q "^BENCH FAIL .*$$message" $$log \
+			|| { tail -5 $$dir/$${run#+test=}.txt; echo "$$run did not fail on $$fault with: $$message"; exit 1; }; \
+		echo "$$run fails on $$fault, as it should:"; grep -m 1 "^BENCH FAIL" $$log | cut -c1-160; \
+	done < $(FAST_BENCH_NEGATIVE)

@@ -93,13 +93,15 @@ step lowpower-early signoff_partial build/ci/lowpower_early.log signoff/hawaiite
 step sram-gate make sram-gate-test sram-gate-negative
 step lowpower-negative make lowpower-negative
 
-# Speed grade at 10.0 ns, through placement in the base floorplan. The bench's listed runs show as open.
+# Speed grade at 10.0 ns on its own case set, through placement in the base floorplan, and the bench's
+# changed plan checks on their bad inputs
 fast=build/hawaiite_fex_fast
 step fast-src make fast-src
 step fast-model python3 -m pytest -q $fast/src/tests/test_model.py
 step fast-cases cases_current $fast/src
 step fast-function signoff_partial build/ci/fast_function.log signoff/hawaiite_fex_fast.toml \
   --only lock,design,bench --out build/signoff/ci_fast_function
+step fast-bench-negative make fast-bench-negative
 step fast-place make fast-floorplan fast-place
 step fast-check-place make fast-check-place fast-check-floorplan
 step fast-equiv make fast-equiv FINAL_NETLIST=$fast/place/placed.v
