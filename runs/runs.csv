@@ -143,3 +143,4 @@ release-1.4-37e5e9b,signoff,0.837,,0.093,,0,,clean clone: make signoff with --re
 release-1.4-37e5e9b,signoff,0.419,,0.092,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (metal revision)
 release-1.4-37e5e9b,signoff,0.603,,0.087,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (low-power revision)
 release-1.4-37e5e9b,signoff,0.228,,0.015,,0,,clean clone: make signoff with --release runs SIGNOFF FAIL on the four listed checks alone (speed grade)
+fwhole4,signoff,0.228,,0.015,,0,,revision 5 whole run with --record on the bench and cases at 10.0 ns (59e2252): SIGNOFF PASS (30 passed); coverage 99.1/96.2%; mutants 29/30 and 19/20; 116.46 mW
