@@ -17,6 +17,13 @@ EQUIV = $(EQCHECK) --config
 EQUIV_RUN = cd $$(realpath $(1)) && $(EQUIV) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }; \
 	grep -h "Verdict" run.log | tail -1 > verdict.txt
 EQUIV_VERSION = $(EQCHECK) --version
+# $(NETLIST_EQUIV_JOB) writes the job that compares a changed netlist with the one it came from
+NETLIST_EQUIV_JOB = python3 tools/netlist_equiv_job.py
+# $(call EQUIV_DIFFERS,DIR) passes only where the job in DIR proved the netlists different, and shows the
+# first points that differ
+EQUIV_DIFFERS = grep -q "NOT-EQUIVALENT" $(1)/run.log \
+	|| { tail -5 $(1)/run.log; echo "the proof failed for another reason than a difference"; exit 1; }; \
+	grep -h "points that differ" $(1)/run.log | cut -c1-200
 
 # place and route: $(PNR) SCRIPT, or $(call PNR_RUN,THREADS) SCRIPT on another thread count
 PNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(1) -exit
