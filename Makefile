@@ -52,6 +52,7 @@ FINAL_NETLIST =
 -include eco/metal.mk
 -include eco/lowpower.mk
 -include eco/fast.mk
+-include eco/fold.mk
 -include eco/record_time.mk
 
 all: synth $(LAYOUT_RESULTS)
