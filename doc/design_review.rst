@@ -339,10 +339,11 @@ F4     A registered histogram read lets a ring access       serious   The read s
 F5     A marker minimum of one 10 ns period plus setup and  serious   The minimum stays 14 ns in both grades (interface    The locked marker run and the backpressure run with
        hold would never be simulated, and a revision 5                document, section Revolution marker).                the marker case pass at 10.0 ns.
        part at 80 MHz would miss a 12 ns marker.
-F6     The locked bench plans ring accesses by sample line  serious   Not fixable here, since the bench and cases are      Listed in ``signoff/pending`` with each run's
-       for a 12.5 ns core clock. At 10.0 ns an access                 locked. The same runs fail the same way at 10.0 ns   message. The runs pass at 12.5 ns on revision 5's RTL
-       spans more samples, and the pileup, enable and                 on the base and metal revisions' RTL.                (record Layout of the speed grade).
-       restorer runs stop on their own plan checks.
+F6     The locked bench plans ring accesses by sample line  serious   Fixed for revision 5 in ``eco/fast.patch``, with     Run ``fwhole4``: bench 16 of 16 and gatesim 24 of 24
+       for a 12.5 ns core clock. At 10.0 ns an access                 the locked bench and cases unchanged (rows G1 and    at 10.0 ns, coverage 99.1% / 96.2%, mutants 29 and
+       spans more samples, and the pileup, enable and                 G2). Found in release 1.4 only after the bench was   19, SIGNOFF PASS (record The bench at 10.0 ns).
+       restorer runs stop on their own plan checks.                   locked, because its plans were not run at 10.0 ns
+                                                                      first.
 F7     The skew check took half a period off every sink     serious   A sink counts as inverted by the inverters on its    ``make clock-skew`` gives the same figures as before
        whose insertion delay was over half the period, a              tree.                                                on the base and low-power layouts, and ``make clock-
        rule meant for inverted sinks. At 10 ns the tree's                                                                  skew-negative`` still fails its bad inputs.
@@ -356,4 +357,52 @@ F9     The clock's skew at ss stays over 0.50 ns. Most      serious   Open. Gate
        4.1 to 4.9 ns at ss, and the routed branches come              other tries are in record Layout of the speed        setup and hold checks of run ``fwhole2`` include the
        0.18 ns later than the tree's estimate on average,             grade.                                               skew.
        unevenly.
+=====  ===================================================  ========  ===================================================  =====================================================
+
+Speed grade closure
+-------------------
+
+The plan for release 1.5 signs revision 5 off with the bench at 10.0 ns and
+makes one attempt at the cause of its skew (specification, section Speed
+grade). Rows G1 to G5 were found in that plan before the work started. Each
+row names the run or check that covers it.
+
+=====  ===================================================  ========  ===================================================  =====================================================
+No.    Failing case                                         Severity  Fix or outcome                                       Covered by
+=====  ===================================================  ========  ===================================================  =====================================================
+G1     The drain check planned in lines. A queue of 16      serious   The drain was computed in ns first: 157 cycles       Run ``fwhole4``: the pileup run and its gate-level
+       events drains in about 1.6 us at 12.5 ns and 1.28              after the last event (1,570 ns at 10.0 ns), about    runs pass at 10.0 ns with 17 trials; ``make
+       us at 10 ns, while the ``SEP_EN`` write and the                1,380 ns from the fall to the answer, so the fall    drain-timing``; ``make fast-bench-negative`` fails
+       template access take the same ns. Starting earlier             must come within about 19 cycles. The bench copy's   the old lead with "only 2 of 17" (record The bench
+       lets ``SEP_EN`` fall before the last pile-ups are              lead takes the ratio of the periods (12 lines        at 10.0 ns).
+       queued; easy cases drop trials or let it fall                  earlier at 10 ns); 13 of 17 trials meet, the case,
+       inside a burst.                                                the trial count and the bar unchanged, the queue's
+                                                                      fill unchanged, no fall inside a burst. A lead of
+                                                                      20 lines failed the record check and was not used.
+G2     Editing ``tb/`` and ``model/`` in place for 10 ns    serious   Every change is in ``eco/fast.patch`` after the      The lock check in every whole run; ``make
+       would change the released revisions' sources, may              other patches. Each check was traced first: the      fast-bench-negative`` (six bad inputs, each failing
+       shift the earlier patches' hunks, and cannot reach             steering lead, the restorer's send tolerance and     with its own message); CI's comparison of revision
+       the restorer's send check. A negative target "the              the drain lead were bench constants, the enable      5's cases with a fresh run of the patched generator.
+       12.5 ns set fails" could fail on a correct bench.              offsets and restart lines both. Only the enable
+                                                                      and restart cases got a 10.0 ns set, from the
+                                                                      generator with the period as a parameter.
+G3     Every gate's clock pin at the same depth would make  serious   The tree builder balances at the registers and       Tree-stage and routed skew of each tree, record
+       the front ends late against their own groups, and              SRAM pins and leads each gate by its subtree (up to  Layout of the speed grade, section One gate level;
+       a root at the die's centre sits on a window RAM.               2.4 ns at ss). The scripted trunks start at the      ``make fast-fold-tree-report``.
+                                                                      clock pin and run in the streets and the west
+                                                                      strip, one planned across the middle row in the
+                                                                      gap between two window RAMs.
+G4     The routed spread is not a uniform shift, so a       serious   No tree met about 0.19 ns at the tree stage (best    Runs ``fold-builder``, ``fold-copies``,
+       tree's skew plus the mean growth predicts nothing.             0.243 ns). The longest-net estimate, fitted on       ``fold-chain`` and ``fold-hubs`` in the run table;
+                                                                      revision 5's layout, missed that layout by 0.28 ns,  ``make fast-fold-clock-skew`` on ``chain``: 0.528 ns
+                                                                      so four trees were routed to measure: 0.526 to       at ss. Not taken; the skew stays listed at 0.779 ns.
+                                                                      0.722 ns at ss. No clock net was given the wide
+                                                                      rule.
+G5     Lost common clock path between a unit's registers    serious   Not built as planned: the trunks hang each gate on   The tree report's unit-to-group paths: hold at ff
+       and its groups once the groups fold away from the              the nearest point of its own channel, not one        +0.134 ns (data) and +0.104 ns (scan hops) at the
+       unit gate, in setup, hold and the scan hops.                   branch per unit, with gates copied per channel       tree stage on ``chain``, the same in both modes.
+                                                                      where their registers lie in two. Those paths kept   The fold was not taken, so revision 5's sign-off
+                                                                      over +0.10 ns of hold; the folded enables lost       (run ``fwhole4``) keeps its common paths.
+                                                                      setup instead, +0.030 ns on the finished ``chain``
+                                                                      layout, from the core reset synchronizer.
 =====  ===================================================  ========  ===================================================  =====================================================

@@ -1160,7 +1160,7 @@ the limits again, and routes detours anew (record Layout of the speed
 grade).
 
 ==========================================  ================================  ===============================
-Figure                                      Revision 4 at 12.5 ns (lpwhole1)  Revision 5 at 10.0 ns (fwhole2)
+Figure                                      Revision 4 at 12.5 ns (lpwhole1)  Revision 5 at 10.0 ns (fwhole4)
 ==========================================  ================================  ===============================
 setup at ss, goal +0.20 ns                  +0.603 ns                         +0.228 ns
 hold at ff                                  +0.087 ns                         +0.015 ns
@@ -1172,11 +1172,23 @@ utilization, routed                         50.07%                            50
 sustained hits per channel per 1000 cycles  133                               133
 ==========================================  ================================  ===============================
 
+The bench and its cases plan ring accesses in sample lines. Revision 5's
+copy of the bench counts those plans in ring cycles at its own period, and
+its enable and restart cases come from the generator with the core period
+as a parameter, so every bench, gate-level, coverage and mutant run of
+revision 5 runs at 10.0 ns on its own case set, with revision 4's bars (run
+``fwhole4``, record The bench at 10.0 ns).
+
 The clock's skew at ss misses its bound of 0.50 ns, 5% of the period, while
 tt and ff meet it. Most registers stand behind two gates, so the tree takes
 4.1 to 4.9 ns at ss, and its routed branches come later than the tree's
 estimate by unequal amounts (review row F9). Sign-off's setup and hold
-checks include that skew.
+checks include that skew. A netlist step that folds every group gate behind
+a unit gate into one gate on the unit's clock, with four trees built on it,
+was tried and not taken: the best routed tree came to 0.528 ns at ss with
+1.5 ns more insertion delay, and its folded enables lost the setup goal
+(record Layout of the speed grade, section One gate level; review rows G3
+to G5).
 
 Power grid
 ~~~~~~~~~~

@@ -29,18 +29,18 @@ Check               Cause                                      Fix in revision 5
 ==================  =========================================  ===============================================
 drain (pileup run)  Bench constant. The SEP_EN write leaves    The write leaves ``WRITE_LANDING * (lines a
                     at the last round's first line. It lands   ring cycle - 4)`` lines earlier, 12 lines at
-                    about 12 ring cycles later, which at 10 ns 10 ns and none at 12.5 ns, so SEP_EN falls on
-                    is 12 lines more, so SEP_EN fell 18 to 36  the same core cycle as planned.
-                    cycles after the last event instead of 7
-                    to 26.
+                    about 12 ring cycles later, which at 10    10 ns and none at 12.5 ns, so SEP_EN falls on
+                    ns is 12 lines more, so SEP_EN fell 18 to  the same core cycle as planned.
+                    36 cycles after the last event instead of
+                    7 to 26.
 enable              Both. The steering adds 4 lines to reach   The steering adds the lines of one ring cycle
                     the ring edge after the request and        and starts from a lead of 10 ring cycles. The
                     starts from a lead of 40 lines, so stops   patched generator gives revision 5 the offsets
                     landed 2 to 4 samples late. And a stop     10 to 5 around x[n+9] (for 14, 9, 8, 7, 2, -4),
                     lands anywhere in one ring cycle of lines  so that every landing in a ring cycle has a stop
                     after its plan, while the case has three   on each side. The offsets around x[n+24] (26 to
-                    offsets (9, 8, 7) across x[n+9], which pin 20) already cover 5 lines.
-                    it for 2 of 5 landings at 10 ns.
+                    offsets (9, 8, 7) across x[n+9], which     20) already cover 5 lines.
+                    pin it for 2 of 5 landings at 10 ns.
 restorer writes     Bench constant. A write waits for the      Sent within two ring cycles, in lines at the
                     ring edge at or after its line and leaves  run's period (under 10.001 lines at 10 ns).
                     at the next, so up to two ring cycles
@@ -52,9 +52,9 @@ restart trials      Both. The choice between the next and the  Those counts are 
                     holds five reads and its held span four,
                     about 100 and 80 ring cycles, which do
                     not fit in the same lines at 10 ns
-                    (``CTRL set sent at line 1389, planned for
-                    1364``, then ``read up to line 2179, the
-                    averages are held to 2147``).
+                    (``CTRL set sent at line 1389, planned
+                    for 1364``, then ``read up to line 2179,
+                    the averages are held to 2147``).
 ==================  =========================================  ===============================================
 
 The generator takes the core period from the design description (or
@@ -170,6 +170,7 @@ in ``runs/signoff.csv`` are those of ``fwhole2``, since the layout is the same.
   PASS  mutants      2 of 2 items passed, 1592 s
   SIGNOFF PASS hawaiite_fex_fast: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The own skew check still reads 0.779 ns at ss on this layout, and its row
-stays in ``signoff/pending`` until the one-gate-level attempt decides it
-(record Layout of the speed grade).
+The own skew check still reads 0.779 ns at ss on this layout. The attempt
+with one gate level that followed did not bring a routed tree under the
+bound and was not taken (record Layout of the speed grade, section One gate
+level), so its row stays in ``signoff/pending``.

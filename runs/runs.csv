@@ -144,3 +144,8 @@ release-1.4-37e5e9b,signoff,0.419,,0.092,,0,,clean clone: make signoff with --re
 release-1.4-37e5e9b,signoff,0.603,,0.087,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (low-power revision)
 release-1.4-37e5e9b,signoff,0.228,,0.015,,0,,clean clone: make signoff with --release runs SIGNOFF FAIL on the four listed checks alone (speed grade)
 fwhole4,signoff,0.228,,0.015,,0,,revision 5 whole run with --record on the bench and cases at 10.0 ns (59e2252): SIGNOFF PASS (30 passed); coverage 99.1/96.2%; mutants 29/30 and 19/20; 116.46 mW
+fold-builder,route,0.299,0.000,-0.046,5205,0,843439,revision 5 with folded clock gates (make fold) and the tree builder's own tree; skew 0.261 ns at the tree stage and 0.722 ns routed at ss
+fold-copies,route,0.314,0.000,-0.004,4732,0,828719,fold-builder with the gates copied per channel; skew 0.243 ns at the tree stage and 0.720 ns routed at ss
+fold-chain,route,0.684,0.000,0.008,4558,0,838996,fold-copies with a chained trunk along the streets and the west strip; skew 0.303 ns at the tree stage and 0.526 ns routed at ss
+fold-chain,final,0.030,0.000,0.052,,0,840206,fold-chain after the ECO: own skew check 0.528/0.284/0.209 ns (fails at ss); setup at a folded enable; idle ratio 14.95%; not taken
+fold-hubs,route,-0.257,-0.493,-0.015,4687,0,833185,fold-copies with a trunk at most four buffers deep; skew 0.317 ns at the tree stage and 0.605 ns routed at ss
