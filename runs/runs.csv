@@ -149,3 +149,8 @@ fold-copies,route,0.314,0.000,-0.004,4732,0,828719,fold-builder with the gates c
 fold-chain,route,0.684,0.000,0.008,4558,0,838996,fold-copies with a chained trunk along the streets and the west strip; skew 0.303 ns at the tree stage and 0.526 ns routed at ss
 fold-chain,final,0.030,0.000,0.052,,0,840206,fold-chain after the ECO: own skew check 0.528/0.284/0.209 ns (fails at ss); setup at a folded enable; idle ratio 14.95%; not taken
 fold-hubs,route,-0.257,-0.493,-0.015,4687,0,833185,fold-copies with a trunk at most four buffers deep; skew 0.317 ns at the tree stage and 0.605 ns routed at ss
+release-1.5-cc7949b,signoff,0.521,,0.094,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (base)
+release-1.5-cc7949b,signoff,0.837,,0.093,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (final revision)
+release-1.5-cc7949b,signoff,0.419,,0.092,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (metal revision)
+release-1.5-cc7949b,signoff,0.603,,0.087,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (low-power revision)
+release-1.5-cc7949b,signoff,0.228,,0.015,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (speed grade at 10.0 ns; 31 checks)
