@@ -1,8 +1,9 @@
 # gatesyn script for hawaiite_fex
-# gatesyn tools/synth.tcl -out DIR -sdc FILE [-parameter NAME=VALUE].. [-clock-gate CELL [-clock-gate-bits MOST]] [-stages] RTL..
+# gatesyn tools/synth.tcl -out DIR -sdc FILE [-top MODULE] [-parameter NAME=VALUE].. [-clock-gate CELL [-clock-gate-bits MOST]] [-stages] RTL..
 
 set out ""
 set sdc ""
+set top hawaiite_fex
 set parameters {}
 set stages 0
 set clock_gate ""
@@ -13,6 +14,7 @@ while {[llength $argv]} {
     switch -- $word {
         -out { set argv [lassign $argv out] }
         -sdc { set argv [lassign $argv sdc] }
+        -top { set argv [lassign $argv top] }
         -parameter { set argv [lassign $argv value]; lappend parameters -parameter $value }
         -clock-gate { set argv [lassign $argv clock_gate] }
         -clock-gate-bits { set argv [lassign $argv clock_gate_bits] }
@@ -21,7 +23,7 @@ while {[llength $argv]} {
     }
 }
 if {$out eq "" || $sdc eq "" || ![llength $sources]} {
-    error "usage: gatesyn tools/synth.tcl -out DIR -sdc FILE \[-parameter NAME=VALUE\].. \[-clock-gate CELL \[-clock-gate-bits MOST\]\] \[-stages\] RTL.."
+    error "usage: gatesyn tools/synth.tcl -out DIR -sdc FILE \[-top MODULE\] \[-parameter NAME=VALUE\].. \[-clock-gate CELL \[-clock-gate-bits MOST\]\] \[-stages\] RTL.."
 }
 file mkdir $out
 
@@ -55,7 +57,7 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs {rst_n ring_rst_n}
 
-read_rtl -top hawaiite_fex {*}$parameters $sources
+read_rtl -top $top {*}$parameters $sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Instantiated clock gates stay as written, also one whose enable turns out constant. fex_clock_gate

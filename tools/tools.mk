@@ -6,7 +6,7 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 TOOL_THREADS ?= 8
 
-# synthesis: $(SYNTH) -out DIR -sdc FILE [-parameter NAME=VALUE].. [-stages] RTL..
+# synthesis: $(SYNTH) -out DIR -sdc FILE [-top MODULE] [-parameter NAME=VALUE].. [-stages] RTL..
 SYNTH = $(GATESYN) tools/synth.tcl
 SYNTH_VERSION = $(GATESYN) --version
 
