@@ -76,16 +76,61 @@ Routing over the block
 
 Inside the outline, signals are routed on met1 to met4 (clocks on met3 and
 met4). The grid has met1 rails, met4 straps over the logic and met5 straps
-across the whole die. Nothing of the block lies on met5 between its straps,
-which run horizontally 50 um apart and leave gaps of 46.8 um. Near the north
-edge a short VGND piece of met5 over the template RAM narrows two of these
-gaps.
+across the whole die. On met5 the block has only the straps and a short
+VGND piece over the template RAM.
 
-The abstract nevertheless obstructs all layers from li1 to met5 over the
-whole outline. As delivered, the chip has no layer free over the block and
-must route around it, reaching the pins from outside the die edge. A chip
-that needs to cross the block on met5 between the straps needs an abstract
-that obstructs only the straps, and it must check that crossing itself.
+The abstract obstructs li1 to met4 over the whole outline, and on met5 it
+holds exactly these shapes, as the pins ``VPWR`` (USE POWER) and ``VGND``
+(USE GROUND). The chip's router therefore sees the straps as supply metal
+and may route on met5 between them. Because the straps run from the west
+edge to the east edge, the free met5 lies in bands along the block, and a
+chip can cross it on met5 from west to east but not from north to south.
+The signal pins are those described above.
+
+The bands of each revision's abstract are listed below in um, as the
+abstract's session prints them for the layouts of release 1.5. Pitch and
+gap are measured between neighbouring straps, which alternate between VGND
+and VPWR. The south band runs from the south edge to the first strap
+(VGND) and the north band from the last strap (VPWR) to the north edge.
+The VGND piece lies inside the gap between the last VGND strap and the last
+VPWR strap, and over its length it splits that gap into the two gaps under
+and over it.
+
+==========  ===========  =====  =====  ==========  ==========  ==================  ==================  ===========  ==========
+Revision    Strap width  Pitch  Gap    South band  North band  VGND piece (x)      VGND piece (y)      Under piece  Over piece
+==========  ===========  =====  =====  ==========  ==========  ==================  ==================  ===========  ==========
+Base        3.20         50.00  46.80  34.28       11.00       1134.32 to 1735.92  1574.30 to 1577.50  36.82        6.78
+Final       3.20         50.00  46.80  34.28       11.00       1134.32 to 1735.92  1574.30 to 1577.50  36.82        6.78
+Metal       3.20         50.00  46.80  34.28       11.00       1134.32 to 1735.92  1574.30 to 1577.50  36.82        6.78
+Low-power   3.20         50.00  46.80  34.28       11.00       1134.32 to 1735.92  1574.30 to 1577.50  36.82        6.78
+Revision 5  3.20         50.00  46.80  34.28       11.00       1134.32 to 1735.92  1574.30 to 1577.50  36.82        6.78
+==========  ===========  =====  =====  ==========  ==========  ==================  ==================  ===========  ==========
+
+A chip that routes over the block on met5 must check the following on its
+own layout, with the block's GDS in place of the abstract:
+
+- Spacing. Its met5 keeps the kit's met5 spacing of 1.6 um to every strap
+  and to the VGND piece. With the minimum width of 1.6 um, the gap over the
+  piece takes one wire at most.
+- DRC and LVS of the whole chip, which must find no short between its wires
+  and the block's met5.
+- Supply. The chip's grid joins every strap end on the west and east edges
+  (Power below), and LVS finds the block's ``VPWR`` and ``VGND`` on the
+  chip's own supply nets. The VGND piece is fed through the block's grid
+  and needs no connection of its own.
+- Coupling. The timing models and parasitics were extracted with nothing
+  over met4 but the block's own straps. A chip wire over the block couples
+  to the block's met4 wires, clocks included, so the chip's timing must
+  allow for it, for example by extracting the block's layout under its
+  wires.
+
+``make check-abstract`` reads the base revision's abstract back and
+compares it with the routed DEF and GDS: the outline, li1 to met4 closed,
+every met5 shape of each supply net in that net's pin, any other met5
+obstructed, and the signal pins as routed. ``make restorer-check-abstract``
+and the ``metal-``, ``lowpower-`` and ``fast-`` targets of the same name do
+the same for the other revisions. ``make check-abstract-negative`` gives it
+the abstract without the VGND piece, and it must fail on ``VGND`` alone.
 
 Clocks and resets
 -----------------

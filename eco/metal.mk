@@ -18,7 +18,7 @@ METAL_LIBERTY = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: metal-src metal-synth metal-plan metal-eco metal-final metal-views metal-equiv metal-checks metal-bench restart-negative \
 	metal-picture \
-	metal-base-runs
+	metal-base-runs metal-check-abstract metal-check-abstract-negative
 
 # Sources: the final revision's copy with the restart patch on top
 metal-src: $(METAL_DESIGN)
@@ -119,8 +119,8 @@ endef
 $(METAL_HANDOFF_DIR)/$(TOP)_%.lib $(METAL_HANDOFF_DIR)/$(TOP)_%.spef: $(METAL_VIEW_INPUTS)
 	$(call metal_view_session,$*)
 
-$(METAL_HANDOFF_DIR)/$(TOP).lef: $(METAL_VIEW_INPUTS)
-	$(call metal_view_session,abstract)
+$(METAL_HANDOFF_DIR)/$(TOP).lef: $(METAL_FINAL_DIR)/final.odb flow/abstract.tcl
+	$(call abstract_session,$(METAL_ENV))
 
 $(METAL_HANDOFF_DIR)/$(TOP).v: $(METAL_FINAL_DIR)/final.v
 	@mkdir -p $(@D)
@@ -144,6 +144,13 @@ METAL_CHECK_SETTINGS = DESIGN_JSON=$(METAL_DESIGN) BUILD=$(METAL_DIR) VIEWS_DIR=
 
 metal-checks: $(METAL_FINAL_DIR)/final.def $(METAL_DESIGN)
 	$(MAKE) $(METAL_CHECK_SETTINGS) $(OWN_CHECKS)
+
+# The abstract's check and its failing case on the metal revision's layout
+metal-check-abstract:
+	$(MAKE) $(METAL_CHECK_SETTINGS) check-abstract
+
+metal-check-abstract-negative:
+	$(MAKE) $(METAL_CHECK_SETTINGS) check-abstract-negative
 
 # The bench on the new RTL, and the base revision's runs with the restorer disabled
 metal-bench: $(METAL_DESIGN)

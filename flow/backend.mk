@@ -109,7 +109,7 @@ $(VIEW_SDC_DIR)/func.sdc $(VIEW_SDC_DIR)/ports.sdc &: $(SDC_FUNC) constraints/po
 VIEW_INPUTS = $(FINAL_DIR)/final.odb $(VIEW_SDC_DIR)/func.sdc $(VIEW_SDC_DIR)/ports.sdc flow/views.tcl \
 	$(BACKEND_COMMON)
 
-# $(call view_session,CORNER): the Liberty model and SPEF of one corner, or the abstract
+# $(call view_session,CORNER): the Liberty model and SPEF of one corner
 define view_session
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) VIEW_CORNER=$(1) VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc HANDOFF=$(HANDOFF_DIR) \
@@ -120,8 +120,18 @@ endef
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(VIEW_INPUTS)
 	$(call view_session,$*)
 
-$(HANDOFF_DIR)/$(TOP).lef: $(VIEW_INPUTS)
-	$(call view_session,abstract)
+# The abstract obstructs li1 to met4 over the whole outline and met5 only where the block has metal, with the
+# supply's met5 as the VPWR and VGND pins, so the chip can cross the block on met5 between the straps.
+# $(call abstract_session,ENV) writes the abstract of the layout that ENV's RESULTS names.
+define abstract_session
+	@mkdir -p $(@D)
+	$(1) ABSTRACT=$@ $(PNR) flow/abstract.tcl > $(@D)/views_abstract.log 2>&1 \
+		|| { tail -20 $(@D)/views_abstract.log; exit 1; }
+	@grep -h "^abstract:" $(@D)/views_abstract.log
+endef
+
+$(HANDOFF_DIR)/$(TOP).lef: $(FINAL_DIR)/final.odb flow/abstract.tcl
+	$(call abstract_session,$(LAYOUT_ENV))
 
 $(HANDOFF_DIR)/$(TOP).v: $(FINAL_DIR)/final.v
 	@mkdir -p $(@D)
@@ -130,6 +140,37 @@ $(HANDOFF_DIR)/$(TOP).v: $(FINAL_DIR)/final.v
 $(HANDOFF_DIR)/$(TOP).sdc: $(FINAL_DIR)/final.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The abstract against the routed DEF and GDS: the outline, li1 to met4 closed, each supply net's met5 as its
+# pin, any other met5 obstructed and the signal pins as routed. As the own checks do, it reads the files as
+# they stand and rebuilds nothing.
+.PHONY: check-abstract check-abstract-negative
+ABSTRACT_CHECK = $(KLAYOUT_PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF_FILE)
+ABSTRACT_LAYOUT = --def $(CHECK_LAYOUT)/final.def --gds $(CHECK_LAYOUT)/final.gds
+
+check-abstract: scripts/check_abstract.py
+	@mkdir -p $(CHECK_DIR)
+	$(ABSTRACT_CHECK) $(HANDOFF_DIR)/$(TOP).lef $(ABSTRACT_LAYOUT) --report $(CHECK_DIR)/abstract.txt
+
+# A bad input: the abstract without the VGND piece over the template RAM, the first VGND shape that reaches
+# neither edge. The check must fail on VGND alone, naming that piece.
+ABSTRACT_CASE = $(CHECK_DIR)/abstract_case
+
+check-abstract-negative: scripts/check_abstract.py
+	@mkdir -p $(ABSTRACT_CASE)
+	rm -f $(ABSTRACT_CASE)/removed.txt
+	awk '/^  SIZE / { width = $$2 } /^  PIN VGND$$/ { ground = 1 } /^  END VGND$$/ { ground = 0 } \
+		ground && !removed && $$1 == "RECT" && $$2 > 0 && $$4 < width { \
+			print $$2, $$3, $$4, $$5 > "$(ABSTRACT_CASE)/removed.txt"; removed = 1; next } \
+		{ print }' $(HANDOFF_DIR)/$(TOP).lef > $(ABSTRACT_CASE)/$(TOP).lef
+	@test -s $(ABSTRACT_CASE)/removed.txt || { echo "the abstract has no VGND piece to leave out"; exit 1; }
+	@if $(ABSTRACT_CHECK) $(ABSTRACT_CASE)/$(TOP).lef $(ABSTRACT_LAYOUT) > $(ABSTRACT_CASE)/check.txt; then \
+		echo "the abstract check passed an abstract without the VGND piece"; exit 1; fi
+	@grep -q "^FAIL VGND: the layout's met5 at ($$(cat $(ABSTRACT_CASE)/removed.txt)) is missing$$" $(ABSTRACT_CASE)/check.txt \
+		&& test "$$(grep -c "^FAIL" $(ABSTRACT_CASE)/check.txt)" = 1 \
+		|| { cat $(ABSTRACT_CASE)/check.txt; echo "the abstract check failed for another reason"; exit 1; }
+	@echo "the abstract check fails an abstract without the VGND piece, as it should:"
+	@grep "FAIL" $(ABSTRACT_CASE)/check.txt
 
 # The worst setup endpoints of the placement and of the tree, by unit and by class, with the worst path of
 # each one-cycle loop of the channels, the histogram's read-increment-write and the channels' front gates
