@@ -3,19 +3,19 @@
 # A stage is redone when the content of its inputs, its command line or its tool's version changes. Each
 # stage depends on a stamp that $(STAMP) rewrites only when those hashes differ, so dates never count.
 
-TOP = hawaiite_fex
-BUILD = build/$(TOP)
-
-# RTL in the order of the design description (the final revision's second make names its own)
+# RTL and top module in the order of the design description (a later revision's second make names its own)
 DESIGN_JSON ?= design.json
 ifneq ($(wildcard $(DESIGN_JSON)),)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 ifeq ($(strip $(RTL)),)
 $(error $(DESIGN_JSON) lists no RTL files)
 endif
 else
 RTL := $(sort $(wildcard rtl/*.sv))
+TOP := hawaiite_fex
 endif
+BUILD = build/$(TOP)
 
 SDC_FUNC = constraints/func.sdc
 SDC_SHIFT = constraints/shift.sdc
@@ -39,7 +39,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
 # A revision's own synthesis options (tools/tools.mk) and the constraints that synthesis reads
 SYNTH_OPTIONS ?=
 SYNTH_SDC ?= $(SDC_FUNC)
-SYNTH_SETTINGS = $(foreach value,$(PARAMETERS),-parameter $(value))$(if $(SYNTH_OPTIONS), $(SYNTH_OPTIONS))
+SYNTH_SETTINGS = -top $(TOP)$(foreach value,$(PARAMETERS), -parameter $(value))$(if $(SYNTH_OPTIONS), $(SYNTH_OPTIONS))
 
 # Layout stages: flow/flow.mk reads the netlist and constraints above, adds its final results to
 # LAYOUT_RESULTS and names its last netlist in FINAL_NETLIST.
@@ -52,8 +52,11 @@ FINAL_NETLIST =
 -include eco/metal.mk
 -include eco/lowpower.mk
 -include eco/fast.mk
+-include eco/h256.mk
+-include eco/h256_bench.mk
 -include eco/fold.mk
 -include eco/record_time.mk
+-include eco/step_bound.mk
 
 all: synth $(LAYOUT_RESULTS)
 

@@ -205,7 +205,7 @@ Global registers
 =======  ================  ====  =========================================================
 Address  Name              Type  Fields (default)
 =======  ================  ====  =========================================================
-0x0000   ID                RO    31:16 0x4658, 11:8 FIR_TAPS, 7:0 revision (0x01 to 0x05)
+0x0000   ID                RO    31:16 0x4658, 11:8 FIR_TAPS, 7:0 revision (0x01 to 0x06)
 0x0001   CTRL              RW    3:0 CH_EN (0), 4 SEP_EN (0), 5 HIST_READ_CLEAR (0)
 0x0002   SEP_CFG           RW    0 TWO_PASS (1)
 0x0003   SEP_KINV          RW    11:0 KINV, 4096/k (0x400)
@@ -247,12 +247,14 @@ and the last of them is the centre tap, whose default is 0x400 (unity). With
 restorer (specification, section Baseline restorer). In the base revision all
 eight answer NO_REGISTER, and in the final, metal and low-power revisions
 0x13 to 0x17 do. The revisions differ at the ports in nothing and in the register map only
-in these offsets and the revision in ``ID``, which reads 0x01 in the base
+in these offsets, the revision in ``ID`` and the histograms of the 256-bin
+derivative (section Histograms). ``ID`` reads 0x01 in the base
 revision, 0x02 in the final revision, 0x03 in the metal revision, 0x04
-in the low-power revision and 0x05 in its 100 MHz grade. Software tells them
-apart by that field alone. The low-power revision and its 100 MHz grade
-behave exactly as the metal revision at every port and register, counted in
-core cycles.
+in the low-power revision, 0x05 in its 100 MHz grade and 0x06 in the 256-bin
+derivative. Software tells them apart by that field alone. The low-power
+revision and its 100 MHz grade behave exactly as the metal revision at every
+port and register, counted in core cycles, and the 256-bin derivative behaves
+as the low-power revision but for its histograms.
 
 Histograms
 ~~~~~~~~~~
@@ -270,6 +272,20 @@ with or without that hit. A read that clears either returns the hit in its
 count or leaves it in the bin. A write either replaces the count including
 the hit or is followed by the increment for the hit. No hit is counted twice
 or lost.
+
+In the 256-bin derivative each histogram has bins 0 to 255 at the same
+addresses, and the bin of a record is limited to 255. The upper half of each
+channel's 0x200 addresses, *b* = 256 to 511, holds no bin. An access there is
+answered from the address decode, without a histogram cycle, so it waits for
+no hit:
+
+=======================================  ===========  =========  ============
+Access at ``0x1000 + 0x200 * N + b``     Outcome      Read data  Bins changed
+=======================================  ===========  =========  ============
+read                                     NO_REGISTER  0          none
+read with ``CTRL.HIST_READ_CLEAR`` set   NO_REGISTER  0          none
+write                                    NO_REGISTER  0          none
+=======================================  ===========  =========  ============
 
 Channel enable
 ~~~~~~~~~~~~~~

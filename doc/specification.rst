@@ -1190,6 +1190,46 @@ was tried and not taken: the best routed tree came to 0.528 ns at ss with
 (record Layout of the speed grade, section One gate level; review rows G3
 to G5).
 
+256-bin derivative
+~~~~~~~~~~~~~~~~~~
+
+The 256-bin derivative has the low-power revision's function and clock gates
+with 256 bins in each histogram, so each histogram is a 256 x 32 SRAM
+(``fex_sram_256x32``) and the block holds nine SRAMs of one kind. It reads 6
+in the revision field of ``ID``. Its top module is ``hawaiite_fex_h256``,
+with the ports of ``hawaiite_fex``, and its sources are the final revision's
+with the restart, low-power and ``eco/h256.patch`` patches applied to a copy
+(``make h256-src``).
+
+A record adds one to bin min(255, *time* >> ``SHIFT``) of its channel, on an
+8-bit address, and the update and its timing are those of section
+Histogram. The channels keep their stride of 0x200 addresses, so bin *b* of
+channel *N* stays at ``0x1000 + 0x200 * N + b`` and the upper half of each
+stride holds no bin. A read, a read that clears and a write at *b* = 256 to
+511 are answered NO_REGISTER with read data 0 by the address decode. They
+reach no SRAM and change no bin (interface document, section Histograms).
+
+With *x* = *time* >> ``SHIFT``, a case whose records all have small *x*, or
+very large ones, cannot tell the limit of 255 from a wrong one. The base
+revision's limit of 511 kept on the 8-bit address counts a record at
+256 <= *x* <= 510 in bin *x* - 256 and one at *x* >= 512 in bin 255. A limit
+that starts above 256 counts *x* = 256 in bin 0, and a limit value of 254
+moves the clamped records one bin down. A record at *x* = 300, for example,
+belongs in bin 255 and lands in bin 44 with the old limit. The derivative's
+histogram case therefore holds, on each channel, records at *x* = 254, 255
+and 256, one between 257 and 510 and one at 512 or more, and the two records
+of a separated pile-up, which reach bin 255 within four cycles. At ``SHIFT``
+8 a bin spans four samples, so the records at 254, 255 and 256 are singles
+placed in three long revolutions after the periodic ones. The last of these
+revolutions goes on with a train of hits at the finder's full rate, and all
+of its records land in bin 255. While the train runs, the bench reads bin
+255 of each channel, reads it with ``HIST_READ_CLEAR`` set and writes it.
+Earlier in the case it makes the same three accesses at bins 256 and 511 of
+each channel while hits are counted. Those must answer NO_REGISTER with data
+0 and leave the listed bins at their counts. The bench takes the bin count
+from the revision in ``ID``, and all runs of revision 4 pass on the
+derivative with this case set.
+
 Power grid
 ~~~~~~~~~~
 
