@@ -184,12 +184,20 @@ Core's part of an access                      Core cycles  80 MHz          100 M
 request synchronized                          2            25 ns           20 ns
 register access, then to the acknowledge      3            37.5 ns         30 ns
 histogram or template access, nothing waits   7 or 8       87.5 or 100 ns  70 or 80 ns
+template access, *W* cycles for port 0        7+W or 8+W   up to 150 ns    up to 120 ns
 request low to acknowledge low                3            37.5 ns         30 ns
 ============================================  ===========  ==============  =============
 
 The cycle counts were measured in simulation on revision 5's RTL, in the
 workload and template runs at both periods (``make ring-core-cycles``). A histogram access that meets
-records waits until the histogram has none.
+records waits until the histogram has none. A template access that meets a
+separator still draining its queue waits *W* of 0 to 4 cycles for the
+template RAM, by the step of the separator's frame (specification, section
+Template), and the pileup run checks the ring cycle of every such answer.
+On the ring side, the request reaches the core's synchronizer at the third
+ring edge after the one that captures the last request byte, and the first
+response byte leaves at the third ring edge after the one that first samples
+the acknowledge, when ``ring_out`` is idle.
 
 Register map
 ------------

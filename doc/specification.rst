@@ -283,10 +283,26 @@ and pair 0 to 3. The value of a pulse of amplitude *A* whose crossing is at
     P(A, t, i) = (A * T(64 i + 64 - t)) >> 14,   with T(m) = 0 outside 0 to 511
 
 The ring reads and writes the template on port 0 while ``SEP_EN`` is
-cleared. A separator that is still draining its queue reads the four words
-of each event there in the first 4 of the 8 cycles of the event and leaves
-the other 4 to the ring. A ring access therefore waits at most 4 cycles for
-the port.
+cleared. A separator that is still draining its queue takes an event from
+the queue in step 7 of its 8-cycle frame, and holds port 0 in that cycle and
+in steps 0 to 2 after it, while it reads the event's four words. While the
+queue holds events the frames follow each other without a gap, and an event
+that reaches an idle separator is taken in the cycle after it is presented.
+A template access from the ring first asks for the port in the cycle that
+starts at the fifth core edge after the one that first samples its request,
+and waits *W* cycles for it:
+
+=======================================  ==========
+Step of that cycle                       *W*
+=======================================  ==========
+7, with an event taken                   4
+0, 1 or 2 after an event was taken       3, 2 or 1
+any other                                0
+=======================================  ==========
+
+The port is free again in step 3, so the wait is at most 4 cycles. The
+acknowledge of a template read rises 9 + *W* core edges after the edge that
+first samples the request, and that of a write 8 + *W* edges after it.
 
 Separator
 ~~~~~~~~~
