@@ -149,17 +149,19 @@ KIT_MODELS = $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky130_f
 	$(KIT_REF)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 FOURSTATE_DIR = $(BUILD)/fourstate
 FOURSTATE_TB = tests/fourstate/hawaiite_fex_fourstate.sv
+# The benches of the own checks instantiate a derivative's top module by this define.
+TOP_DEFINE = $(if $(filter-out hawaiite_fex,$(TOP)),-DBLOCK_TOP=$(TOP))
 
 fourstate: $(RTL) $(FOURSTATE_TB)
 	@mkdir -p $(FOURSTATE_DIR)
-	$(call SIM_RUN,hawaiite_fex_fourstate,$(KIT_MODELS) $(RTL) $(FOURSTATE_TB)) > $(FOURSTATE_DIR)/run.log 2>&1 \
+	$(call SIM_RUN,hawaiite_fex_fourstate,$(TOP_DEFINE) $(KIT_MODELS) $(RTL) $(FOURSTATE_TB)) > $(FOURSTATE_DIR)/run.log 2>&1 \
 		|| { grep -v "Reading\|Writing" $(FOURSTATE_DIR)/run.log | tail -8; exit 1; }
 	@grep "passed, .* failed" $(FOURSTATE_DIR)/run.log
 
 # the same run on the routed netlist, on the kit's cell models without their delays
 fourstate-netlist: $(FOURSTATE_TB)
 	@mkdir -p $(FOURSTATE_DIR)
-	$(call SIM_RUN,hawaiite_fex_fourstate,$(KIT_MODELS) $(FINAL_NETLIST) $(FOURSTATE_TB),$(SIM_NETLIST) +stitched) \
+	$(call SIM_RUN,hawaiite_fex_fourstate,$(TOP_DEFINE) $(KIT_MODELS) $(FINAL_NETLIST) $(FOURSTATE_TB),$(SIM_NETLIST) +stitched) \
 		> $(FOURSTATE_DIR)/netlist.log 2>&1 || { grep -v "Reading\|Writing" $(FOURSTATE_DIR)/netlist.log | tail -8; exit 1; }
 	@grep "passed, .* failed" $(FOURSTATE_DIR)/netlist.log
 
@@ -199,12 +201,13 @@ early: $(EARLY)
 	signoff run signoff/$(TOP).toml --early $(EARLY)
 
 # every revision from the checkout to GDS and the hand-off views, the base first, the metal revision on the
-# final revision's routed layout, the low-power revision and its speed grade in the base floorplan, the own
-# checks of each routed layout, then each revision's whole sign-off run (half an hour to an hour each, two
-# side by side), which must end in SIGNOFF PASS, or SIGNOFF OPEN for the speed grade's listed items.
+# final revision's routed layout, the low-power revision and its speed grade in the base floorplan, the
+# 256-bin derivative in its own outline, the own checks of each routed layout and abstract, then each
+# revision's whole sign-off run (half an hour to an hour each, two side by side), which must end in
+# SIGNOFF PASS, or SIGNOFF OPEN for the speed grade's listed items.
 # SIGNOFF_FLAGS adds options to those runs, such as --release.
-OWN_CHECKS = fourstate fourstate-netlist scan-shift clock-skew idle-ratio check-utilization
-SIGNOFF_CONFIGS = $(TOP) $(REV_NAME) $(METAL_NAME) $(LOW_NAME) $(FAST_NAME)
+OWN_CHECKS = fourstate fourstate-netlist scan-shift clock-skew idle-ratio check-utilization check-abstract
+SIGNOFF_CONFIGS = $(TOP) $(REV_NAME) $(METAL_NAME) $(LOW_NAME) $(FAST_NAME) $(H256_NAME)
 SIGNOFF_JOBS ?= 2
 SIGNOFF_FLAGS ?=
 
@@ -218,7 +221,9 @@ signoff: final views
 	$(MAKE) fast-final fast-views
 	$(MAKE) $(addprefix fast-,$(filter-out clock-skew,$(OWN_CHECKS)))
 	@$(MAKE) fast-clock-skew || echo "revision 5's clock skew is over its bound, an open item of the README"
-	$(MAKE) spares spares-negative
+	$(MAKE) h256-final h256-views
+	$(MAKE) $(addprefix h256-,$(OWN_CHECKS))
+	$(MAKE) spares spares-negative check-abstract-negative
 	$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
 signoff-run-%:

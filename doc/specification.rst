@@ -723,7 +723,8 @@ The macros fill most of the core, so the floorplan is built around them. The
 nine SRAMs stand in three rows, and the logic is placed in the two streets
 between the rows, in a strip west of the middle row and in two pockets at
 the west end beside the sample pins. ``flow/floorplan.tcl`` finds the macros
-by their masters, computes each place below from the LEF sizes and the
+by their instance names (``u_ch*.u_hist_ram``, ``u_ch*.u_window_ram`` and
+``u_template_ram``), computes each place below from the LEF sizes and the
 measured cell area, and stops if a row does not fit.
 
 Sizes
@@ -1245,6 +1246,29 @@ each channel while hits are counted. Those must answer NO_REGISTER with data
 0 and leave the listed bins at their counts. The bench takes the bin count
 from the revision in ``ID``, and all runs of revision 4 pass on the
 derivative with this case set.
+
+The derivative keeps the three rows, the pin sides and the pins' order on
+every edge, but its outline is sized from its logic channels and not from an
+overall utilization. The middle row's four windows, their 60 um gaps and the
+west strip fix the width, as in the base: 4 x (479.78 + 60) + 218.2 um gives
+a core 2377.28 um wide. The streets fix the height. Revision 4's placement
+held about 205,000 um2 of cells in street 1 and 154,000 um2 in street 2. At
+no more than 50% placed these need rows of about 173 and 130 um, or 181 and
+138 um with the halos, and streets of 170 and 168 um already overflowed by
+8,239 to 11,232 tracks in the base's floorplan-alternative run. The
+derivative therefore keeps the base's channels: street 2 147.6 um, and
+street 1 195.9 um under the template RAM, which still stands 21.6 um below
+the core's top edge for the rows that capture its second port. With every
+RAM 397.5 um high, the histograms of the edge rows are 19 um lower than the
+base's, so street 1 is 216.6 um at the histograms. On the SRAM grid this
+gives a die of 2397.40 x 1584.88 um (3,799,621 um2, 1.513:1), 0.85% under
+the base's, with the north-west pocket 897.9 um and the south-west pocket
+1402.7 um wide. The outline's settings are in ``flow/outline_h256.tcl``. A
+smaller outline with street 1 sized for 50% of the derivative's own cells
+there (168.3 um under the template) placed and routed as well, but its die
+of 1.539:1 is outside the 3:2 outline, so it was not taken (layout record
+of the derivative). 44% is the base's utilization, not a target of the
+derivative, whose utilization is reported as measured.
 
 Power grid
 ~~~~~~~~~~

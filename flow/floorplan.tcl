@@ -44,23 +44,23 @@ foreach {from to} $npc_twins {
   puts "floorplan: $count cells of $from now $to"
 }
 
-# Macros by master, in the order of their instance names
+# Macros by instance, in the order of their names. The derivative has one master for all nine RAMs.
 set db [ord::get_db]
-set macros {}
-foreach inst [$block getInsts] {
-  dict lappend macros [[$inst getMaster] getName] [$inst getName]
-}
-proc by_name {names} {
-  lmap name [lsort -dictionary $names] { $::block findInst $name }
-}
-set hist_rams [by_name [expr {[dict exists $macros $sram_hist] ? [dict get $macros $sram_hist] : {}}]]
+set hist_rams {}
 set window_rams {}
 set template_rams {}
-foreach inst [by_name [expr {[dict exists $macros $sram_small] ? [dict get $macros $sram_small] : {}}]] {
-  if {[string match *u_template_ram* [$inst getName]]} {
-    lappend template_rams $inst
-  } else {
-    lappend window_rams $inst
+set macro_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_names [$inst getName]
+  }
+}
+foreach name [lsort -dictionary $macro_names] {
+  set inst [$block findInst $name]
+  switch -glob -- $name {
+    u_ch?.u_hist_ram.* { lappend hist_rams $inst }
+    u_ch?.u_window_ram.* { lappend window_rams $inst }
+    u_template_ram.* { lappend template_rams $inst }
   }
 }
 if {[llength $hist_rams] != 4 || [llength $window_rams] != 4 || [llength $template_rams] != 1} {
@@ -70,8 +70,8 @@ if {[llength $hist_rams] != 4 || [llength $window_rams] != 4 || [llength $templa
 lassign $hist_rams hist0 hist1 hist2 hist3
 set template [lindex $template_rams 0]
 
-set hist_master [$db findMaster $sram_hist]
-set small_master [$db findMaster $sram_small]
+set hist_master [$hist0 getMaster]
+set small_master [$template getMaster]
 set hist_width [um [$hist_master getWidth]]
 set hist_height [um [$hist_master getHeight]]
 set small_width [um [$small_master getWidth]]
@@ -140,50 +140,86 @@ for {set y $lowest} {$y < $lowest + $sram_grid_step} {set y [expr {$y + $row_hei
 set south_top [sram_top_at_or_above [expr {$core_y0 + $hist_height}]]
 set south_y [expr {$south_top - $hist_height}]
 
-# Of the row counts that leave the north row's top edge within the halo below the core's, the one nearest
-# the goal
-set goal_rows [expr {round($core_height_goal / $row_height)}]
-set core_rows {}
-for {set step 0} {$step <= 8 && $core_rows eq {}} {incr step} {
-  foreach rows [list [expr {$goal_rows - $step}] [expr {$goal_rows + $step}]] {
-    set top [expr {$core_y0 + $rows * $row_height}]
-    if {$core_rows eq {} && $top - [sram_top_at_or_below $top] <= $macro_halo} {
-      set core_rows $rows
-    }
-  }
-}
-if {$core_rows eq {}} {
-  error "floorplan: no row count near $goal_rows puts the north row on the SRAM grid"
-}
-set core_y1 [expr {$core_y0 + $core_rows * $row_height}]
-set north_top [sram_top_at_or_below $core_y1]
-set die_y1 [expr {max($core_y1, $north_top) + $die_margin}]
-set core_x0 [snap_up $die_margin $site_width]
-set core_width [expr {round($core_area / ($core_y1 - $core_y0) / $site_width) * $site_width}]
-set core_x1 [expr {$core_x0 + $core_width}]
-set die_x1 [expr {$core_x1 + $die_margin}]
-set north_y [expr {$north_top - $hist_height}]
-
-# The template RAM's second port has its read data on the top edge, so the RAM stands low enough for a
-# strip of rows above it, where that port's capture register goes. A shorter strip gets no taps.
+# Rows above a height, up to the core's top edge
 proc rows_above {y} {
   expr {$::core_y1 - $::core_y0 - ceil(($y - $::core_y0) / $::row_height - 1e-9) * $::row_height}
 }
-set template_top $north_top
-while {[rows_above [expr {$template_top + $macro_halo}]] < $template_strip - 1e-6} {
-  set template_top [expr {$template_top - $sram_grid_step}]
-}
-set template_y [expr {$template_top - $small_height}]
 
-# Middle row halfway between the edge rows, lowered to give street 1 the room that the separator needs
-set middle_top [sram_top_nearest [expr {($south_top + $north_y + $small_height) / 2.0 - $middle_row_shift}]]
-set middle_y [expr {$middle_top - $small_height}]
-set middle_centre [expr {($middle_y + $middle_top) / 2.0}]
+if {[info exists channel_street1]} {
+  # Outline from the channels. The middle row's four windows, their gaps and the west strip give the
+  # width, and the two streets' heights the middle row's and the north row's places. The template's top
+  # edge sets the core's top, with its strip of rows above it and the north row's top within the halo.
+  set middle_top [sram_top_at_or_above [expr {$south_top + $channel_street2 + $small_height}]]
+  set template_top [sram_top_at_or_above [expr {$middle_top + $channel_street1 + $small_height}]]
+  set core_rows [expr {int(ceil(($template_top - $core_y0) / $row_height - 1e-9))}]
+  while 1 {
+    set core_y1 [expr {$core_y0 + $core_rows * $row_height}]
+    set north_top [sram_top_at_or_below $core_y1]
+    if {$core_y1 - $north_top <= $macro_halo && $north_top >= $template_top - 1e-6
+        && [rows_above [expr {$template_top + $macro_halo}]] >= $template_strip - 1e-6} {
+      break
+    }
+    incr core_rows
+  }
+  set die_y1 [expr {max($core_y1, $north_top) + $die_margin}]
+  set core_x0 [snap_up $die_margin $site_width]
+  set core_width [expr {round(($channel_west_strip + 4 * ($small_width + $middle_row_gap)) / $site_width) * $site_width}]
+  set core_x1 [expr {$core_x0 + $core_width}]
+  set die_x1 [expr {$core_x1 + $die_margin}]
+  set north_y [expr {$north_top - $hist_height}]
+  set template_y [expr {$template_top - $small_height}]
+  set middle_y [expr {$middle_top - $small_height}]
+  set middle_centre [expr {($middle_y + $middle_top) / 2.0}]
+} else {
+  # Of the row counts that leave the north row's top edge within the halo below the core's, the one nearest
+  # the goal
+  set goal_rows [expr {round($core_height_goal / $row_height)}]
+  set core_rows {}
+  for {set step 0} {$step <= 8 && $core_rows eq {}} {incr step} {
+    foreach rows [list [expr {$goal_rows - $step}] [expr {$goal_rows + $step}]] {
+      set top [expr {$core_y0 + $rows * $row_height}]
+      if {$core_rows eq {} && $top - [sram_top_at_or_below $top] <= $macro_halo} {
+        set core_rows $rows
+      }
+    }
+  }
+  if {$core_rows eq {}} {
+    error "floorplan: no row count near $goal_rows puts the north row on the SRAM grid"
+  }
+  set core_y1 [expr {$core_y0 + $core_rows * $row_height}]
+  set north_top [sram_top_at_or_below $core_y1]
+  set die_y1 [expr {max($core_y1, $north_top) + $die_margin}]
+  set core_x0 [snap_up $die_margin $site_width]
+  set core_width [expr {round($core_area / ($core_y1 - $core_y0) / $site_width) * $site_width}]
+  set core_x1 [expr {$core_x0 + $core_width}]
+  set die_x1 [expr {$core_x1 + $die_margin}]
+  set north_y [expr {$north_top - $hist_height}]
+
+  # The template RAM's second port has its read data on the top edge, so the RAM stands low enough for a
+  # strip of rows above it, where that port's capture register goes. A shorter strip gets no taps.
+  set template_top $north_top
+  while {[rows_above [expr {$template_top + $macro_halo}]] < $template_strip - 1e-6} {
+    set template_top [expr {$template_top - $sram_grid_step}]
+  }
+  set template_y [expr {$template_top - $small_height}]
+
+  # Middle row halfway between the edge rows, lowered to give street 1 the room that the separator needs
+  set middle_top [sram_top_nearest [expr {($south_top + $north_y + $small_height) / 2.0 - $middle_row_shift}]]
+  set middle_y [expr {$middle_top - $small_height}]
+  set middle_centre [expr {($middle_y + $middle_top) / 2.0}]
+}
 
 # Rows of macros, east ends on the core's east edge
 set hist_x(1) [expr {$core_x1 - $hist_width}]
-set template_x [expr {$hist_x(1) - $edge_row_gap - $small_width}]
-set hist_x(0) [expr {$template_x - $template_west_gap - $hist_width}]
+if {[info exists template_west_end] && $template_west_end} {
+  set hist_x(0) [expr {$hist_x(1) - $edge_row_gap - $hist_width}]
+  set template_x [expr {$hist_x(0) - $template_west_gap - $small_width}]
+  set north_west_x $template_x
+} else {
+  set template_x [expr {$hist_x(1) - $edge_row_gap - $small_width}]
+  set hist_x(0) [expr {$template_x - $template_west_gap - $hist_width}]
+  set north_west_x $hist_x(0)
+}
 set hist_x(3) [expr {$core_x1 - $hist_width}]
 set hist_x(2) [expr {$hist_x(3) - $edge_row_gap - $hist_width}]
 set window_x(3) [expr {$core_x1 - $middle_row_gap - $small_width}]
@@ -195,7 +231,7 @@ for {set index 2} {$index >= 0} {incr index -1} {
 set street1 [expr {$north_y - $middle_top}]
 set street2 [expr {$middle_y - $south_top}]
 foreach {what room least} [list \
-  "north row" [expr {$hist_x(0) - $core_x0}] $min_pocket \
+  "north row" [expr {$north_west_x - $core_x0}] $min_pocket \
   "middle row" [expr {$window_x(0) - $core_x0}] $middle_row_gap \
   "south row" [expr {$hist_x(2) - $core_x0}] $min_pocket \
   "street 1" $street1 $min_street \
@@ -208,9 +244,9 @@ foreach {what room least} [list \
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f %.2f), streets %.1f and %.1f um" \
   $die_x1 $die_y1 $core_width [expr {$core_y1 - $core_y0}] $core_x0 $core_y0 $street1 $street2]
 puts [format "floorplan: pockets %.1f um (north-west), %.1f um (south-west), west strip %.1f um" \
-  [expr {$hist_x(0) - $core_x0}] [expr {$hist_x(2) - $core_x0}] [expr {$window_x(0) - $core_x0}]]
-puts [format "floorplan: template RAM %.1f um below the core's top edge, %.2f um of rows above it" \
-  [expr {$core_y1 - $template_top}] [rows_above [expr {$template_top + $macro_halo}]]]
+  [expr {$north_west_x - $core_x0}] [expr {$hist_x(2) - $core_x0}] [expr {$window_x(0) - $core_x0}]]
+puts [format "floorplan: template RAM %.1f um below the core's top edge, %.2f um of rows above it, street 1 %.1f um under it" \
+  [expr {$core_y1 - $template_top}] [rows_above [expr {$template_top + $macro_halo}]] [expr {$template_y - $middle_top}]]
 
 initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
@@ -248,14 +284,20 @@ foreach {inst x y orientation} $placements {
 }
 
 # The narrow gaps of the edge rows carry routes only. Beside the template RAM they end at its halo, where the
-# strip's rows begin. They reach down to the first row boundary in the halos, because the row pieces that
-# the halos leave between the RAMs are too short for a tap cell.
-set gap_top [expr {$template_top + $macro_halo}]
-set gap_bottom [expr {$core_y0 + ceil(($template_y - $macro_halo - $core_y0) / $row_height - 1e-9) * $row_height}]
-set gaps [list \
-  [list [expr {$hist_x(0) + $hist_width}] $gap_bottom $template_x $gap_top] \
-  [list [expr {$template_x + $small_width}] $gap_bottom $hist_x(1) $gap_top] \
-  [list [expr {$hist_x(2) + $hist_width}] $core_y0 $hist_x(3) $south_top]]
+# strip's rows begin. They reach down to the lowest row that the halos of both neighbours cut, because the
+# row pieces that the halos leave between the RAMs are too short for a tap cell.
+set gap_top [expr {min($template_top + $macro_halo, $core_y1)}]
+set gap_bottom [expr {$core_y0 + ceil((max($template_y, $north_y) - $macro_halo - $row_height - $core_y0) / $row_height - 1e-9) * $row_height}]
+if {[info exists template_west_end] && $template_west_end} {
+  set gaps [list \
+    [list [expr {$template_x + $small_width}] $gap_bottom $hist_x(0) $gap_top] \
+    [list [expr {$hist_x(0) + $hist_width}] $gap_bottom $hist_x(1) $gap_top]]
+} else {
+  set gaps [list \
+    [list [expr {$hist_x(0) + $hist_width}] $gap_bottom $template_x $gap_top] \
+    [list [expr {$template_x + $small_width}] $gap_bottom $hist_x(1) $gap_top]]
+}
+lappend gaps [list [expr {$hist_x(2) + $hist_width}] $core_y0 $hist_x(3) $south_top]
 foreach gap $gaps {
   create_blockage -region $gap
 }

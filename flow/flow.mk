@@ -13,13 +13,17 @@ OPENROAD ?= openroad
 
 # A later revision may add settings of its own to the stages after placement (REVISION_SETTINGS).
 REVISION_SETTINGS ?=
+# A derivative names its top module (DESIGN_TOP) and its outline's settings (OUTLINE_SETTINGS).
+OUTLINE_SETTINGS ?=
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) RESULTS=$(LAYOUT_DIR) VIEWS=$(VIEWS_DIR)$(if $(REVISION_SETTINGS), \
-	REVISION_SETTINGS=$(REVISION_SETTINGS))
-LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+	REVISION_SETTINGS=$(REVISION_SETTINGS))$(if $(filter-out hawaiite_fex,$(TOP)), DESIGN_TOP=$(TOP))$(if $(OUTLINE_SETTINGS), \
+	OUTLINE_SETTINGS=$(OUTLINE_SETTINGS))
+LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl $(SDC_FILES) $(OUTLINE_SETTINGS)
 
 GROUTE_DIR = $(LAYOUT_DIR)/groute
 
-.PHONY: floorplan place groute picture routed-picture spares-picture check-floorplan check-floorplan-negative
+.PHONY: floorplan place groute picture routed-picture spares-picture check-floorplan check-floorplan-negative \
+	check-pin-order-negative
 
 LAYOUT_RESULTS += $(PLACE_DIR)/placed.def $(GROUTE_DIR)/groute.def
 
@@ -153,11 +157,18 @@ $(SPARES_PICTURE): $(SPARES_PICTURE_FULL)
 	@mkdir -p $(@D)
 	convert $< -resize 1000x -colors 64 $@
 
-# the placed layout held to the floorplan and scan targets, and the check's own failing case
+# the placed layout held to the floorplan and scan targets, and the check's own failing cases
 # A revision with fewer cells than the base gives the lowest utilization it places at (FROZEN_UTILIZATION_LOW).
 FROZEN_UTILIZATION_LOW ?=
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --views $(VIEWS_DIR) \
-	$(if $(FLOORPLAN_START),--frozen) $(if $(FROZEN_UTILIZATION_LOW),--frozen-low $(FROZEN_UTILIZATION_LOW))
+# A derivative with an outline of its own keeps the base revision's pins, sides and order, as the base's
+# routed layout has them, or its placed layout before routing.
+BUILD_BASE ?= build/hawaiite_fex
+PIN_ORDER_LIKE ?= $(if $(OUTLINE_SETTINGS),$(firstword $(wildcard $(BUILD_BASE)/final/final.def $(BUILD_BASE)/place/placed.def) \
+	$(BUILD_BASE)/final/final.def))
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	$(if $(OUTLINE_SETTINGS),--settings $(OUTLINE_SETTINGS)) --views $(VIEWS_DIR) \
+	$(if $(FLOORPLAN_START),--frozen) $(if $(FROZEN_UTILIZATION_LOW),--frozen-low $(FROZEN_UTILIZATION_LOW)) \
+	$(if $(PIN_ORDER_LIKE),--order-like $(PIN_ORDER_LIKE))
 
 check-floorplan: $(PLACE_DIR)/placed.def $(SRAM_VIEWS)
 	$(FLOORPLAN_CHECK) --def $(PLACE_DIR)/placed.def --chains $(PLACE_DIR)/scan_chains.txt
@@ -174,3 +185,30 @@ check-floorplan-negative: $(SRAM_VIEWS)
 		|| { cat $(LAYOUT_DIR)/floorplan_case.log; echo "check_floorplan failed $(FLOORPLAN_CASE) for another reason"; exit 1; }
 	@echo "check_floorplan fails $(FLOORPLAN_CASE) as it should:"
 	@cat $(LAYOUT_DIR)/floorplan_case.log
+
+# The failing case of the pin order is a copy of the placed layout with two neighbouring sample pins in each
+# other's places. The check must fail on exactly those two. A revision that follows no base layout is held
+# to its own placed layout here.
+PIN_SWAP_FIRST = adc_ch0_data[0]
+PIN_SWAP_SECOND = adc_ch0_data[1]
+PIN_SWAP_CASE = $(LAYOUT_DIR)/pin_order_case
+PIN_SWAP_FAIL = FAIL pin_order: west edge out of the base's order at 2 places: $(PIN_SWAP_SECOND) where the base has \
+	$(PIN_SWAP_FIRST), $(PIN_SWAP_FIRST) where the base has $(PIN_SWAP_SECOND)
+
+check-pin-order-negative: $(SRAM_VIEWS)
+	@mkdir -p $(PIN_SWAP_CASE)
+	awk -v first='$(PIN_SWAP_FIRST)' -v second='$(PIN_SWAP_SECOND)' ' \
+		$$1 == "PINS" { pins = 1 } $$1 == "END" && $$2 == "PINS" { pins = 0 } pins && $$1 == "-" { pin = $$2 } \
+		{ place = pins && (pin == first || pin == second) && $$1 == "+" && ($$2 == "FIXED" || $$2 == "PLACED") } \
+		NR == FNR { if (place) found[pin] = $$0; next } \
+		place { $$0 = found[pin == first ? second : first] } { print } \
+		END { if (!(first in found) || !(second in found)) { print "no place for " first " or " second > "/dev/stderr"; exit 1 } }' \
+		$(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.def > $(PIN_SWAP_CASE)/placed.def
+	@if $(FLOORPLAN_CHECK) $(if $(PIN_ORDER_LIKE),,--order-like $(PLACE_DIR)/placed.def) --def $(PIN_SWAP_CASE)/placed.def \
+		--only pin_order \
+		> $(PIN_SWAP_CASE)/check.txt 2>&1; then \
+		cat $(PIN_SWAP_CASE)/check.txt; echo "check_floorplan passed two pins in each other's places"; exit 1; fi
+	@grep -qxF "$(PIN_SWAP_FAIL)" $(PIN_SWAP_CASE)/check.txt \
+		|| { cat $(PIN_SWAP_CASE)/check.txt; echo "check_floorplan failed the swapped pins for another reason"; exit 1; }
+	@echo "check_floorplan fails $(PIN_SWAP_FIRST) and $(PIN_SWAP_SECOND) in each other's places, as it should:"
+	@cat $(PIN_SWAP_CASE)/check.txt

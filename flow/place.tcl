@@ -130,6 +130,8 @@ dict for {name box} $floorplan_areas {
     }
   }
   dict set densities $name [expr {$room > 0 ? $used / $room : 1.0}]
+  puts [format "place: %-18s %9.0f um2 of cells in %9.0f um2 of rows" $name [expr {$used / $dbu / $dbu}] \
+    [expr {$room / $dbu / $dbu}]]
 }
 
 set summary [list [format "utilization %.2f %%" [expr {100.0 * $utilization}]]]

@@ -1,7 +1,7 @@
 # Layout settings of hawaiite_fex, by stage
 
 # Design and run folders
-set design hawaiite_fex
+set design [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "hawaiite_fex"}]
 set netlist $::env(NETLIST)
 set sdc_file $::env(SDC)
 set results $::env(RESULTS)

@@ -1,6 +1,10 @@
 # Libraries, design and constraints for every layout stage
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
+# A derivative's own outline, which sizes the core from its channels
+if {[info exists ::env(OUTLINE_SETTINGS)]} {
+  source $::env(OUTLINE_SETTINGS)
+}
 
 # Timing views
 define_corners {*}$corners

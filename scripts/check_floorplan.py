@@ -15,29 +15,31 @@ PIN_LAYERS = {"west": "pin_layer_horizontal", "east": "pin_layer_horizontal",
               "south": "pin_layer_vertical", "north": "pin_layer_vertical"}
 BUFFER = re.compile(r"__(buf|clkbuf|bufbuf)_\d+$")
 CLOCK_PINS = {"CLK", "GATE_N", "GATE", "clk0", "clk1"}
-CHECKS = ["outline", "utilization", "macros", "keepouts", "density", "pins", "ports", "chains", "layers"]
+CHECKS = ["outline", "utilization", "macros", "keepouts", "density", "pins", "pin_order", "ports", "chains", "layers"]
 
 
 class Failed(Exception):
     pass
 
 
-def read_settings(path):
-    """The plain `set NAME VALUE` lines of the Tcl settings, with $name and $::env(NAME) expanded."""
+def read_settings(paths):
+    """The plain `set NAME VALUE` lines of the Tcl settings, with $name and $::env(NAME) expanded. A later
+    file overrides an earlier one, as when the flow sources an outline's settings after the common ones."""
     values = {}
 
     def expand(text):
         text = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), ""), text)
         return re.sub(r"\$(\w+)", lambda m: values.get(m.group(1), m.group(0)), text)
 
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
-            if match:
-                value = match.group(2)
-                if value.startswith("{"):
-                    value = value[1:-1]
-                values[match.group(1)] = expand(value)
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
+                if match:
+                    value = match.group(2)
+                    if value.startswith("{"):
+                        value = value[1:-1]
+                    values[match.group(1)] = expand(value)
     return values
 
 
@@ -166,6 +168,40 @@ def read_def(path):
     return design
 
 
+def read_pin_places(path):
+    """The die and the signal pins' places of a DEF, read no further than its PINS section."""
+    units = None
+    die = None
+    lines = []
+    section = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = float(words[3])
+            elif words[0] == "DIEAREA":
+                die = [float(value) for value in re.findall(r"-?\d+\.?\d*", line)][:4]
+            elif words[0] == "PINS":
+                section = True
+            elif words[:2] == ["END", "PINS"]:
+                break
+            elif section:
+                lines.append(line)
+    if units is None or die is None or not section:
+        raise Failed(f"{path} has no UNITS, DIEAREA or PINS")
+    places = {}
+    for text in statements(lines):
+        if "+ SPECIAL" in text:
+            continue
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", text)
+        if place is None:
+            raise Failed(f"pin {unescape(text.split()[1])} of {path} is not placed")
+        places[unescape(text.split()[1])] = (int(place.group(2)) / units, int(place.group(3)) / units)
+    return [value / units for value in die], places
+
+
 class Layout:
     def __init__(self, design, masters, sites, settings):
         self.design = design
@@ -198,8 +234,11 @@ class Layout:
                 (self.hist if match.group(2) == "hist" else self.windows)[int(match.group(1))] = name
             elif re.match(r"u_template_ram[./]", name):
                 self.template = name
-        if sorted(self.hist) != [0, 1, 2, 3] or sorted(self.windows) != [0, 1, 2, 3] or self.template is None:
-            raise Failed(f"the nine SRAMs are not all there: {sorted(self.macros)}")
+        if (sorted(self.hist) != [0, 1, 2, 3] or sorted(self.windows) != [0, 1, 2, 3] or self.template is None
+                or len(self.macros) != 9):
+            raise Failed(f"the macros are not the nine SRAMs: {sorted(self.macros)}")
+        # An outline sized from its channels, not from a utilization and an aspect ratio
+        self.channel_sized = "channel_street1" in settings
 
     def box(self, component, master):
         width, height = master["size"]
@@ -215,6 +254,10 @@ class Layout:
 
     def number(self, name):
         return float(self.setting(name))
+
+    def north_row(self):
+        """The north row's RAMs from west to east."""
+        return sorted((self.hist[0], self.template, self.hist[1]), key=lambda name: self.macros[name][0])
 
     def streets(self):
         north_bottom = min(self.macros[name][1] for name in (self.hist[0], self.hist[1], self.template))
@@ -237,12 +280,28 @@ def check_outline(layout):
     die = layout.die
     ratio = (die[2] - die[0]) / (die[3] - die[1])
     goal = layout.number("aspect_ratio")
+    size = f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um"
+    problems = []
     if abs(ratio / goal - 1) > ASPECT_TOLERANCE:
-        raise Failed(f"die is {ratio:.3f}:1, not {goal}:1")
+        problems.append(f"die is {ratio:.3f}:1, not {goal}:1")
     margin = min(layout.core[0] - die[0], layout.core[1] - die[1], die[2] - layout.core[2], die[3] - layout.core[3])
     if margin < layout.number("die_margin") - 1e-6:
-        raise Failed(f"core comes within {margin:.2f} um of the die edge")
-    return f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um ({ratio:.3f}:1), core margin at least {margin:.2f} um"
+        problems.append(f"core comes within {margin:.2f} um of the die edge")
+    if not layout.channel_sized:
+        if problems:
+            raise Failed(problems[0])
+        return f"{size} ({ratio:.3f}:1), core margin at least {margin:.2f} um"
+
+    # The channels set the die's size, and the aspect ratio sizes only an outline made from its utilization.
+    # The check keeps the same target for both.
+    windows = [layout.macros[layout.windows[index]] for index in range(4)]
+    south_top = max(layout.macros[layout.hist[index]][3] for index in (2, 3))
+    channels = (f"west strip {min(box[0] for box in windows) - layout.core[0]:.2f} um, street 1 "
+                f"{layout.macros[layout.template][1] - max(box[3] for box in windows):.2f} um under the template RAM, "
+                f"street 2 {min(box[1] for box in windows) - south_top:.2f} um")
+    if problems:
+        raise Failed(f"{'; '.join(problems)} ({size}, sized from its channels: {channels})")
+    return f"{size} ({ratio:.3f}:1), core margin at least {margin:.2f} um, sized from its channels: {channels}"
 
 
 def check_utilization(layout, routed=False, frozen=False, frozen_low=None):
@@ -257,6 +316,17 @@ def check_utilization(layout, routed=False, frozen=False, frozen_low=None):
     core = layout.core
     macros = sum((box[2] - box[0]) * (box[3] - box[1]) for box in layout.macros.values())
     value = cells / ((core[2] - core[0]) * (core[3] - core[1]) - macros)
+    # An outline sized from its channels has no utilization goal. Its cells must only fit under the density
+    # that every part of the floorplan keeps below, at placement and after routing alike.
+    if layout.channel_sized:
+        stage = "routed" if routed else "placed"
+        high = layout.number("region_density_limit")
+        if value <= 0:
+            raise Failed("no standard cells")
+        if value > high:
+            raise Failed(f"{100 * value:.2f}% {stage}, over the density limit of {100 * high:.0f}% "
+                         f"(outline sized from its channels)")
+        return f"{100 * value:.2f}% {stage} (outline sized from its channels, at most {100 * high:.0f}%)"
     goal = layout.number("utilization")
     # The clock tree, the repairs and the antenna diodes add cells after the first placement, so a routed
     # layout lies between that placement's goal and the density that every part of the floorplan keeps below.
@@ -305,7 +375,11 @@ def check_row(layout, names, orient, gap, flush_edge, below_edge=()):
 def check_macros(layout):
     edge_gap = layout.number("edge_row_gap")
     middle_gap = layout.number("middle_row_gap")
-    north = [layout.hist[0], layout.template, layout.hist[1]]
+    north = layout.north_row()
+    arrangements = ([layout.hist[0], layout.template, layout.hist[1]],
+                    [layout.template, layout.hist[0], layout.hist[1]])
+    if north not in arrangements:
+        raise Failed(f"the north row stands in the order {', '.join(north)}")
     south = [layout.hist[2], layout.hist[3]]
     middle = [layout.windows[index] for index in range(4)]
     north_gaps = [layout.number("template_west_gap"), edge_gap]
@@ -363,7 +437,7 @@ def check_keepouts(layout):
     hard = [blockage["box"] for blockage in layout.design["blockages"] if not blockage["soft"]]
     soft = [blockage["box"] for blockage in layout.design["blockages"] if blockage["soft"]]
     gaps = []
-    for names, edge in (([layout.hist[0], layout.template, layout.hist[1]], "north"),
+    for names, edge in ((layout.north_row(), "north"),
                         ([layout.hist[2], layout.hist[3]], "south")):
         for left, right in zip(names, names[1:]):
             a, b = layout.macros[left], layout.macros[right]
@@ -436,11 +510,14 @@ def check_density(layout):
     return ", ".join(found)
 
 
-def pin_side(layout, pin):
-    x, y = pin["at"]
-    die = layout.die
+def edge_of(at, die):
+    x, y = at
     distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
     return min(distances, key=distances.get)
+
+
+def pin_side(layout, pin):
+    return edge_of(pin["at"], layout.die)
 
 
 def check_pins(layout):
@@ -482,6 +559,57 @@ def check_pins(layout):
     if "clk" in others and max(others, key=lambda name: pins[name]["at"][0]) != "clk":
         raise Failed("the clock pin is not at the east end of the south pins")
     return f"{len(samples)} west, {len(hits)} east, {len(others)} south"
+
+
+def edge_sequences(places, die):
+    """Pin names on each edge, west and east from south to north, south and north from west to east."""
+    edges = defaultdict(list)
+    for name, at in places.items():
+        edge = edge_of(at, die)
+        along = at[1] if edge in ("west", "east") else at[0]
+        edges[edge].append((along, name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
+
+
+def check_pin_order(layout, reference):
+    if not reference:
+        raise Failed("no layout to hold the pin order to (--order-like)")
+    base_die, base_places = read_pin_places(reference)
+    places = {}
+    for name, pin in layout.design["pins"].items():
+        if pin["special"]:
+            continue
+        if pin["at"] is None:
+            raise Failed(f"pin {name} is not placed")
+        places[name] = pin["at"]
+    edges = edge_sequences(places, layout.die)
+    base_edges = edge_sequences(base_places, base_die)
+    side = {name: edge for edge, names in edges.items() for name in names}
+    base_side = {name: edge for edge, names in base_edges.items() for name in names}
+
+    problems = []
+    missing = sorted(set(base_side) - set(side))
+    if missing:
+        problems.append(f"{len(missing)} of the base's pins missing, such as {missing[0]}")
+    added = sorted(set(side) - set(base_side))
+    if added:
+        problems.append(f"{len(added)} pins not in the base, such as {added[0]}")
+    for name in sorted(set(side) & set(base_side)):
+        if side[name] != base_side[name]:
+            problems.append(f"pin {name} on the {side[name]} edge, the base's on the {base_side[name]}")
+    # Order among the pins that both layouts have on the same edge
+    for edge in ("west", "east", "south", "north"):
+        shared = [name for name in edges.get(edge, []) if base_side.get(name) == edge]
+        base_shared = [name for name in base_edges.get(edge, []) if side.get(name) == edge]
+        moved = [(name, base_name) for name, base_name in zip(shared, base_shared) if name != base_name]
+        if moved:
+            shown = ", ".join(f"{name} where the base has {base_name}" for name, base_name in moved[:6])
+            more = f" and {len(moved) - 6} more" if len(moved) > 6 else ""
+            problems.append(f"{edge} edge out of the base's order at {len(moved)} places: {shown}{more}")
+    if problems:
+        raise Failed("; ".join(problems))
+    counts = ", ".join(f"{len(edges[edge])} {edge}" for edge in ("west", "east", "south", "north") if edge in edges)
+    return f"{counts} in the order of {reference}"
 
 
 def nets_of(design):
@@ -689,10 +817,13 @@ def check_layers(layout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="layout settings, read in order, so an outline's own settings follow the common ones")
     parser.add_argument("--views", required=True, help="folder of the flow's SRAM LEF copies")
     parser.add_argument("--chains", help="chain order written by the stitch, compared with the layout")
-    parser.add_argument("--only", nargs="+", choices=CHECKS, default=CHECKS)
+    parser.add_argument("--order-like", help="a layout whose pin sides and order on each edge this one keeps")
+    parser.add_argument("--only", nargs="+", choices=CHECKS,
+                        help="checks to run; all of them by default, pin_order when --order-like names a layout")
     parser.add_argument("--routed", action="store_true", help="hold utilization to the routed layout's range")
     parser.add_argument("--frozen", action="store_true", help="a later revision in an earlier layout's outline")
     parser.add_argument("--frozen-low", type=float, help="lowest placed utilization of that revision, a fraction")
@@ -705,9 +836,13 @@ def main():
         sites = {}
         for path in (settings["tech_lef"], settings["cell_lef"]):
             read_lef(path, masters, sites)
-        for master in (settings["sram_hist"], settings["sram_small"]):
-            read_lef(os.path.join(args.views, f"{master}.lef"), masters, sites)
-        layout = Layout(read_def(args.def_file), masters, sites, settings)
+        design = read_def(args.def_file)
+        # Macro masters from the layout itself, each read from the flow's copy of its LEF
+        for master in sorted({component["master"] for component in design["components"].values()} - set(masters)):
+            path = os.path.join(args.views, f"{master}.lef")
+            if os.path.exists(path):
+                read_lef(path, masters, sites)
+        layout = Layout(design, masters, sites, settings)
     except (Failed, OSError, KeyError, ValueError) as error:
         print(f"FAIL read: {error}")
         print("0 passed, 1 failed")
@@ -720,14 +855,16 @@ def main():
         "keepouts": lambda: check_keepouts(layout),
         "density": lambda: check_density(layout),
         "pins": lambda: check_pins(layout),
+        "pin_order": lambda: check_pin_order(layout, args.order_like),
         "ports": lambda: check_ports(layout),
         "chains": lambda: check_chains(layout, args.chains),
         "layers": lambda: check_layers(layout),
     }
-    for name in args.only:
+    chosen = args.only or [name for name in CHECKS if name != "pin_order" or args.order_like]
+    for name in chosen:
         try:
             results.append((name, True, functions[name]()))
-        except (Failed, KeyError, ValueError, ZeroDivisionError) as error:
+        except (Failed, OSError, KeyError, ValueError, ZeroDivisionError) as error:
             results.append((name, False, str(error)))
     for name, passed, message in results:
         print(f"{'PASS' if passed else 'FAIL'} {name}: {message}")

@@ -20,7 +20,7 @@ NETLIST_MODELS = $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky1
 # scan shift through every chain, both clocks on the shift clock
 SCAN_SHIFT = python3 scripts/scan_shift.py run --chains $(SCAN_CHAINS)
 SCAN_BENCH = scripts/scan_shift_tb.sv
-scan_shift_run = $(call SIM_RUN,scan_shift_tb,$(NETLIST_MODELS) $(1) $(SCAN_BENCH),$(SIM_NETLIST))
+scan_shift_run = $(call SIM_RUN,scan_shift_tb,$(TOP_DEFINE) $(NETLIST_MODELS) $(1) $(SCAN_BENCH),$(SIM_NETLIST))
 
 scan-shift: $(SCAN_BENCH) scripts/scan_shift.py
 	@mkdir -p $(CHECK_DIR)
@@ -234,17 +234,26 @@ check-utilization: scripts/check_floorplan.py
 		|| { cat $(CHECK_DIR)/utilization.txt; exit 1; }
 	@cat $(CHECK_DIR)/utilization.txt
 
-# The bad input is the routed layout without its scan flops.
+# The bad input is the routed layout without its scan flops. An outline sized from its channels is held to
+# the density limit alone, so its bad input is the routed layout with every standard cell placed twice.
 UTILIZATION_CASE = $(CHECK_DIR)/utilization_case/final.def
+CHANNEL_SIZED = $(if $(OUTLINE_SETTINGS),$(shell sed -n 's/^set channel_street1 //p' $(OUTLINE_SETTINGS)))
+UTILIZATION_CASE_NAME = $(if $(CHANNEL_SIZED),with every cell placed twice,without scan flops)
+UTILIZATION_CASE_FAIL = ^FAIL utilization: .* routed, $(if $(CHANNEL_SIZED),over the density limit,outside)
 
 check-utilization-negative: scripts/check_floorplan.py
 	@mkdir -p $(dir $(UTILIZATION_CASE))
+ifeq ($(CHANNEL_SIZED),)
 	grep -v " sky130_fd_sc_hd__sdf[a-z]*_[0-9] " $(CHECK_DEF) > $(UTILIZATION_CASE)
+else
+	awk '$$1 == "COMPONENTS" { cells = 1 } $$1 == "END" && $$2 == "COMPONENTS" { cells = 0 } { print } \
+		cells && $$1 == "-" && $$3 ~ /^sky130_fd_sc_hd__/ && /;$$/ { $$2 = $$2 "_twin"; print }' $(CHECK_DEF) > $(UTILIZATION_CASE)
+endif
 	@if $(FLOORPLAN_CHECK) --def $(UTILIZATION_CASE) --only utilization --routed > $(CHECK_DIR)/utilization_case/check.txt; then \
-		cat $(CHECK_DIR)/utilization_case/check.txt; echo "check_floorplan passed a layout without scan flops"; exit 1; fi
-	@grep -q "^FAIL utilization: .* routed, outside" $(CHECK_DIR)/utilization_case/check.txt \
+		cat $(CHECK_DIR)/utilization_case/check.txt; echo "check_floorplan passed a layout $(UTILIZATION_CASE_NAME)"; exit 1; fi
+	@grep -q "$(UTILIZATION_CASE_FAIL)" $(CHECK_DIR)/utilization_case/check.txt \
 		|| { cat $(CHECK_DIR)/utilization_case/check.txt; echo "check_floorplan failed for another reason"; exit 1; }
-	@echo "check_floorplan fails a routed layout without scan flops, as it should:"
+	@echo "check_floorplan fails a routed layout $(UTILIZATION_CASE_NAME), as it should:"
 	@cat $(CHECK_DIR)/utilization_case/check.txt
 
 # Setup slack at ss of each class of clock gate's enable and of the hit_ready input's paths, on the routed

@@ -25,8 +25,8 @@ cases_current() {
   local root=${1:-.}
   local out=build/ci/cases_$(basename "$root")
   local taps
-  taps=$(python3 -c 'import re, sys; print(re.search(r"FIR_TAPS\s*=\s*(\d+)", open(sys.argv[1]).read()).group(1))' \
-    "$root/rtl/hawaiite_fex.sv")
+  taps=$(python3 -c 'import json, re, sys; top = json.load(open(sys.argv[1] + "/design.json"))["top"]
+print(re.search(r"FIR_TAPS\s*=\s*(\d+)", open(f"{sys.argv[1]}/rtl/{top}.sv").read()).group(1))' "$root")
   rm -rf "$out"
   python3 "$root/model/gen_cases.py" --taps "$taps" --out "$out" > "$out.log" 2>&1 || return 1
   diff -r -x '*.def' -x check_place "$root/tests/cases" "$out" > "$out.diff" || { head -20 "$out.diff"; return 1; }
@@ -108,6 +108,22 @@ step fast-equiv make fast-equiv FINAL_NETLIST=$fast/place/placed.v
 step fast-early signoff_partial build/ci/fast_early.log signoff/hawaiite_fex_fast.toml \
   --early $fast/place/placed.def --out build/signoff/ci_fast_early
 step record-time make record-time-proof record-time-proof-negative
+
+# 256-bin derivative on its own case set, through placement in its own outline, with its new bench checks
+# and mutants on their bad inputs and the pins' order against the base revision's
+h256=build/hawaiite_fex_h256
+step h256-src make h256-src
+step h256-model python3 -m pytest -q $h256/src/tests/test_model.py
+step h256-cases cases_current $h256/src
+step h256-function signoff_partial build/ci/h256_function.log signoff/hawaiite_fex_h256.toml \
+  --only lock,design,bench --out build/signoff/ci_h256_function
+step h256-bench-negative make h256-bench-negative
+step h256-mutants make h256-mutants
+step h256-place make h256-floorplan h256-place
+step h256-check-place make h256-check-place h256-check-floorplan h256-check-pin-order-negative
+step h256-equiv make h256-equiv FINAL_NETLIST=$h256/place/placed.v
+step h256-early signoff_partial build/ci/h256_early.log signoff/hawaiite_fex_h256.toml \
+  --early $h256/place/placed.def --out build/signoff/ci_h256_early
 
 echo
 if [ $failed -gt 0 ]; then

@@ -1,4 +1,9 @@
 // Scan shift through every chain of a netlist of hawaiite_fex, at the shift clock
+
+// A derivative with a top module of its own names it here.
+`ifndef BLOCK_TOP
+`define BLOCK_TOP hawaiite_fex
+`endif
 `timescale 1ns/1ps
 module scan_shift_tb;
 
@@ -15,7 +20,7 @@ module scan_shift_tb;
   wire ring_out_frame;
 
   // Both clocks run from the shift clock, as the tester drives them in shift mode.
-  hawaiite_fex dut (
+  `BLOCK_TOP dut (
     .clk(shift_clock),
     .ring_clk(shift_clock),
     .rst_n(1'b1),

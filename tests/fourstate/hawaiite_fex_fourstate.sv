@@ -1,4 +1,9 @@
 // Four-state check: no control output of hawaiite_fex is unknown once its resets have acted
+
+// A derivative with a top module of its own names it here.
+`ifndef BLOCK_TOP
+`define BLOCK_TOP hawaiite_fex
+`endif
 `timescale 1ns/1ps
 module hawaiite_fex_fourstate;
 
@@ -23,7 +28,7 @@ module hawaiite_fex_fourstate;
   wire ring_out_frame;
   wire [7:0] scan_out;
 
-  hawaiite_fex dut (.*);
+  `BLOCK_TOP dut (.*);
 
   always #6.25 clk = ~clk;
   always #25 ring_clk = ~ring_clk;
