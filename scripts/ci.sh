@@ -108,6 +108,7 @@ step fast-equiv make fast-equiv FINAL_NETLIST=$fast/place/placed.v
 step fast-early signoff_partial build/ci/fast_early.log signoff/hawaiite_fex_fast.toml \
   --early $fast/place/placed.def --out build/signoff/ci_fast_early
 step record-time make record-time-proof record-time-proof-negative
+step step-bound-negative make step-bound-test-negative
 
 # 256-bin derivative on its own case set, through placement in its own outline, with its new bench checks
 # and mutants on their bad inputs and the pins' order against the base revision's
