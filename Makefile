@@ -222,7 +222,7 @@ signoff: final views
 	$(MAKE) $(addprefix fast-,$(filter-out clock-skew,$(OWN_CHECKS)))
 	@$(MAKE) fast-clock-skew || echo "revision 5's clock skew is over its bound, an open item of the README"
 	$(MAKE) h256-final h256-views
-	$(MAKE) $(addprefix h256-,$(OWN_CHECKS))
+	$(MAKE) $(addprefix h256-,$(OWN_CHECKS) ir-drop ir-drop-negative)
 	$(MAKE) spares spares-negative check-abstract-negative
 	$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
@@ -270,3 +270,8 @@ spares-negative: $(BUILD)/final/final.def $(REV_DIR)/final/final.def $(BUILD)/fl
 pins: doc/pins.rst
 doc/pins.rst: $(BUILD)/final/final.def scripts/pin_table.py
 	python3 scripts/pin_table.py $< -o $@
+
+# the same for the 256-bin derivative in its own outline
+pins-h256: doc/pins_h256.rst
+doc/pins_h256.rst: $(H256_DIR)/final/final.def scripts/pin_table.py
+	python3 scripts/pin_table.py $< --target pins-h256 --title "Pins of the 256-bin derivative" -o $@

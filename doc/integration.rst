@@ -106,6 +106,12 @@ Low-power   3.20         50.00  46.80  34.28       11.00       1134.32 to 1735.9
 Revision 5  3.20         50.00  46.80  34.28       11.00       1134.32 to 1735.92  1574.30 to 1577.50  36.82        6.78
 ==========  ===========  =====  =====  ==========  ==========  ==================  ==================  ===========  ==========
 
+The derivative's grid has 31 straps of 3.2 um, 50 um apart, with bands of
+39.72 um at the south edge and 41.96 um at the north edge. Over its template
+RAM it has two pieces, from x = 1334.32 to 1985.92 um: VPWR at y = 1560.7 to
+1563.9 um and VGND at 1567.5 to 1570.7 um. They leave 17.78 um under the
+VPWR piece, 3.6 um between the pieces and 14.18 um to the north edge.
+
 A chip that routes over the block on met5 must check the following on its
 own layout, with the block's GDS in place of the abstract:
 
@@ -296,6 +302,30 @@ ff      1.49 to 1.73      0.240                 0.78 to 0.83
 The skew at ss is over the bound of 0.50 ns that the 100 MHz grade sets, an
 open item. Sign-off's setup and hold, which include it, pass with +0.228
 and +0.015 ns.
+
+256-bin derivative
+~~~~~~~~~~~~~~~~~~
+
+The derivative is a block of its own, ``hawaiite_fex_h256``, so that a chip
+can hold it beside ``hawaiite_fex`` without a name clash. It has the same
+ports, clocks, budgets, drivers and loads as the 80 MHz revisions, its pins
+keep their sides and their order on every edge, and its views carry its
+name: ``hawaiite_fex_h256.lef``, ``hawaiite_fex_h256_ss.lib`` (and ``_tt``,
+``_ff``), the SPEF of each corner, ``hawaiite_fex_h256.v`` and
+``hawaiite_fex_h256.sdc``, written by ``make h256-final h256-views`` to
+``build/hawaiite_fex_h256/handoff``. The layout is
+``build/hawaiite_fex_h256/final/final.gds``.
+
+Its outline is smaller than the others': a die of 2397.40 x 1584.88 um
+with the core at (10.12, 16.32), 2377.28 x 1558.56 um. The pins stand at
+new places computed from that outline, listed in ``doc/pins_h256.rst``
+(``make pins-h256``): the 56 sample pins from 49.98 to 1541.22 um up the
+west edge, the hit stream from 446.42 to 1144.10 um on the east edge and the
+south pins from 46.69 to 1376.09 um. A chip that takes the derivative in
+place of another revision must therefore route to these places. Its met5
+grid and the two pieces over its template RAM are given under Routing over
+the block. Its clock arrives at the registers from 4.53 to 5.15 ns at ss and
+from 1.64 to 1.85 ns at ff (skew 0.618 and 0.206 ns).
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~

@@ -12,7 +12,7 @@ SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
 NETLIST_MODELS = $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
 	$(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/verilog/$(master).v)
 
-.PHONY: scan-shift scan-shift-negative clock-skew clock-skew-negative idle-ratio idle-ratio-negative gate-slack \
+.PHONY: scan-shift scan-shift-negative clock-skew clock-skew-negative idle-ratio idle-ratio-negative gate-slack ir-drop ir-drop-negative \
 	check-utilization check-utilization-negative
 # Some inputs are named by a function of the target's stem.
 .SECONDEXPANSION:
@@ -263,3 +263,34 @@ gate-slack: scripts/gate_slack.tcl scripts/read_layout.tcl
 	$(call corner_env,ss) REPORT=$(CHECK_DIR)/gate_slack.txt $(CHECK_RUN) scripts/gate_slack.tcl \
 		> $(CHECK_DIR)/gate_slack.log 2>&1 || { tail -5 $(CHECK_DIR)/gate_slack.log; exit 1; }
 	@cat $(CHECK_DIR)/gate_slack.txt
+
+# Static IR drop at tt on the workload's activity, each SRAM at the specification's 4 mW, fed at the chip
+# grid's points from the floorplan stage. It stands in for sign-off's ir check where sign-off cannot run
+# that check (signoff/pending), and its total is the workload power with the SRAMs at that figure.
+IR_DIR = $(CHECK_DIR)/ir
+IR_LIMIT_PCT = 3
+IR_MACRO_MW = 4
+IR_SUPPLY_V = 1.8
+IR_SOURCES = $(FLOORPLAN_DIR)/power_sources.toml
+IR_INPUTS = $(POWER_DIR)/workload.saif $(call corner_spef,tt) $(IR_SOURCES) scripts/ir_drop.tcl scripts/ir_report.py \
+	scripts/read_layout.tcl
+# $(call ir_run,FOLDER,MACRO_MW): the run and its judgement, the report in FOLDER
+ir_run = mkdir -p $(1) && python3 scripts/ir_report.py sources $(IR_SOURCES) --out $(1) --supply $(IR_SUPPLY_V) --size 3.2 \
+	&& $(call corner_env,tt) SAIF=$(POWER_DIR)/workload.saif SAIF_SCOPE=$(subst .,/,$(BENCH_SCOPE)) MACRO_MW=$(2) \
+	SUPPLY_V=$(IR_SUPPLY_V) SOURCES=$(1) $(CHECK_RUN) scripts/ir_drop.tcl > $(1)/ir.log 2>&1 \
+	|| { tail -5 $(1)/ir.log; exit 1; }; \
+	python3 scripts/ir_report.py judge $(1)/ir.log --supply $(IR_SUPPLY_V) --limit $(IR_LIMIT_PCT) --nets VPWR VGND \
+	--report $(1)/ir_drop.txt
+
+ir-drop: $(IR_INPUTS)
+	@$(call ir_run,$(IR_DIR),$(IR_MACRO_MW))
+	@cp $(IR_DIR)/ir_drop.txt $(CHECK_DIR)/ir_drop.txt
+
+# The bad input: every SRAM at a thousand times its figure, which must put both nets over the limit
+ir-drop-negative: $(IR_INPUTS)
+	@if $(call ir_run,$(IR_DIR)/case,$$(($(IR_MACRO_MW) * 1000))) > $(IR_DIR)/case.txt 2>&1; then \
+		cat $(IR_DIR)/case.txt; echo "the IR drop check passed SRAMs at a thousand times their power"; exit 1; fi
+	@grep -q "^FAIL VPWR: worst drop" $(IR_DIR)/case.txt && grep -q "^FAIL VGND: worst drop" $(IR_DIR)/case.txt \
+		|| { cat $(IR_DIR)/case.txt; echo "the IR drop check failed for another reason"; exit 1; }
+	@echo "the IR drop check fails SRAMs at a thousand times their power, as it should:"
+	@grep "^FAIL" $(IR_DIR)/case.txt
