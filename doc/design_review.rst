@@ -406,3 +406,42 @@ G5     Lost common clock path between a unit's registers    serious   Not built 
                                                                       setup instead, +0.030 ns on the finished ``chain``
                                                                       layout, from the core reset synchronizer.
 =====  ===================================================  ========  ===================================================  =====================================================
+
+256-bin derivative
+------------------
+
+The plan for release 1.6 adds a derivative with 256 histogram bins, nine
+1 kbyte SRAMs and an outline of its own, gives every revision an abstract
+that leaves met5 to the chip, and asks for a test of the separator's
+step-bound mutant. Rows H1 to H5 were found in that plan before the work
+started.
+
+=====  ===================================================  ========  ===================================================  =====================================================
+No.    Failing case                                         Severity  Fix or outcome                                       Covered by
+=====  ===================================================  ========  ===================================================  =====================================================
+H1     The outline sized for 44% overall gives streets of   serious   The outline comes from the channels: the middle      Record Layout of the derivative: both floorplans at
+       about 175 and 120 um at 61 to 62% placed, below the            row fixes the width, the streets the height. The     placement and global route (largest region 51.4%
+       170 and 168 um that already overflowed in the                  first floorplan keeps the base's channels (die       and 50.9%, overflow 1,701 and 1,989 against
+       base's floorplan-alternative run.                              3,799,591 um2, 1.513:1). A smaller one with street   revision 4's 2,768); ``make h256-check-floorplan``
+                                                                      1 sized for 50% (3,734,382 um2) met the density,     and ``h256-check-utilization``; ``die_area_um2`` in
+                                                                      overflow and timing bars, but at 1.539:1 it is       the derivative's sign-off run.
+                                                                      outside 3:2, so the first was taken. Utilization
+                                                                      is reported as measured (41.97% routed).
+H2     Macros found by master: with nine 1 kbyte RAMs the   serious   ``flow/floorplan.tcl`` selects each row by instance  The derivative's floorplan stage; the five released
+       floorplan script finds 0, 8 and 1 and stops.                   (``u_ch*.u_hist_ram``, ``u_ch*.u_window_ram``,       revisions' final DEFs rebuilt byte-identical after
+                                                                      ``u_template_ram``), and so does the floorplan       the change.
+                                                                      check.
+H3     The bench instantiates ``hawaiite_fex``, so every    serious   The bench's copy also takes the new module name,     Bench, gate-level and mutant runs of the derivative's
+       run of the renamed top fails to elaborate.                     and the constraints and the design description       sign-off run; the own checks' benches take the top
+                                                                      take it in the same patch. The four-state and scan   by a define.
+                                                                      benches name the top by a define.
+H4     Clamp cases that kill no mutant: records before the  serious   On every channel the histogram case holds *x* =      ``make h256-mutants``: the clamp at 511, the
+       first marker (*x* >= 512) pass a clamp at 511, and             254, 255, 256, one from 257 to 510 and one of 512    threshold at 256, the clamp value 254 and the
+       254 and 255 kill neither a threshold at 256 nor the            or more. The mutant list takes the clamp at 511,     dropped decode each fail the histogram run.
+       equivalent *x* > 254.                                          the threshold at 256 and a clamp value of 254, and
+                                                                      no equivalent threshold.
+H5     An abstract with met5 obstructed only at the         serious   The abstract obstructs li1 to met4 over the outline  ``make check-abstract`` on every revision (own
+       straps misses the VGND piece over the template RAM,            and on met5 holds exactly the block's met5 shapes,   checks of each routed layout);
+       so a chip route through that gap shorts to it.                 as ``VPWR`` and ``VGND`` pins taken from the routed  ``check-abstract-negative`` fails an abstract
+                                                                      database by query (``flow/abstract.tcl``).           without the VGND piece on ``VGND`` alone.
+=====  ===================================================  ========  ===================================================  =====================================================

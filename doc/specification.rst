@@ -1261,7 +1261,7 @@ street 1 195.9 um under the template RAM, which still stands 21.6 um below
 the core's top edge for the rows that capture its second port. With every
 RAM 397.5 um high, the histograms of the edge rows are 19 um lower than the
 base's, so street 1 is 216.6 um at the histograms. On the SRAM grid this
-gives a die of 2397.40 x 1584.88 um (3,799,621 um2, 1.513:1), 0.85% under
+gives a die of 2397.40 x 1584.88 um (3,799,591 um2, 1.513:1), 0.85% under
 the base's, with the north-west pocket 897.9 um and the south-west pocket
 1402.7 um wide. The outline's settings are in ``flow/outline_h256.tcl``. A
 smaller outline with street 1 sized for 50% of the derivative's own cells

@@ -154,3 +154,18 @@ release-1.5-cc7949b,signoff,0.837,,0.093,,0,,clean clone: make signoff with --re
 release-1.5-cc7949b,signoff,0.419,,0.092,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (metal revision)
 release-1.5-cc7949b,signoff,0.603,,0.087,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (low-power revision)
 release-1.5-cc7949b,signoff,0.228,,0.015,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (speed grade at 10.0 ns; 31 checks)
+h256-synth,synth,,,,,,,first synthesis of the 256-bin derivative: 51051 cells (revision 4: 50939)
+h256-base-channels,place,0.734,0.000,0.082,,,,base channels (die 3799591 um2; 1.513:1); 35.92% placed; largest region west strip 51.4%
+h256-base-channels,groute,-1.246,-2.632,0.078,1701,,,no repair at this stage; six register-bank read endpoints fail
+h256-base-channels,cts,0.732,0.000,0.100,,,828411,
+h256-smaller,place,0.814,0.000,0.072,,,,street 1 168.3 um under the template (die 3734382 um2; 1.539:1); 37.10% placed
+h256-smaller,groute,-0.130,-0.273,0.073,1989,,,
+h256-smaller,cts,1.803,0.000,0.100,,,833245,
+h256-smaller,route,0.855,0.000,-0.026,3369,0,834243,240 pins over the slew limit
+h256-smaller,eco,0.820,0.000,0.088,,0,,two rounds routing every net; 63 slew and 2 capacitance pins left; not taken (outside 3:2)
+h256-base-channels,route,-0.562,-3.125,0.027,3519,0,829348,192 pins over the slew limit
+h256-base-channels,eco,0.381,0.000,0.097,,0,,three rounds routing every net (-0.132 ns after round 2); 14 slew pins left; replaced
+h256-base-channels,eco,0.267,0.000,0.081,,0,,repair on the routed design in small steps; no pin over a limit; taken
+h256-base-channels,final,0.267,0.000,0.060,,0,834632,own checks: skew 0.618 ns at ss; idle ratio 6.90%; IR drop 0.47% / 0.46%
+h256whole1,signoff,0.267,,0.080,,0,,SIGNOFF FAIL: power and ir stop on the 2 kbyte SRAM's macro_mw entry; no power_mw for its goal; record had no row
+h256whole2,signoff,0.267,,0.080,,0,,SIGNOFF OPEN (--record): 26 passed; power, ir and the power goal open in signoff/pending (tool: the 2 kbyte SRAM's macro_mw entry); own IR drop 0.47% / 0.46%, 91.2 mW

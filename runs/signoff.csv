@@ -37,6 +37,24 @@ hawaiite_fex_fast,setup_slack_ns,0.228438
 hawaiite_fex_fast,synth_cells,54211
 hawaiite_fex_fast,timed_endpoints,56896
 hawaiite_fex_fast,wire_length_um,3.94873e+06
+hawaiite_fex_h256,bench_channel_hits_per_kcycle,133
+hawaiite_fex_h256,bench_cycles,47171
+hawaiite_fex_h256,bench_idle_end_ns,306525
+hawaiite_fex_h256,bench_idle_start_ns,6529
+hawaiite_fex_h256,bench_workload_end_ns,559413
+hawaiite_fex_h256,bench_workload_start_ns,445632
+hawaiite_fex_h256,cell_area_um2,802438
+hawaiite_fex_h256,core_area_um2,3.70513e+06
+hawaiite_fex_h256,die_area_um2,3.79959e+06
+hawaiite_fex_h256,excepted_endpoints,275
+hawaiite_fex_h256,exceptions,16
+hawaiite_fex_h256,hold_slack_ns,0.079549
+hawaiite_fex_h256,max_delays_ns,17.5
+hawaiite_fex_h256,period_ns,12.5
+hawaiite_fex_h256,setup_slack_ns,0.266889
+hawaiite_fex_h256,synth_cells,51042
+hawaiite_fex_h256,timed_endpoints,56848
+hawaiite_fex_h256,wire_length_um,3.87142e+06
 hawaiite_fex_lowpower,bench_channel_hits_per_kcycle,133
 hawaiite_fex_lowpower,bench_cycles,47171
 hawaiite_fex_lowpower,bench_idle_end_ns,306525
