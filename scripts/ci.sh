@@ -42,89 +42,137 @@ signoff_partial() {
   [ $status -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$log" && ! grep -q "^FAIL" "$log"
 }
 
-mkdir -p build/ci
-step model python3 -m pytest -q tests/test_model.py
-step cases cases_current
-step function signoff_partial build/ci/function.log signoff/hawaiite_fex.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
-step synth make synth
-step place make floorplan place
-step check-place make check-place check-place-negative
-step check-floorplan make check-floorplan check-floorplan-negative
-step fourstate make fourstate fourstate-negative
-step reset-core-negative make reset-core-negative
-step equiv make equiv FINAL_NETLIST=build/hawaiite_fex/place/placed.v
-step early signoff_partial build/ci/early.log signoff/hawaiite_fex.toml --early build/hawaiite_fex/place/placed.def --out build/signoff/ci_early
+# Base revision: the function and its bad inputs, and the checks of its placement
+base_checks() {
+  step function signoff_partial build/ci/function.log signoff/hawaiite_fex.toml \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+  step check-place make check-place check-place-negative
+  step check-floorplan make check-floorplan check-floorplan-negative
+  step fourstate make fourstate fourstate-negative
+  step reset-core-negative make reset-core-negative
+  step equiv make equiv FINAL_NETLIST=build/hawaiite_fex/place/placed.v
+  step early signoff_partial build/ci/early.log signoff/hawaiite_fex.toml \
+    --early build/hawaiite_fex/place/placed.def --out build/signoff/ci_early
+}
 
 # Final revision, through placement in the base floorplan
-restorer=build/hawaiite_fex_restorer
-step restorer-src make restorer-src
-step restorer-model python3 -m pytest -q $restorer/src/tests/test_model.py
-step restorer-cases cases_current $restorer/src
-step restorer-base-runs make restorer-base-runs
-step restorer-function signoff_partial build/ci/restorer_function.log signoff/hawaiite_fex_restorer.toml \
-  --only lock,design,bench --out build/signoff/ci_restorer_function
-step restorer-place make restorer-floorplan restorer-place
-step restorer-check-place make restorer-check-place restorer-check-floorplan
-step restorer-equiv make restorer-equiv FINAL_NETLIST=$restorer/place/placed.v
-step restorer-early signoff_partial build/ci/restorer_early.log signoff/hawaiite_fex_restorer.toml \
-  --early $restorer/place/placed.def --out build/signoff/ci_restorer_early
+restorer_checks() {
+  local restorer=build/hawaiite_fex_restorer
+  step restorer-model python3 -m pytest -q $restorer/src/tests/test_model.py
+  step restorer-cases cases_current $restorer/src
+  step restorer-base-runs make restorer-base-runs
+  step restorer-function signoff_partial build/ci/restorer_function.log signoff/hawaiite_fex_restorer.toml \
+    --only lock,design,bench --out build/signoff/ci_restorer_function
+  step restorer-place make restorer-floorplan restorer-place
+  step restorer-check-place make restorer-check-place restorer-check-floorplan
+  step restorer-equiv make restorer-equiv FINAL_NETLIST=$restorer/place/placed.v
+  step restorer-early signoff_partial build/ci/restorer_early.log signoff/hawaiite_fex_restorer.toml \
+    --early $restorer/place/placed.def --out build/signoff/ci_restorer_early
+}
 
 # Metal revision: the restart rule on the model and the RTL, and the copies on which its run must fail
-metal=build/hawaiite_fex_restorer_metal
-step metal-src make metal-src
-step metal-model python3 -m pytest -q $metal/src/tests/test_model.py
-step metal-cases cases_current $metal/src
-step metal-function signoff_partial build/ci/metal_function.log signoff/hawaiite_fex_restorer_metal.toml \
-  --only lock,design,bench --out build/signoff/ci_metal_function
-step restart-negative make restart-negative
+metal_checks() {
+  local metal=build/hawaiite_fex_restorer_metal
+  step metal-model python3 -m pytest -q $metal/src/tests/test_model.py
+  step metal-cases cases_current $metal/src
+  step metal-function signoff_partial build/ci/metal_function.log signoff/hawaiite_fex_restorer_metal.toml \
+    --only lock,design,bench --out build/signoff/ci_metal_function
+  step restart-negative make restart-negative
+}
 
 # Low-power revision, through placement in the base floorplan, and the faults of its new logic
-lowpower=build/hawaiite_fex_lowpower
-step lowpower-src make lowpower-src
-step lowpower-model python3 -m pytest -q $lowpower/src/tests/test_model.py
-step lowpower-cases cases_current $lowpower/src
-step lowpower-function signoff_partial build/ci/lowpower_function.log signoff/hawaiite_fex_lowpower.toml \
-  --only lock,design,bench --out build/signoff/ci_lowpower_function
-step lowpower-place make lowpower-floorplan lowpower-place
-step lowpower-check-place make lowpower-check-place lowpower-check-floorplan
-step lowpower-equiv make lowpower-equiv FINAL_NETLIST=$lowpower/place/placed.v
-step lowpower-early signoff_partial build/ci/lowpower_early.log signoff/hawaiite_fex_lowpower.toml \
-  --early $lowpower/place/placed.def --out build/signoff/ci_lowpower_early
-step sram-gate make sram-gate-test sram-gate-negative
-step lowpower-negative make lowpower-negative
+lowpower_checks() {
+  local lowpower=build/hawaiite_fex_lowpower
+  step lowpower-model python3 -m pytest -q $lowpower/src/tests/test_model.py
+  step lowpower-cases cases_current $lowpower/src
+  step lowpower-function signoff_partial build/ci/lowpower_function.log signoff/hawaiite_fex_lowpower.toml \
+    --only lock,design,bench --out build/signoff/ci_lowpower_function
+  step lowpower-place make lowpower-floorplan lowpower-place
+  step lowpower-check-place make lowpower-check-place lowpower-check-floorplan
+  step lowpower-equiv make lowpower-equiv FINAL_NETLIST=$lowpower/place/placed.v
+  step lowpower-early signoff_partial build/ci/lowpower_early.log signoff/hawaiite_fex_lowpower.toml \
+    --early $lowpower/place/placed.def --out build/signoff/ci_lowpower_early
+  step sram-gate make sram-gate-test sram-gate-negative
+  step lowpower-negative make lowpower-negative
+}
 
 # Speed grade at 10.0 ns on its own case set, through placement in the base floorplan, and the bench's
 # changed plan checks on their bad inputs
-fast=build/hawaiite_fex_fast
-step fast-src make fast-src
-step fast-model python3 -m pytest -q $fast/src/tests/test_model.py
-step fast-cases cases_current $fast/src
-step fast-function signoff_partial build/ci/fast_function.log signoff/hawaiite_fex_fast.toml \
-  --only lock,design,bench --out build/signoff/ci_fast_function
-step fast-bench-negative make fast-bench-negative
-step fast-place make fast-floorplan fast-place
-step fast-check-place make fast-check-place fast-check-floorplan
-step fast-equiv make fast-equiv FINAL_NETLIST=$fast/place/placed.v
-step fast-early signoff_partial build/ci/fast_early.log signoff/hawaiite_fex_fast.toml \
-  --early $fast/place/placed.def --out build/signoff/ci_fast_early
-step record-time make record-time-proof record-time-proof-negative
-step step-bound-negative make step-bound-test-negative
+fast_checks() {
+  local fast=build/hawaiite_fex_fast
+  step fast-model python3 -m pytest -q $fast/src/tests/test_model.py
+  step fast-cases cases_current $fast/src
+  step fast-function signoff_partial build/ci/fast_function.log signoff/hawaiite_fex_fast.toml \
+    --only lock,design,bench --out build/signoff/ci_fast_function
+  step fast-bench-negative make fast-bench-negative
+  step fast-place make fast-floorplan fast-place
+  step fast-check-place make fast-check-place fast-check-floorplan
+  step fast-equiv make fast-equiv FINAL_NETLIST=$fast/place/placed.v
+  step fast-early signoff_partial build/ci/fast_early.log signoff/hawaiite_fex_fast.toml \
+    --early $fast/place/placed.def --out build/signoff/ci_fast_early
+  step record-time make record-time-proof record-time-proof-negative
+  step step-bound-negative make step-bound-test-negative
+}
 
 # 256-bin derivative on its own case set, through placement in its own outline, with its new bench checks
 # and mutants on their bad inputs and the pins' order against the base revision's
-h256=build/hawaiite_fex_h256
-step h256-src make h256-src
-step h256-model python3 -m pytest -q $h256/src/tests/test_model.py
-step h256-cases cases_current $h256/src
-step h256-function signoff_partial build/ci/h256_function.log signoff/hawaiite_fex_h256.toml \
-  --only lock,design,bench --out build/signoff/ci_h256_function
-step h256-bench-negative make h256-bench-negative
-step h256-mutants make h256-mutants
-step h256-place make h256-floorplan h256-place
-step h256-check-place make h256-check-place h256-check-floorplan h256-check-pin-order-negative
-step h256-equiv make h256-equiv FINAL_NETLIST=$h256/place/placed.v
-step h256-early signoff_partial build/ci/h256_early.log signoff/hawaiite_fex_h256.toml \
-  --early $h256/place/placed.def --out build/signoff/ci_h256_early
+h256_checks() {
+  local h256=build/hawaiite_fex_h256
+  step h256-model python3 -m pytest -q $h256/src/tests/test_model.py
+  step h256-cases cases_current $h256/src
+  step h256-function signoff_partial build/ci/h256_function.log signoff/hawaiite_fex_h256.toml \
+    --only lock,design,bench --out build/signoff/ci_h256_function
+  step h256-bench-negative make h256-bench-negative
+  step h256-mutants make h256-mutants
+  step h256-place make h256-floorplan h256-place
+  step h256-check-place make h256-check-place h256-check-floorplan h256-check-pin-order-negative
+  step h256-equiv make h256-equiv FINAL_NETLIST=$h256/place/placed.v
+  step h256-early signoff_partial build/ci/h256_early.log signoff/hawaiite_fex_h256.toml \
+    --early $h256/place/placed.def --out build/signoff/ci_h256_early
+}
+
+# What every revision shares comes first: the model, the cases, each revision's patched copy, and the
+# base's synthesis and placement, whose floorplan the other revisions read and whose pins the derivative's
+# check compares with.
+mkdir -p build/ci
+rm -f build/ci/group_*.count
+step model python3 -m pytest -q tests/test_model.py
+step cases cases_current
+for revision in restorer metal lowpower fast h256; do
+  step $revision-src make $revision-src
+done
+step synth make synth
+step place make floorplan place
+
+# The revisions then run side by side, each in its own build folder. Each group's log is printed whole
+# once every group has ended.
+groups=(base restorer metal lowpower fast h256)
+for group in "${groups[@]}"; do
+  (
+    passed=0
+    failed=0
+    failures=()
+    start=$SECONDS
+    ${group}_checks
+    echo "== group $group ended after $((SECONDS - start)) s"
+    echo "$passed $failed ${failures[*]}" > build/ci/group_$group.count
+  ) > build/ci/group_$group.log 2>&1 &
+done
+wait
+
+for group in "${groups[@]}"; do
+  cat build/ci/group_$group.log
+  if [ -f build/ci/group_$group.count ]; then
+    read -r group_passed group_failed group_failures < build/ci/group_$group.count
+    passed=$((passed + group_passed))
+    failed=$((failed + group_failed))
+    failures+=($group_failures)
+  else
+    failed=$((failed + 1))
+    failures+=("group-$group")
+    echo "FAIL group $group gave no count"
+  fi
+done
 
 echo
 if [ $failed -gt 0 ]; then
