@@ -213,3 +213,15 @@ DRC, LVS, antennas   pass
 
 The derivative is therefore not signed off: every check that sign-off can
 run passes, and power and IR drop rest on the own figures above.
+
+The power and IR drop checks were tried again as ``h256power2`` (``--only
+power,ir``, sign-off 1.6d, commit ``c603c50``) on a layout rebuilt from a
+fresh build folder, whose ``final.def`` is byte-identical to the one above.
+Sign-off ran the workload for 848 s and stopped on the same entry, so the
+rows stay:
+
+.. code-block:: text
+
+    OPEN  power        0 of 1 items passed, 848 s
+            error run: power.macro_mw: sky130_sram_2kbyte_1rw1r_32x512_8 must be a macro of the layout, with a power above zero [open: tool: ...]
+    OPEN  ir           0 of 1 items passed, 848 s

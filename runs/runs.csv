@@ -169,3 +169,4 @@ h256-base-channels,eco,0.267,0.000,0.081,,0,,repair on the routed design in smal
 h256-base-channels,final,0.267,0.000,0.060,,0,834632,own checks: skew 0.618 ns at ss; idle ratio 6.90%; IR drop 0.47% / 0.46%
 h256whole1,signoff,0.267,,0.080,,0,,SIGNOFF FAIL: power and ir stop on the 2 kbyte SRAM's macro_mw entry; no power_mw for its goal; record had no row
 h256whole2,signoff,0.267,,0.080,,0,,SIGNOFF OPEN (--record): 26 passed; power, ir and the power goal open in signoff/pending (tool: the 2 kbyte SRAM's macro_mw entry); own IR drop 0.47% / 0.46%, 91.2 mW
+h256power2,signoff,,,,,,,only power and ir with sign-off 1.6d on the rebuilt layout (final.def unchanged): the same stop on the 2 kbyte SRAM entry; rows stay open
