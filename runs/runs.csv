@@ -56,7 +56,7 @@ backend-groute-final,eco,0.150,0.000,0.105,,0,771843,404 cells changed and 772 n
 backend-groute-final,signoff,0.378,,0.091,,,771843,slack passes; electrical fails on the template SRAM's 32 dout1 pins
 make-final-44d0d2a,route,0.140,0.000,0.068,2148,0,771135,make final from committed files on the current RTL; extracted
 make-final-44d0d2a,final,0.141,0.000,0.089,,0,773160,after the ECO round; GDS merged; whole sign-off run whole1 started on it
-whole1,signoff,0.243,,0.084,,26,773160,SIGNOFF FAIL: 24 passed; antenna 25 nets, electrical 34 pins, npc.2 26 markers
+whole1,signoff,0.243,,0.084,,26,773160,"SIGNOFF FAIL: 24 passed; antenna 25 nets, electrical 34 pins, npc.2 26 markers"
 review-cases-before,bench,,,,,,,RTL of 9fd8f75: 2 of 12 bench runs pass
 review-cases-after,bench,,,,,,,RTL of ad94170: 12 of 12 pass; model tests 66 of 66; 58480 cells
 closure-run1,route,0.957,0.000,0.097,2748,0,814845,template RAM lowered under a 16.3 um strip; gaps 15/15 um; west gap over by 1 track on 30 edges
@@ -81,7 +81,7 @@ reset-tree2,eco,0.114,0.000,0.104,,0,873538,final revision; tree wires left to r
 reset-tree3,final,0.529,0.000,0.101,3481,0,880160,final revision; setup repaired to +0.30/+0.25 ns; slew 0
 reset-tree3-base,final,1.230,0.000,0.112,5111,0,820668,base revision with the same flow; no reset tree (script found no reset pin)
 rwhole2,signoff,0.837,,0.093,,0,853660,SIGNOFF PASS (final revision); recovery +3.941 ns; removal +0.170 ns at ff
-whole5,signoff,1.300,,0.087,,0,794168,SIGNOFF PASS (base without its reset tree, the script found no reset pin); recovery +4.018 ns; removal +0.214 ns at ff
+whole5,signoff,1.300,,0.087,,0,794168,"SIGNOFF PASS (base without its reset tree, the script found no reset pin); recovery +4.018 ns; removal +0.214 ns at ff"
 whole6,signoff,0.521,,0.094,,0,789943,SIGNOFF PASS (base with its reset tree); recovery +4.016 ns; removal +0.385 ns at ff
 reset-tree4-base,final,0.415,0.000,0.113,5292,0,816443,base revision with its reset tree (2046 pins under 73 buffers)
 release-1.1-f50b10f,signoff,0.521,,0.094,,0,789943,clean clone: make signoff and --release both SIGNOFF PASS (base)
@@ -92,8 +92,8 @@ metal-try3,final,-0.473,-0.689,0.101,,0,880160,metal revision: inverted hit besi
 metal-try4,final,-0.248,-0.248,0.101,,0,880160,metal revision on met1-met3 with antenna bridges; slew 14 load 1
 metal-try5,final,-0.202,-0.202,0.101,,0,880160,metal revision on met1-met3: ID change at the gate's input; slew 2
 metal-try6,final,-0.205,-0.205,0.102,,0,880160,metal revision on met1-met4 (try 5's plan); slew 5
-metal-try7,final,-0.371,-0.824,0.101,,0,880160,metal revision on met1-met3: hops around the macros, nearest group first; slew 5
-metal-try8,final,0.126,0.000,0.101,,0,880160,metal revision on met1-met2: cheapest chain of groups; slew 5 (+0.131 on met1-met3, +0.119 on met1-met4)
+metal-try7,final,-0.371,-0.824,0.101,,0,880160,"metal revision on met1-met3: hops around the macros, nearest group first; slew 5"
+metal-try8,final,0.126,0.000,0.101,,0,880160,"metal revision on met1-met2: cheapest chain of groups; slew 5 (+0.131 on met1-met3, +0.119 on met1-met4)"
 metal-try9,final,0.006,0.000,0.101,,0,880160,metal revision on met1-met2: first hop up to 130 um and middle-row gaps closed; no limit broken
 m_early1,signoff,,,,,,,equiv and rtl pass; frozen fails li1 and via2 to met4 as kept layers (base_layers pins pin_order outline pass)
 m_slack1,signoff,0.419,,0.092,,,,slack and electrical pass on try 9's layout
@@ -137,7 +137,7 @@ e1,eco,0.189,0.000,0.092,,0,,v1 with two ECO rounds routing every signal net aga
 f3,eco,0.225,0.000,0.015,,0,,v1 with limits first then repair on the routed design; 3 pins over the slew limit on two detours
 f5,eco,0.227,0.000,0.015,,0,,f3 with a last limits round and the detours routed again; no pin over a limit
 fwhole2,signoff,0.228,,0.015,,0,,revision 5 whole run with --record: FAIL on coverage and mutants (cannot run at 10.0 ns); 116.46 mW; listed since
-fwhole3,signoff,0.228,,0.015,,0,,revision 5 whole run with --record and every item listed: SIGNOFF OPEN (26 passed; open: bench, coverage, mutants, gatesim); 116.46 mW
+fwhole3,signoff,0.228,,0.015,,0,,"revision 5 whole run with --record and every item listed: SIGNOFF OPEN (26 passed; open: bench, coverage, mutants, gatesim); 116.46 mW"
 release-1.4-37e5e9b,signoff,0.521,,0.094,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (base)
 release-1.4-37e5e9b,signoff,0.837,,0.093,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (final revision)
 release-1.4-37e5e9b,signoff,0.419,,0.092,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (metal revision)
@@ -168,5 +168,5 @@ h256-base-channels,eco,0.381,0.000,0.097,,0,,three rounds routing every net (-0.
 h256-base-channels,eco,0.267,0.000,0.081,,0,,repair on the routed design in small steps; no pin over a limit; taken
 h256-base-channels,final,0.267,0.000,0.060,,0,834632,own checks: skew 0.618 ns at ss; idle ratio 6.90%; IR drop 0.47% / 0.46%
 h256whole1,signoff,0.267,,0.080,,0,,SIGNOFF FAIL: power and ir stop on the 2 kbyte SRAM's macro_mw entry; no power_mw for its goal; record had no row
-h256whole2,signoff,0.267,,0.080,,0,,SIGNOFF OPEN (--record): 26 passed; power, ir and the power goal open in signoff/pending (tool: the 2 kbyte SRAM's macro_mw entry); own IR drop 0.47% / 0.46%, 91.2 mW
+h256whole2,signoff,0.267,,0.080,,0,,"SIGNOFF OPEN (--record): 26 passed; power, ir and the power goal open in signoff/pending (tool: the 2 kbyte SRAM's macro_mw entry); own IR drop 0.47% / 0.46%, 91.2 mW"
 h256power2,signoff,,,,,,,only power and ir with sign-off 1.6d on the rebuilt layout (final.def unchanged): the same stop on the 2 kbyte SRAM entry; rows stay open
