@@ -23,7 +23,8 @@ step() {
 # Committed cases against a fresh run of their generator (checkout or patched copy)
 cases_current() {
   local root=${1:-.}
-  local out=build/ci/cases_$(basename "$root")
+  local tag=${root//\//_}
+  local out=build/ci/cases_${tag//./_}
   local taps
   taps=$(python3 -c 'import json, re, sys; top = json.load(open(sys.argv[1] + "/design.json"))["top"]
 print(re.search(r"FIR_TAPS\s*=\s*(\d+)", open(f"{sys.argv[1]}/rtl/{top}.sv").read()).group(1))' "$root")
@@ -111,6 +112,10 @@ fast_checks() {
   step fast-early signoff_partial build/ci/fast_early.log signoff/hawaiite_fex_fast.toml \
     --early $fast/place/placed.def --out build/signoff/ci_fast_early
   step record-time make record-time-proof record-time-proof-negative
+}
+
+# The template wait sweep on the separator's step-bound mutant, in the base, low-power and speed-grade copies
+step_bound_checks() {
   step step-bound-negative make step-bound-test-negative
 }
 
@@ -122,13 +127,17 @@ h256_checks() {
   step h256-cases cases_current $h256/src
   step h256-function signoff_partial build/ci/h256_function.log signoff/hawaiite_fex_h256.toml \
     --only lock,design,bench --out build/signoff/ci_h256_function
-  step h256-bench-negative make h256-bench-negative
-  step h256-mutants make h256-mutants
   step h256-place make h256-floorplan h256-place
   step h256-check-place make h256-check-place h256-check-floorplan h256-check-pin-order-negative
   step h256-equiv make h256-equiv FINAL_NETLIST=$h256/place/placed.v
   step h256-early signoff_partial build/ci/h256_early.log signoff/hawaiite_fex_h256.toml \
     --early $h256/place/placed.def --out build/signoff/ci_h256_early
+}
+
+# The derivative's new bench checks and mutants on their bad inputs
+h256_fault_checks() {
+  step h256-bench-negative make h256-bench-negative
+  step h256-mutants make h256-mutants
 }
 
 # What every revision shares comes first: the model, the cases, each revision's patched copy, and the
@@ -146,7 +155,7 @@ step place make floorplan place
 
 # The revisions then run side by side, each in its own build folder. Each group's log is printed whole
 # once every group has ended.
-groups=(base restorer metal lowpower fast h256)
+groups=(base restorer metal lowpower fast step_bound h256 h256_fault)
 for group in "${groups[@]}"; do
   (
     passed=0
