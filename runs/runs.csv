@@ -170,3 +170,9 @@ h256-base-channels,final,0.267,0.000,0.060,,0,834632,own checks: skew 0.618 ns a
 h256whole1,signoff,0.267,,0.080,,0,,SIGNOFF FAIL: power and ir stop on the 2 kbyte SRAM's macro_mw entry; no power_mw for its goal; record had no row
 h256whole2,signoff,0.267,,0.080,,0,,"SIGNOFF OPEN (--record): 26 passed; power, ir and the power goal open in signoff/pending (tool: the 2 kbyte SRAM's macro_mw entry); own IR drop 0.47% / 0.46%, 91.2 mW"
 h256power2,signoff,,,,,,,only power and ir with sign-off 1.6d on the rebuilt layout (final.def unchanged): the same stop on the 2 kbyte SRAM entry; rows stay open
+release-1.6-9d2adb9,signoff,0.521,,0.094,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (base)
+release-1.6-9d2adb9,signoff,0.837,,0.093,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (final revision)
+release-1.6-9d2adb9,signoff,0.419,,0.092,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (metal revision)
+release-1.6-9d2adb9,signoff,0.603,,0.087,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (low-power revision)
+release-1.6-9d2adb9,signoff,0.228,,0.015,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (speed grade at 10.0 ns; 31 checks)
+release-1.6-9d2adb9,signoff,0.267,,0.080,,0,,clean clone: make signoff with --release runs SIGNOFF FAIL (derivative; 27 passed; power ir and goals are the listed tool: rows)
