@@ -57,6 +57,7 @@ FINAL_NETLIST =
 -include eco/fold.mk
 -include eco/record_time.mk
 -include eco/step_bound.mk
+-include scripts/faults.mk
 
 all: synth $(LAYOUT_RESULTS)
 
@@ -206,7 +207,7 @@ early: $(EARLY)
 # revision's whole sign-off run (half an hour to an hour each, two side by side), which must end in
 # SIGNOFF PASS, or SIGNOFF OPEN for the speed grade's listed items.
 # SIGNOFF_FLAGS adds options to those runs, such as --release.
-OWN_CHECKS = fourstate fourstate-netlist scan-shift clock-skew idle-ratio check-utilization check-abstract
+OWN_CHECKS = fourstate fourstate-netlist scan-shift clock-skew idle-ratio check-utilization check-abstract sram-pins
 SIGNOFF_CONFIGS = $(TOP) $(REV_NAME) $(METAL_NAME) $(LOW_NAME) $(FAST_NAME) $(H256_NAME)
 SIGNOFF_JOBS ?= 2
 SIGNOFF_FLAGS ?=
@@ -223,7 +224,7 @@ signoff: final views
 	@$(MAKE) fast-clock-skew || echo "revision 5's clock skew is over its bound, an open item of the README"
 	$(MAKE) h256-final h256-views
 	$(MAKE) $(addprefix h256-,$(OWN_CHECKS) ir-drop ir-drop-negative)
-	$(MAKE) spares spares-negative check-abstract-negative
+	$(MAKE) spares spares-negative check-abstract-negative sram-pins-negative bench-faults-negative
 	$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
 signoff-run-%:

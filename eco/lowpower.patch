@@ -1,5 +1,5 @@
 diff --git a/model/fexmodel.py b/model/fexmodel.py
-index 58c039d..96aa117 100644
+index 59de0e9..6657a1d 100644
 --- a/model/fexmodel.py
 +++ b/model/fexmodel.py
 @@ -5,8 +5,8 @@ from collections import deque
@@ -13,7 +13,7 @@ index 58c039d..96aa117 100644
  FIR_TAPS_CHOICES = (3, 5, 7)
  SAMPLE_MAX = (1 << 14) - 1
  REV_INDEX_MAX = (1 << 17) - 1
-@@ -301,7 +301,7 @@ class Event:
+@@ -307,7 +307,7 @@ class Event:
  
  class Restorer:
      """One channel's baseline restorer: the average R of pulse-free d in 1/256 count and the hold-off
@@ -22,7 +22,7 @@ index 58c039d..96aa117 100644
      the first RESTART_LOADS samples after CH_EN is set loads the count in the same way."""
  
      delay = RESTORE_DELAY
-@@ -331,7 +331,7 @@ class Restorer:
+@@ -337,7 +337,7 @@ class Restorer:
  
      def restart(self, revision):
          """CH_EN set. The hits of the last eight samples before the stop are never found and load
@@ -31,7 +31,7 @@ index 58c039d..96aa117 100644
          self.starts = deque([False] * self.lead)
          self.restart_loads = RESTART_LOADS if revision >= 3 else 0
  
-@@ -401,7 +401,7 @@ class Channel:
+@@ -408,7 +408,7 @@ class Channel:
          the hit finder starts cleared. Samples keep the numbers of their lines.
  
          A hit that started in the last eight samples before the stop reaches the finder only after the
@@ -41,10 +41,10 @@ index 58c039d..96aa117 100644
          self.restorer.restart(self.revision)
          self.sample = line
 diff --git a/rtl/fex_channel.sv b/rtl/fex_channel.sv
-index bfafc00..69bd489 100644
+index 46b12fd..11eee8f 100644
 --- a/rtl/fex_channel.sv
 +++ b/rtl/fex_channel.sv
-@@ -216,6 +216,7 @@ module fex_channel #(
+@@ -217,6 +217,7 @@ module fex_channel #(
      fex_sram_256x32 u_window_ram (
          .clk         (clk),
          .test_mode   (test_mode),
@@ -52,7 +52,7 @@ index bfafc00..69bd489 100644
          .cs0         (window_write & enable),
          .we0         (1'b1),
          .address0    (window_write_address),
-@@ -261,6 +262,7 @@ module fex_channel #(
+@@ -262,6 +263,7 @@ module fex_channel #(
      fex_sram_512x32 u_hist_ram (
          .clk         (clk),
          .test_mode   (test_mode),
@@ -61,10 +61,10 @@ index bfafc00..69bd489 100644
          .we0         (hist_ram_we),
          .address0    (hist_ram_address),
 diff --git a/rtl/fex_regs.sv b/rtl/fex_regs.sv
-index 0d6190e..eac8845 100644
+index 23c68e2..0131467 100644
 --- a/rtl/fex_regs.sv
 +++ b/rtl/fex_regs.sv
-@@ -349,7 +349,7 @@ module fex_regs #(
+@@ -357,7 +357,7 @@ module fex_regs #(
  
    always_comb begin
      case (global_index)
@@ -184,7 +184,7 @@ index e06eaa2..3270f23 100644
      .we0         (template_we0),
      .address0    (template_address0),
 diff --git a/tb/fex_tb_pkg.sv b/tb/fex_tb_pkg.sv
-index 708e662..67c900a 100644
+index aaf850f..1ac9ecf 100644
 --- a/tb/fex_tb_pkg.sv
 +++ b/tb/fex_tb_pkg.sv
 @@ -41,10 +41,12 @@ package fex_tb_pkg;
@@ -211,10 +211,10 @@ index 708e662..67c900a 100644
  
    function automatic bit [31:0] id_value(int fir_taps, int revision);
 diff --git a/tests/test_model.py b/tests/test_model.py
-index 1f53748..af7fedc 100644
+index 93d32eb..d868388 100644
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -521,7 +521,7 @@ def test_hit_that_the_finder_does_not_take_holds_nothing_off(revision):
+@@ -601,7 +601,7 @@ def test_hit_that_the_finder_does_not_take_holds_nothing_off(revision):
          channel.step(x, 0)
          holds.append(channel.restorer.hold)
      assert channel.found == 0

@@ -1,5 +1,6 @@
 """Bit-exact reference model of the hawaiite-fex sample processing, separator and histograms."""
 
+import copy
 from collections import deque
 from dataclasses import dataclass, field
 
@@ -17,6 +18,7 @@ HIST_BASE = 0x1000
 HIST_BINS = 512
 EVENT_SAMPLES = 9
 HIT_LENGTH = 8
+TAIL_LENGTH = 8
 ARM_DELAY = 16
 RECORD_LEAVES = 23
 HIT_COUNTED = 8
@@ -266,6 +268,11 @@ class Event:
     rev_index: int
     pileup: bool
     marks: int = 0
+    pileup_integral: int = None
+
+    def __post_init__(self):
+        if self.pileup_integral is None:
+            self.pileup_integral = self.integral
 
     def time_of(self, crossing):
         return revolution_time(self.rev_index, self.marks, crossing)
@@ -287,6 +294,7 @@ class Channel:
         self.sample = 0
         self.armed_from = ARM_DELAY
         self.pending = None
+        self.waiting = None
         self.last_output = 0
         self.found = 0
         self.uncounted = deque()
@@ -305,6 +313,7 @@ class Channel:
         starts cleared. Samples keep the numbers of their lines."""
         self.sample = line
         self.pending = None
+        self.waiting = None
         self.uncounted.clear()
         self.f_history = []
         self.rev_history = []
@@ -312,7 +321,8 @@ class Channel:
 
     def state(self):
         return (self.baseline, self.d_previous, self.y_previous, tuple(self.g_line),
-                tuple(self.f_history[-2:]), self.pending is None and self.sample >= self.armed_from)
+                tuple(self.f_history[-2:]),
+                self.pending is None and self.waiting is None and self.sample >= self.armed_from)
 
     def filter(self, x):
         s = self.settings
@@ -342,7 +352,8 @@ class Channel:
         return G_MIN if total < G_MIN else G_MAX if total > G_MAX else total
 
     def step(self, x, rev_index):
-        """Process one sample; returns an Event when a hit's last sample has arrived."""
+        """Process one sample; returns an Event once the samples of its pile-up integral, up to
+        s[16], have arrived."""
         n = self.sample
         # A hit that starts at f[m] is counted in the cycle after the capture of x[m+8], which takes x[m+9]
         while self.uncounted and self.uncounted[0] + HIT_COUNTED + 1 <= n:
@@ -366,11 +377,17 @@ class Channel:
             self.armed_from = n + HIT_LENGTH
             self.uncounted.append(n)
 
+        # A later hit needs f[n-1] <= THRESHOLD, so the tail of one hit ends before the next starts
+        event = None
+        if self.waiting is not None and n == self.waiting.start + HIT_LENGTH + TAIL_LENGTH - 1:
+            event = self.extend(self.waiting, history[-TAIL_LENGTH:])
+            self.waiting = None
+
         if self.pending is not None and n == self.pending + HIT_LENGTH - 1:
             start = self.pending
             self.pending = None
-            return self.hit(start, history[-EVENT_SAMPLES:], self.rev_history[-EVENT_SAMPLES:])
-        return None
+            self.waiting = self.hit(start, history[-EVENT_SAMPLES:], self.rev_history[-EVENT_SAMPLES:])
+        return event
 
     def hit(self, start, s, indices):
         amplitude = max(s[1:])
@@ -391,10 +408,23 @@ class Channel:
                      time=64 if time is None else time, integral=integral, rev_index=indices[0],
                      pileup=16 * integral > (k + tolerance) * amplitude, marks=marks)
 
+    def extend(self, event, following):
+        """I_P: I and the samples s[9] to s[16] of the run above the threshold that goes on from s[8]."""
+        threshold = self.settings.threshold
+        total = event.integral
+        if event.samples[-1] > threshold:
+            for value in following:
+                if value <= threshold:
+                    break
+                total += value
+        event.pileup_integral = total
+        return event
+
 
 def direct_record(event, kind):
+    integral = event.pileup_integral if kind == KIND_PILEUP else event.integral
     return Record(channel=event.channel, kind=kind, amplitude=max(0, event.amplitude),
-                  integral=event.integral, time=event.time_of(event.time))
+                  integral=integral, time=event.time_of(event.time))
 
 
 def settle(channel, x):
@@ -424,11 +454,11 @@ def separate(event, settings):
     """Split a pile-up event into its earlier (kind 1) and later (kind 2) records."""
     first_amplitude, first_time, second_amplitude, second_time = separation(event, settings)
     k = settings.channels[event.channel].pileup_k
-    first_integral = min(event.integral, (first_amplitude * k) >> 4)
+    first_integral = min(event.pileup_integral, (first_amplitude * k) >> 4)
     earlier = Record(channel=event.channel, kind=KIND_EARLIER, amplitude=first_amplitude,
                      integral=first_integral, time=event.time_of(first_time))
     later = Record(channel=event.channel, kind=KIND_LATER, amplitude=second_amplitude,
-                   integral=event.integral - first_integral, time=event.time_of(second_time))
+                   integral=event.pileup_integral - first_integral, time=event.time_of(second_time))
     return earlier, later
 
 
@@ -436,7 +466,7 @@ def separation(event, settings):
     """A1, t1, A2 and t2 of a pile-up event, times in 1/64 sample from s[0]."""
     template = settings.template
     s = event.samples
-    q_units = (event.integral * settings.kinv) >> 12
+    q_units = (event.pileup_integral * settings.kinv) >> 12
 
     # pass 1
     first_amplitude = event.first_amplitude
@@ -471,14 +501,47 @@ class Result:
     hits: list
 
 
-def run(registers, lines, enables=()):
+# Ring writes while the channels run
+
+RUNNING_WRITE_OFFSETS = (0x07, 0x08)
+
+
+def running_write_channel(address):
+    """The channel of a CH_THRESHOLD or CH_PILEUP address, the registers a running write may change here."""
+    offset = (address - 0x0100) % 0x40
+    number = (address - 0x0100) // 0x40
+    if address < 0x0100 or number >= CHANNELS or offset not in RUNNING_WRITE_OFFSETS:
+        raise ValueError(f"no running write modelled at 0x{address:04x}")
+    return number
+
+
+def apply_running_write(registers, settings, channels, address, data):
+    """CH_THRESHOLD or CH_PILEUP written while the channel runs, acting from the channel's next sample on.
+
+    The hit finder compares f[n] and f[n-1] with the threshold of sample n, and the pile-up test of
+    a hit takes K and KTOL at the hit's last sample.
+    """
+    number = running_write_channel(address)
+    if registers.write(address, data) != "DONE":
+        raise ValueError(f"write of 0x{address:04x} not taken")
+    settings.channels[number] = registers.settings().channels[number]
+    channels[number].settings = settings.channels[number]
+
+
+def run(registers, lines, enables=(), writes=()):
     """Run the block on stimulus lines [(samples of channels 0..3), marker].
 
     Channels enabled in CTRL start on a long run of line 0 (marker low) that brings their state
     to its fixed point, as the settle period before the stimulus does. enables holds later
     changes of CTRL's channel bits as (line, bits): the sample of that line is the first one that
-    the new bits take or leave out.
+    the new bits take or leave out. writes holds ring writes of CH_THRESHOLD or CH_PILEUP as
+    (line, address, data), and the sample of that line is the first one that the new value acts on.
     """
+    working = copy.deepcopy(registers)
+    running_writes = {}
+    for line, address, data in writes:
+        running_write_channel(address)
+        running_writes.setdefault(line, []).append((address, data))
     settings = registers.settings()
     channels = [Channel(number, settings.channels[number], settings.taps) for number in range(CHANNELS)]
     enabled = [settings.channel_enable >> number & 1 for number in range(CHANNELS)]
@@ -510,6 +573,8 @@ def run(registers, lines, enables=()):
                 elif bit and not enabled[number]:
                     channel.restart(line)
                 enabled[number] = bit
+        for address, data in running_writes.get(line, ()):
+            apply_running_write(working, settings, channels, address, data)
         for number, channel in enumerate(channels):
             if not enabled[number]:
                 continue
@@ -521,12 +586,16 @@ def run(registers, lines, enables=()):
             while leaving[number] and leaving[number][0].start + RECORD_LEAVES + 1 < channel.sample:
                 deliver(leaving[number].popleft())
 
-    # the last line stays on the inputs
-    for number in range(CHANNELS):
+    # the last line stays on the inputs, and a hit's tail is taken from it
+    for number, channel in enumerate(channels):
         if enabled[number]:
+            while channel.waiting is not None:
+                event = channel.step(lines[-1][0][number], indices[-1])
+                if event is not None:
+                    leaving[number].append(event)
             for event in leaving[number]:
                 deliver(event)
-            channels[number].found += len(channels[number].uncounted)
+            channel.found += len(channel.uncounted)
 
     for number in range(CHANNELS):
         for record in direct[number] + separated[number]:

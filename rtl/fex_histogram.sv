@@ -152,28 +152,38 @@ module fex_histogram (
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            ram_cs      <= 1'b0;
-            ram_we      <= 1'b0;
-            ram_address <= 9'd0;
             hit_read    <= 1'b0;
-            hit_write   <= 1'b0;
             clear_read  <= 1'b0;
             ring_read   <= 1'b0;
             ring_write  <= 1'b0;
             capture     <= 1'b0;
             done        <= 1'b0;
         end else begin
-            ram_cs      <= next_cs;
-            ram_we      <= next_we;
-            ram_address <= next_address;
             hit_read    <= pop;
-            hit_write   <= hit_read;
             clear_read  <= ring_grant & ~ring_is_write & read_clear;
             ring_read   <= ring_grant & ~ring_is_write;
             ring_write  <= ring_grant & ring_is_write;
             capture     <= ring_read;
             done        <= capture | ring_write;
         end
+    end
+
+    // Port 0 pins
+    // The core reset clears the selects at a clock edge and leaves the address and the data select
+    // alone, so a reset that falls just before a write's edge cannot move the write to another bin.
+    always_ff @(posedge gated_clk) begin
+        if (!rst_n) begin
+            ram_cs <= 1'b0;
+            ram_we <= 1'b0;
+        end else begin
+            ram_cs <= next_cs;
+            ram_we <= next_we;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        ram_address <= next_address;
+        hit_write   <= hit_read;
     end
 
     // The count plus one reaches the macro pins straight from its read data.

@@ -2,8 +2,9 @@
 // maximum are accumulated while its samples arrive. The last ten samples stay in a shift register,
 // so after the event one search unit finds the crossings of A/2 and then A1/2, and two restoring
 // dividers form the fractions of t and t1 while a serial Booth multiplier makes (K + KTOL) * A for
-// the pile-up test. Everything ends eight cycles after the event's last sample, when the next
-// event can need the same resources, and the record or event leaves then.
+// the pile-up test. Meanwhile the pile-up integral takes the samples after s[8] for as long as
+// they stay above the threshold. Everything ends eight cycles after the event's last sample, when
+// the next event can need the same resources, and the record or event leaves then.
 
 module fex_hit_finder #(
     parameter int CHANNEL = 0,
@@ -128,7 +129,10 @@ module fex_hit_finder #(
     logic       start_hit;
     logic       complete;
 
+    // Both samples are judged against the threshold of this cycle, so a write between them cannot
+    // make a crossing that no single threshold makes
     assign above = filtered > $signed({1'b0, threshold});
+    assign above_previous = filtered_previous > $signed({1'b0, threshold});
     assign armed = (arm_count == 5'd16) & ~sample_restart & ~collecting;
     assign start_hit = above & ~above_previous & armed;
     assign complete = collecting & (position == 3'd6);
@@ -136,7 +140,6 @@ module fex_hit_finder #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arm_count <= '0;
-            above_previous <= 1'b0;
             collecting <= 1'b0;
             position <= '0;
             hit_found <= 1'b0;
@@ -148,7 +151,6 @@ module fex_hit_finder #(
             end else if (arm_count != 5'd16) begin
                 arm_count <= arm_count + 5'd1;
             end
-            above_previous <= above;
             hit_found <= start_hit & ~restart;
             if (restart) begin
                 collecting <= 1'b0;
@@ -202,19 +204,50 @@ module fex_hit_finder #(
 
     // A is at least s[1], which is above the threshold, so it is never negative. I stays below 2^18.
     logic [17:0] integral;
+    logic [17:0] integral_next;
 
-    assign event_integral = {2'b0, integral};
+    assign integral_next = total[18] ? 18'd0 : total[17:0];
 
     always_ff @(posedge clk) begin
         if (step[1]) begin
             event_amplitude <= peak;
             event_first_amplitude <= first_peak_found ? first_peak : peak;
-            integral <= total[18] ? 18'd0 : total[17:0];
+            integral <= integral_next;
             event_base_time <= start_index;
             event_window_index <= start_window;
             for (int i = 1; i <= 7; i++) begin
                 event_marks[i-1] <= mark_history[9-i];
             end
+        end
+    end
+
+    // Pile-up integral, I and then s[9] to s[16] while the run above the threshold goes on. Each
+    // tail sample is judged against the threshold of its own cycle, and a hit that starts closes
+    // the tail, so that a threshold write cannot give one sample to two hits. The tail samples are
+    // positive and I_P stays below 2^19. The sum is formed in every step and the tail test only
+    // picks the result, so the comparators stay off the adder's inputs.
+    logic        tail_open;
+    logic        tail_take;
+    logic [18:0] tail_sum;
+    logic [18:0] pileup_integral;
+
+    assign tail_take = tail_open & above & ~start_hit;
+    assign tail_sum = (step[1] ? {1'b0, integral_next} : pileup_integral) + 19'(filtered);
+    assign event_integral = {1'b0, pileup_integral};
+
+    always_ff @(posedge clk) begin
+        if (complete) begin
+            tail_open <= above;
+        end else if (step != '0) begin
+            tail_open <= tail_take;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (step != '0 && tail_take) begin
+            pileup_integral <= tail_sum;
+        end else if (step[1]) begin
+            pileup_integral <= {1'b0, integral_next};
         end
     end
 
@@ -302,8 +335,11 @@ module fex_hit_finder #(
     logic signed [24:0] product_next;
     logic               piled_up;
 
+    // Loaded once a hit, so that every Booth digit of one product comes from one value of CH_PILEUP
     always_ff @(posedge clk) begin
-        multiplier <= 9'(pileup_k) + 9'(pileup_tol);
+        if (step[1]) begin
+            multiplier <= 9'(pileup_k) + 9'(pileup_tol);
+        end
     end
 
     always_comb begin
@@ -355,6 +391,10 @@ module fex_hit_finder #(
         end
     end
 
-    assign record = {2'(CHANNEL), {2{record_piled_up}}, 1'b0, event_amplitude, event_integral, record_time};
+    // A single keeps I, and a pile-up that leaves as a record carries I_P as the event would
+    logic [19:0] record_integral;
+
+    assign record_integral = record_piled_up ? event_integral : {2'b0, integral};
+    assign record = {2'(CHANNEL), {2{record_piled_up}}, 1'b0, event_amplitude, record_integral, record_time};
 
 endmodule

@@ -305,9 +305,18 @@ module fex_regs #(
     .gated_clk (global_clk)
   );
 
-  always_ff @(posedge global_clk or negedge rst_n) begin
+  // The channel enables select port 0 of the window RAMs. Like every flop behind an SRAM pin, they are
+  // cleared at a clock edge.
+  always_ff @(posedge global_clk) begin
     if (!rst_n) begin
       channel_enable <= 4'd0;
+    end else if (global_index == 3'd1) begin
+      channel_enable <= captured_data[3:0];
+    end
+  end
+
+  always_ff @(posedge global_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sep_enable <= 1'b0;
       hist_read_clear <= 1'b0;
       two_pass <= 1'b1;
@@ -316,7 +325,6 @@ module fex_regs #(
     end else begin
       case (global_index)
         3'd1: begin
-          channel_enable <= captured_data[3:0];
           sep_enable <= captured_data[4];
           hist_read_clear <= captured_data[5];
         end

@@ -545,7 +545,9 @@ module fex_separator (
     assign template_read_data   = ring_data;
 
     // Template port 0
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    // A core reset clears the SRAM selects at a clock edge and leaves addresses and data alone, because
+    // it must not change an SRAM pin between two edges.
+    always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
             template_cs0 <= 1'b0;
             template_we0 <= 1'b0;
@@ -567,7 +569,7 @@ module fex_separator (
 
     // Window reads
     // Word j of the event is read at step j and arrives in the sample buffer at the end of step j+1.
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
             window_read_enable <= 4'd0;
         end else if (pop) begin
@@ -738,12 +740,18 @@ module fex_separator (
 
     // Port 1 is read in steps 4 to 7. The amplitude and slot positions of the event are kept from
     // step 3 on, because its last products come after the next event has entered this stage.
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
-            template_cs1    <= 1'b0;
-            second_products <= 1'b0;
+            template_cs1 <= 1'b0;
         end else begin
             template_cs1 <= product2_valid & product2_two_pass & (step >= 3'd3) & (step <= 3'd6);
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_products <= 1'b0;
+        end else begin
             if (step == 3'd3) begin
                 second_products <= product2_valid & product2_two_pass;
             end

@@ -12,7 +12,9 @@ module fex_window_writer (
     output logic [31:0] ram_write_data
 );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The index drives the address and select of the RAM's port 0. Its clear waits for a clock edge,
+    // because a core reset must not change an SRAM pin between two edges.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             window_index <= '0;
         end else begin

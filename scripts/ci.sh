@@ -51,6 +51,7 @@ base_checks() {
   step check-floorplan make check-floorplan check-floorplan-negative
   step fourstate make fourstate fourstate-negative
   step reset-core-negative make reset-core-negative
+  step sram-pins make sram-pins sram-pins-negative
   step equiv make equiv FINAL_NETLIST=build/hawaiite_fex/place/placed.v
   step early signoff_partial build/ci/early.log signoff/hawaiite_fex.toml \
     --early build/hawaiite_fex/place/placed.def --out build/signoff/ci_early
@@ -67,6 +68,7 @@ restorer_checks() {
   step restorer-place make restorer-floorplan restorer-place
   step restorer-check-place make restorer-check-place restorer-check-floorplan
   step restorer-equiv make restorer-equiv FINAL_NETLIST=$restorer/place/placed.v
+  step restorer-sram-pins make restorer-sram-pins
   step restorer-early signoff_partial build/ci/restorer_early.log signoff/hawaiite_fex_restorer.toml \
     --early $restorer/place/placed.def --out build/signoff/ci_restorer_early
 }
@@ -79,6 +81,7 @@ metal_checks() {
   step metal-function signoff_partial build/ci/metal_function.log signoff/hawaiite_fex_restorer_metal.toml \
     --only lock,design,bench --out build/signoff/ci_metal_function
   step restart-negative make restart-negative
+  step bench-faults-negative make bench-faults-negative
 }
 
 # Low-power revision, through placement in the base floorplan, and the faults of its new logic
@@ -91,6 +94,7 @@ lowpower_checks() {
   step lowpower-place make lowpower-floorplan lowpower-place
   step lowpower-check-place make lowpower-check-place lowpower-check-floorplan
   step lowpower-equiv make lowpower-equiv FINAL_NETLIST=$lowpower/place/placed.v
+  step lowpower-sram-pins make lowpower-sram-pins
   step lowpower-early signoff_partial build/ci/lowpower_early.log signoff/hawaiite_fex_lowpower.toml \
     --early $lowpower/place/placed.def --out build/signoff/ci_lowpower_early
   step sram-gate make sram-gate-test sram-gate-negative
@@ -109,6 +113,7 @@ fast_checks() {
   step fast-place make fast-floorplan fast-place
   step fast-check-place make fast-check-place fast-check-floorplan
   step fast-equiv make fast-equiv FINAL_NETLIST=$fast/place/placed.v
+  step fast-sram-pins make fast-sram-pins
   step fast-early signoff_partial build/ci/fast_early.log signoff/hawaiite_fex_fast.toml \
     --early $fast/place/placed.def --out build/signoff/ci_fast_early
   step record-time make record-time-proof record-time-proof-negative
@@ -130,6 +135,7 @@ h256_checks() {
   step h256-place make h256-floorplan h256-place
   step h256-check-place make h256-check-place h256-check-floorplan h256-check-pin-order-negative
   step h256-equiv make h256-equiv FINAL_NETLIST=$h256/place/placed.v
+  step h256-sram-pins make h256-sram-pins
   step h256-early signoff_partial build/ci/h256_early.log signoff/hawaiite_fex_h256.toml \
     --early $h256/place/placed.def --out build/signoff/ci_h256_early
 }
