@@ -445,3 +445,37 @@ H5     An abstract with met5 obstructed only at the         serious   The abstra
        so a chip route through that gap shorts to it.                 as ``VPWR`` and ``VGND`` pins taken from the routed  ``check-abstract-negative`` fails an abstract
                                                                       database by query (``flow/abstract.tcl``).           without the VGND piece on ``VGND`` alone.
 =====  ===================================================  ========  ===================================================  =====================================================
+
+Corrections to the released RTL
+-------------------------------
+
+Five faults were found in units that every released revision shares, each
+with legal input. They are mended in the base sources and in every patch in
+``eco/``, and every revision is laid out again. D1 changes the architecture
+of the pile-up recovery.
+
+=====  ===================================================  ========  ===================================================  =====================================================
+No.    Failing case                                         Severity  Fix or outcome                                       Covered by
+=====  ===================================================  ========  ===================================================  =====================================================
+D1     The separator's Q takes the eight-sample I, so a     serious   The event carries I_P, I plus the run of samples     Bench run ``pileup``: 640 pile-up pairs of a known
+       later pulse's fall past s[8] is lost. Two pulses of            above ``THRESHOLD`` that goes on from s[8], up to    shape with their true amplitudes; within 3.5 to 6.25
+       4000, 5 samples apart (rise 2, fall 4): I = 21000,             s[16], summed in the hit finder's eight finishing    samples each A1 within 1/16 and each A2 within 2/16
+       Q = 6998, A2 = 2998.                                           cycles, so no cycle is added. A2 = 3998. Kind-3      of the pair's sum. ``make bench-faults-negative``
+                                                                      records carry I_P.                                   fails the run on the eight-sample integral.
+D2     A ``CH_THRESHOLD`` write to a running channel        minor     f[n-1] is compared with the threshold of the cycle   Bench run ``enable``, case threshold_write: 16
+       judged f[n-1] against the old value and f[n]                   that compares f[n].                                  lowerings under a flat level, no record allowed.
+       against the new one: a flat level of 991 under a                                                                    ``make bench-faults-negative``.
+       lowering from 2000 to 500 gave a kind-3 record.
+D3     A ``CH_PILEUP`` write during a hit's Booth product   minor     The multiplier K + KTOL loads once a hit, at step    Bench run ``enable``, case pileup_write: the pulse
+       mixed digits of both values, so a single pulse left            1.                                                   at 109 offsets around the write in every channel.
+       as kind 3.                                                                                                          ``make bench-faults-negative``.
+D4     A restorer field written while the channel is        minor     The one step made at the first edge after a          Bench run ``restorer``, case restorer_stop: ENABLE,
+       stopped ruled the step of the last sample taken                restart takes ENABLE, SHIFT and HOLDOFF as they      SHIFT and HOLDOFF written during a stop, the value
+       before the stop: ``CH_RESTORE_VALUE`` read 6921                stood at the last edge before the stop.              read exactly after the restart.
+       in place of 0 after ENABLE was set during a stop.                                                                   ``make bench-faults-negative``.
+D5     A core reset near a histogram increment cleared      serious   Address, data and the data select of every SRAM      ``make sram-pins`` on every revision's synthesized
+       the SRAM's address, data select, select and write              port have no reset; the selects and write enables    netlist; ``make sram-pins-negative`` fails on the
+       enable at different times inside the macro's                   clear at a clock edge, so every SRAM input pin       old port flops. Bench run ``reset_core``.
+       window, which can write another bin. Not visible               changes only at a clock edge.
+       in zero-delay simulation.
+=====  ===================================================  ========  ===================================================  =====================================================

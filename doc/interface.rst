@@ -53,7 +53,11 @@ stays high, with ``hit_data`` unchanged, until the record is taken. Because
 ``hit_valid`` does not depend on ``hit_ready`` in the same cycle, the
 receiver may hold ``hit_ready`` low for any time. Records then wait in the
 output FIFO of the block and, once that fills, later records are dropped and
-counted (section Record loss). The sample inputs are never stalled.
+counted (section Record loss). With ``hit_ready`` low, the block holds 22
+records of one channel (its input FIFO of 4, the output FIFO of 16, the skid
+buffer and the port register) before it drops one, and once ``hit_ready`` is
+high again the waiting records leave at one a cycle. The sample inputs are
+never stalled.
 
 Hit record
 ~~~~~~~~~~
@@ -65,10 +69,12 @@ Bits       Field      Meaning
 61:60      kind       0 single pulse, 1 earlier pulse of a separated pile-up,
                       2 later pulse of a separated pile-up, 3 pile-up that was
                       not separated (separator disabled)
-59         lost       one or more records of this channel were lost since the
-                      last record of this channel that was delivered
+59         lost       a record of this channel was lost since the previous
+                      record of this channel entered the hit merge
 58:43      amplitude  pulse amplitude in filter counts, unsigned
-42:23      integral   pulse integral in filter counts, unsigned, saturated
+42:23      integral   pulse integral in filter counts, unsigned, saturated: *I*
+                      for kind 0, *I_P* or its share for kinds 1 to 3
+                      (specification, sections Hit finder and Separator)
 22:0       time       time since the newest revolution marker at or before
                       the pulse, in 1/64 sample, at most 64 x 131,071 + 63
                       (section Revolution marker)
@@ -113,8 +119,9 @@ first rising edge of ``clk`` at which the synchronizer samples ``rev_marker``
 high after sampling it low at edge *k-1*. The sample captured from
 ``adc_chN_data`` at edge *k+4* then has revolution index 0, the next has 1,
 and so on up to 131,071, where the index stops. After a core reset every
-sample has index 131,071 until the first marker. ``REV_COUNT`` counts the
-markers.
+sample has index 131,071 until the first marker. A marker is counted, and
+starts a revolution, only when its edge *k* is the edge at which the core
+leaves reset or a later one. ``REV_COUNT`` counts the markers.
 
 The time of a record counts from the newest marker at or before the crossing
 of the pulse. It is 64 times the revolution index of the sample just before
@@ -167,9 +174,11 @@ Outcome  Name             Meaning
 3        REFUSED          template access while the separator is enabled
 =======  ===============  ==================================================
 
-A frame that ends before its eighth byte is dropped. A request with hop count
-0 that arrives while the previous one is still being served is dropped
-without a response. When ``ring_out`` is idle both outputs are low.
+A frame that ends before its eighth byte is dropped by the node that it
+addresses, and a node passes on what has arrived of a frame for another
+node. A request with hop count 0 that arrives while the previous one is still
+being served is dropped without a response. When ``ring_out`` is idle both
+outputs are low.
 
 A ring access crosses into the core by a four-phase handshake, and takes
 about 1.5 us from the last request byte to the first response byte. The core
@@ -183,6 +192,8 @@ Core's part of an access                      Core cycles  80 MHz          100 M
 ============================================  ===========  ==============  =============
 request synchronized                          2            25 ns           20 ns
 register access, then to the acknowledge      3            37.5 ns         30 ns
+NO_REGISTER or REFUSED, to the acknowledge    3            37.5 ns         30 ns
+CORE_IN_RESET, to the acknowledge             2            25 ns           20 ns
 histogram or template access, nothing waits   7 or 8       87.5 or 100 ns  70 or 80 ns
 template access, *W* cycles for port 0        7+W or 8+W   up to 150 ns    up to 120 ns
 request low to acknowledge low                3            37.5 ns         30 ns
@@ -204,8 +215,9 @@ Register map
 
 Addresses count 32-bit registers. Unused bits read 0 and writes to them are
 ignored. Writes to read-only registers are ignored and answered DONE, except
-for the counters, which a write clears. All fields reset to the default shown
-on a core reset.
+for the counters, which a write clears. An event that meets the write that
+clears its counter is counted once, before the clear or after it. All fields
+reset to the default shown on a core reset.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -219,7 +231,9 @@ Address  Name              Type  Fields (default)
 0x0003   SEP_KINV          RW    11:0 KINV, 4096/k (0x400)
 0x0004   HIST_CFG          RW    3:0 SHIFT (6)
 0x0005   REV_COUNT         RO    31:0 markers since reset, write clears
-0x0006   STATUS            RO    0 SEP_BUSY, 1 MERGE_BUSY
+0x0006   STATUS            RO    0 SEP_BUSY, the separator holds an event (queued or in
+                                 its stages); 1 MERGE_BUSY, the hit merge holds a record
+                                 (in a FIFO, the skid buffer or the port)
 =======  ================  ====  =========================================================
 
 Channel registers
@@ -237,7 +251,7 @@ Offset  Name               Type  Fields (default)
 0x04    CH_FIR_H1          RW    11:0 next tap (0), the centre tap when FIR_TAPS is 3
 0x05    CH_FIR_H2          RW    11:0 next tap (0), the centre tap when FIR_TAPS is 5
 0x06    CH_FIR_H3          RW    11:0 centre tap when FIR_TAPS is 7
-0x07    CH_THRESHOLD       RW    14:0 hit threshold (0x7FFF)
+0x07    CH_THRESHOLD       RW    14:0 hit threshold, unsigned (0x7FFF)
 0x08    CH_PILEUP          RW    7:0 K, 15:8 KTOL, both 1/16 (K 0x40, KTOL 0x08)
 0x09    CH_BASELINE_VALUE  RO    13:0 tracked baseline, whole counts
 0x0A    CH_HIT_COUNT       RO    31:0 hits found, pile-ups included, write clears
@@ -247,6 +261,11 @@ Offset  Name               Type  Fields (default)
 0x11    CH_RESTORE_HOLD    RW    9:0 HOLDOFF, samples (32); final revision only
 0x12    CH_RESTORE_VALUE   RO    15:0 R >> 8, the subtracted baseline, signed; final revision only
 ======  =================  ====  =========================================================
+
+While a channel runs, a write to its registers at offsets 0x00 to 0x08 acts
+from one sample on, taken between 8 core cycles before the write reaches the
+core and 16 after. Which sample is not fixed. Each hit start is decided with
+one ``CH_THRESHOLD``, and each pile-up test with one value of ``CH_PILEUP``.
 
 The FIR has (FIR_TAPS + 1) / 2 coefficient registers starting at ``CH_FIR_H0``,
 and the last of them is the centre tap, whose default is 0x400 (unity). With
@@ -272,7 +291,8 @@ N + b``. A read returns the count of the bin. With ``CTRL.HIST_READ_CLEAR``
 set, the read also clears the bin in the same slot, which avoids losing a
 hit between the read and the clear. A write sets the bin to the written
 value. The bin of a record is its time shifted right by ``HIST_CFG.SHIFT``,
-limited to 511.
+limited to 511. A record counted while ``HIST_CFG.SHIFT`` changes goes to its
+bin under the old or the new ``SHIFT``, once.
 
 When a ring access and a hit meet on one bin, the two are served one after
 the other in some order, and the order is free. A read returns the count
@@ -298,15 +318,20 @@ write                                    NO_REGISTER  0          none
 Channel enable
 ~~~~~~~~~~~~~~
 
-A write that clears the ``CH_EN`` bit of a channel stops the channel at
-once. A hit whose record or event is not presented while the bit is still
-set is discarded, and the histogram and the hit stream do not see it,
-although ``CH_HIT_COUNT`` may have counted it (specification, section
-Processing, gives both cycles). A record that has left is delivered as
-usual. A write that sets the bit again starts the channel with a cleared hit
-finder, which takes no hit in its first 16 samples (specification, section
-Processing). Nothing from before the write is therefore completed or sent
-afterwards. A hit that starts in the last 8 samples before the stop is never
+A ``CTRL`` write changes ``CH_EN`` at the first core edge after its
+acknowledge rises. A channel that it stops takes its last sample at that
+edge, and one that it starts takes its first sample at the next. A hit whose
+record or event is not presented while the bit is still set is discarded, and
+the histogram and the hit stream do not see it, although ``CH_HIT_COUNT`` may
+have counted it (specification, section Processing, gives both cycles). A
+record that has left is delivered as usual. While a channel is stopped,
+``CH_BASELINE_VALUE`` and ``CH_RESTORE_VALUE`` show *B* and *R* before the
+step of the last sample taken, which the pipeline still holds. A write that
+sets the bit again starts the channel with a cleared hit finder, which takes
+no hit in its first 16 samples (specification, section Processing). Nothing
+that the hit finder held is therefore completed or sent afterwards, and
+events that the channel presented before the stop are separated and sent as
+usual. A hit that starts in the last 8 samples before the stop is never
 found, so it sends no record and is not counted after the restart.
 
 With the restorer enabled, the metal and low-power revisions keep every
@@ -331,7 +356,10 @@ nothing. While the separator still drains its queue after ``SEP_EN`` is
 cleared, an access waits up to 4 core cycles (50 ns at 80 MHz, 40 ns at
 100 MHz) for the template RAM.
 Its response then leaves at most one ring cycle later than with the
-separator idle.
+separator idle. An event whose pass 1 meets a template write uses the old or
+the new template in that pass. Pass 2 reads the second port without waiting,
+and a word that it reads in the cycle of a write to that word is undefined,
+so the template should be written while ``STATUS.SEP_BUSY`` is 0.
 
 Resets
 ------
@@ -343,13 +371,14 @@ from the next edge on. With ``test_mode`` high the raw reset pins reach the
 flops directly.
 
 ``rst_n`` alone resets the core. All registers return to their defaults,
-which disables the channels and the separator. Records in flight are lost
-and ``hit_valid`` is low from the assertion on. Samples are ignored. The
-SRAM contents (histograms, windows and template) are kept. The ring keeps
-running, and a request that reaches the core while it is in reset is
-answered CORE_IN_RESET. An access that the core had started when the reset
-came is also answered CORE_IN_RESET, and a write that it made may or may not
-have reached an SRAM.
+which disables the channels and the separator. Records in flight are lost and
+``hit_valid`` is low from the assertion on. Samples are ignored. The SRAM
+contents (histograms, windows and template) are kept. The SRAMs power up with
+arbitrary contents, so the histograms and the template must be written before
+they are used. The ring keeps running, and a request that reaches the core
+while it is in reset is answered CORE_IN_RESET. An access that the core had
+started when the reset came is also answered CORE_IN_RESET, and a write that
+it made may or may not have reached an SRAM.
 
 ``ring_rst_n`` alone resets the ring node. ``ring_out`` goes idle at once and
 a frame that was being received or sent is dropped. An access already handed

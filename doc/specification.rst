@@ -56,8 +56,8 @@ capture of *x[n+8]*, again only if ``CH_EN`` is still set in that cycle. A
 discarded hit has therefore been counted if the channel took *x[n+9]*. This
 keeps the histogram from taking a stopped record again and again, and keeps
 a hit from being finished with samples from after the next enable. Setting
-``CH_EN`` clears the hit finder, and it ignores the first 16 samples while
-the pipeline refills.
+``CH_EN`` clears the hit finder and restarts its arming (section Hit
+finder).
 
 Baseline tracker
 ~~~~~~~~~~~~~~~~
@@ -201,6 +201,11 @@ point of the recursion. For example, with *c* = 1014 a preamplifier tail
 decaying by 0.99 a sample becomes a single-sample step followed by the decay
 that *a* sets.
 
+A write of ``CH_PZ_A`` or ``CH_PZ_C`` while the channel is stopped also acts
+on the last samples taken before the stop, whose steps the pipeline still
+holds. With *L* the last sample taken, a new *a* acts from *y[L-2]* on and a
+new *c* from *p[L]* on.
+
 FIR
 ~~~
 
@@ -218,9 +223,10 @@ Hit finder
 ~~~~~~~~~~
 
 A hit starts at sample *n* when ``f[n] > THRESHOLD``, ``f[n-1] <=
-THRESHOLD`` and the finder is armed. It is armed 16 samples after the
-channel is enabled and again 8 samples after each hit starts, and a hit
-therefore covers the eight samples *n* to *n+7*. The finder works on the
+THRESHOLD`` and the finder is armed. It is armed from *f[m + 16]*, *m*
+being the first sample taken after ``CH_EN`` is set, and again 8 samples
+after each hit starts, and a hit therefore covers the eight samples *n* to
+*n+7*. The finder works on the
 nine event samples::
 
     s[i] = f[n - 1 + i]        for i = 0 to 8
@@ -229,10 +235,22 @@ and forms:
 
 - the amplitude *A*, the largest of *s[1]* to *s[8]*;
 - the integral *I*, the sum of *s[1]* to *s[8]*, limited to 0 to 2^20 - 1;
+- the pile-up integral *I_P*, *I* plus *s[9]* to *s[e]*, where *s[8]* to
+  *s[e]* are all above ``THRESHOLD`` and *e* is at most 16 (*I_P* = *I*
+  when *s[8]* <= ``THRESHOLD``);
 - the first maximum *A1*, the first *s[i]* (*i* = 1 to 7) with
   *s[i]* > *s[i+1]*, or *A* if there is none;
 - the time *t* = CFD(*s*, *A* >> 1) and the first time *t1* = CFD(*s*,
   *A1* >> 1), each 64 if no crossing is found.
+
+The samples after *s[8]* reach the hit finder while it finishes the hit,
+one a cycle, and each is compared with ``THRESHOLD`` as it arrives. *I_P*
+therefore adds no cycle, and the record or event leaves as for any hit. A
+later hit starts only after a sample at or below ``THRESHOLD``, so no sample
+counts in two hits. *I_P* stays below 2^19. For example, two pulses of 4000
+counts that rise over 2 samples and fall over 4, 5 samples apart, give
+*s[1]* to *s[11]* = 2000, 4000, 3000, 2000, 1000, 2000, 4000, 3000, 2000,
+1000 and 0, so *I* = 21000 and *I_P* = 24000.
 
 CFD(*v*, *L*) finds the first *j* from 0 to 7 with *v[j]* < *L* <= *v[j+1]*
 and returns 64 *j* + min(63, (64 (*L* - *v[j]*)) div (*v[j+1]* - *v[j]*)),
@@ -256,7 +274,8 @@ min(131071, *r[0]* + *j*) if there is none. For example, with *r[0]* = 998
 and a marker that gives *s[3]* index 0, *t* = 200 gives 8 and *t* = 150 gives
 64000 + 22. A single hit leaves as kind 0 with amplitude *A* (negative values as
 0), integral *I* and time *t*. A pile-up goes to the separator as an event
-when ``SEP_EN`` is set, and otherwise leaves as kind 3 with the same fields.
+when ``SEP_EN`` is set, and otherwise leaves as kind 3 with *A*, *I_P* and
+*t*.
 
 Window buffer
 ~~~~~~~~~~~~~
@@ -286,8 +305,10 @@ The ring reads and writes the template on port 0 while ``SEP_EN`` is
 cleared. A separator that is still draining its queue takes an event from
 the queue in step 7 of its 8-cycle frame, and holds port 0 in that cycle and
 in steps 0 to 2 after it, while it reads the event's four words. While the
-queue holds events the frames follow each other without a gap, and an event
-that reaches an idle separator is taken in the cycle after it is presented.
+queue holds events the frames follow each other without a gap. An event is
+taken in the cycle after it is presented when it reaches an idle separator,
+one that holds no event (``SEP_BUSY`` low), which is the case from 40 cycles
+after its last take.
 A template access from the ring first asks for the port in the cycle that
 starts at the fifth core edge after the one that first samples its request,
 and waits *W* cycles for it:
@@ -308,33 +329,81 @@ Separator
 ~~~~~~~~~
 
 An event carries the channel, the window index of *s[0]*, *A*, *A1*, *t1*,
-*I*, the revolution index of *s[0]* and the samples *s[1]* to *s[7]* that
+*I_P*, the revolution index of *s[0]* and the samples *s[1]* to *s[7]* that
 start a revolution. The separator reads the nine samples *s* back from the
-channel's window and computes, with ``Q = (I * KINV) >> 12`` (the integral
+channel's window and computes, with ``Q = (I_P * KINV) >> 12`` (the integral
 in units of the amplitude of a single pulse, since KINV = 4096 / *k*)::
 
     pass 1:  A2 = min(65535, max(0, Q - A1))
              r[i] = s[i] - P(A1, t1, i)                for i = 0 to 8
              t2 = CFD(r, A2 >> 1), or t1 if no crossing
-    pass 2:  q[i] = s[i] - P(A2, t2, i)
+    pass 2:  q[i] = s[i] - P(A2, t2, i)                for i = 0 to 8
              A1 = min(65535, max(0, largest q[i]))
              t1 = CFD(q, A1 >> 1), unchanged if no crossing
              A2 = min(65535, max(0, Q - A1))
 
 Pass 2 runs when ``SEP_CFG.TWO_PASS`` is set, and the largest pass count is
-therefore two. The earlier pulse leaves as kind 1 with amplitude *A1*,
-integral *I1* = min(*I*, (*A1* K) >> 4) and time *t1*, and the later one as
-kind 2 with *A2*, *I* - *I1* and *t2*. Both times are given by *T* as for a
+therefore two. Each event uses one value of each setting: ``TWO_PASS`` as it
+stands when the event is taken, ``KINV`` one cycle later and the channel's K
+32 cycles later. The earlier pulse leaves as kind 1 with amplitude *A1*,
+integral *I1* = min(*I_P*, (*A1* K) >> 4) and time *t1*, and the later one as
+kind 2 with *A2*, *I_P* - *I1* and *t2*. Both times are given by *T* as for a
 single hit, and a later pulse after a marker counts from that marker.
+The event's two records leave the separator within 40 cycles of its take.
 Because the products are exact, *r* and *q* need 19 bits. Clearing
 ``SEP_EN`` stops new events from entering the queue, and the events already
 queued are finished and leave as separated records.
 
+In the example of the section Hit finder, *Q* = (24000 x 1365) >> 12 = 7998
+with K = 48, and the separator gives *A1* = 4000 and *A2* = 3998. The
+eight-sample *I* would give *Q* = 6998 and *A2* = 2998, because the later
+pulse's fall lies beyond *s[8]*.
+
 This is the energy recovery of the reference (*A2* = *I* / *k* - *A1*), with
 the earlier pulse removed by its template rather than the trailing-edge
 filter, so that the later pulse can be timed on the residual. The reference
-reports recovery down to a pulse distance equal to the rise time, and the
-event is therefore limited to the eight samples of the hit.
+sums the whole pile-up waveform above the threshold. The event's integral
+therefore runs from *s[1]* to at most *s[16]*, while the two passes and the
+times use the nine samples *s[0]* to *s[8]* read from the window.
+
+The precision depends on the pulse shape and on the distance of the two
+pulses. Bench run ``pileup`` checks it on 640 pairs of a filtered pulse
+that rises linearly over 2 samples and falls linearly over 4, with identity
+filters, a template of the same shape, two passes, K = 52 and KTOL = 9 from
+the shape's 16 *I* / *A* over the sampling phase, and KINV = 1260. Each
+pulse has 1000 to 8000 counts and a random sub-sample phase, and the later
+pulse follows by 2 to 7 samples. The true amplitude of a pulse is its
+largest sample alone, that is the *A* of a single hit of it. For pairs 3.5
+to 6.25 samples apart, every *A1* must lie within 1/16 and every *A2*
+within 2/16 of the pair's summed true amplitudes, besides the exact
+comparison of every record with the model. The errors below, in percent of
+that sum, are the model's on 6,400 pairs drawn the same way. The bench
+run's 210 checked pile-ups stay within them (*A1* exact, largest *A2* error
+10.1%).
+
+============  =====  ========  ==============  ==============
+Distance      Pairs  Pile-ups  *A1* error,     *A2* error,
+(samples)                      median / max    median / max
+============  =====  ========  ==============  ==============
+2 to 3        1,274  1,108     2.3 / 73.2      4.6 / 64.4
+3 to 4        1,276  1,132     0.0 / 59.0      3.0 / 54.6
+4 to 5        1,291  1,052     0.0 / 0.0       3.0 / 10.0
+5 to 6        1,273  690       0.0 / 0.0       3.3 / 10.2
+6 to 7        1,286  471       0.0 / 45.7      3.9 / 54.0
+3.5 to 6.25   3,468  2,396     0.0 / 0.0       3.1 / 10.3
+============  =====  ========  ==============  ==============
+
+Within the checked distances the *A2* error comes from the sampling phase.
+A sampled peak of this sharp shape lies up to 17% below the pulse's top, so
+16 *I* / *A* of a single pulse spans 48 to 58, and *Q* carries the spread
+around K into *A2*. Nearer than 3.5 samples the later pulse's rise often
+hides the earlier pulse's first maximum, and *A1* takes the combined peak.
+The reference's least distance, the rise time (2 samples here), is
+therefore not reached for this shape. Farther than 6.25 samples the later
+pulse's crossing can lie beyond *s[8]*, so *t2* falls back to *t1* and pass
+2 removes the later pulse at the wrong time. Pairs that the test on the
+eight-sample *I* does not find leave as single hits (the column Pile-ups
+counts the others), and their share grows with the distance.
 
 Histogram
 ~~~~~~~~~
@@ -520,7 +589,7 @@ Port                                 Dir   Function
 ``event_amplitude[15:0]``            out   *A*
 ``event_first_amplitude[15:0]``      out   *A1*
 ``event_first_time[8:0]``            out   *t1*
-``event_integral[19:0]``             out   *I*
+``event_integral[19:0]``             out   *I_P*
 ``event_base_time[16:0]``            out   revolution index of *s[0]*
 ``event_marks[6:0]``                 out   bit *i*-1 set: *s[i]* has index 0
 ``window_read_enable``               in    separator read of the window RAM, port 1
@@ -566,7 +635,8 @@ the ring access ports ``template_request``, ``template_write``,
 ``template_refused``, ``template_read_data[31:0]``, and the outputs
 ``record_valid``, ``record[63:0]`` (kind 1 or 2, lost 0), ``event_dropped[3:0]``
 (pulses) and ``busy``. Events of one cycle enter the queue in channel order,
-and those that find it full are dropped. Pass 1 uses template port 0 and
+and those that find it full are dropped. A take in the same cycle frees its
+entry for them. Pass 1 uses template port 0 and
 pass 2 port 1, so the two passes work on different events side by side.
 
 ``fex_hit_merge``: ``channel_record_valid[3:0]``, ``channel_record[3:0][63:0]``,
@@ -994,7 +1064,8 @@ Hit finder (4)      64     1,288  Step 1 loads the event group (amplitude, first
                                   loads its start index and window. The peak, the sum and the
                                   first maximum load while the hit is collected, the
                                   remainders in step 1 or 2 and in steps 3 to 8, and the
-                                  pile-up product in steps 2 to 6. The sample's revolution
+                                  pile-up product in steps 2 to 6, its multiplier in step 1
+                                  and the pile-up integral in steps 1 to 8. The sample's revolution
                                   index counts until it saturates, and the restart index
                                   loads when ``CH_EN`` is set.
 Histogram (4)       28     572    Each FIFO entry loads when a record is written to it, and
