@@ -44,14 +44,18 @@ set cap_margin 20
 # round runs whenever setup on the routed wires is short of its margin.
 set eco_limit_margin 10
 set eco_setup_margin 0.25
-set eco_rounds 1
-# 1 routes every signal net again after a round, 0 only those whose pins changed or moved
-set eco_reroute_all 0
+# 1 routes every signal net again after a round, 0 only those whose pins changed or moved. Routed alone
+# after a round, the base revision's nets across the middle row were led round a window RAM (a 190 um
+# hop became a 0.54 pF wire) and setup fell from -0.42 to -1.98 ns, so every net is routed again, and a
+# second round repairs what the first one's routes show.
+set eco_rounds 2
+set eco_reroute_all 1
 
 # Global routing. The same share of tracks is kept back as the placer saw.
 set route_layer_adjustments $groute_layer_adjustments
-# A route with more overflow than this goes no further than global routing.
-set route_overflow_limit 8000
+# A route with more overflow than this goes no further than global routing. The base and metal
+# revisions reach 8,523 and 12,794, and their detailed routes end with no violation.
+set route_overflow_limit 14000
 
 # Antennas. The SRAMs' copies of their LEFs carry a gate area on every input, so their nets are repaired too.
 set diode_cell sky130_fd_sc_hd__diode_2

@@ -51,6 +51,80 @@ if {[llength $kept]} {
 }
 puts "scan_swap: $swapped flops replaced by their scan twins"
 
+# Synthesis may drive the RTL gates' test enables through a buffer or an inverter pair from scan_en. Such
+# a gate takes scan_en itself, so that the scan enable tree reaches it, and the copy's cells are removed
+# once nothing else loads them.
+proc scan_enable_copy {net scan_enable_net} {
+  set inverted 0
+  while {$net ne $scan_enable_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sky130_fd_sc_hd__inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sky130_fd_sc_hd__buf_* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return [expr {!$inverted}]
+}
+
+set copies {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || $net eq $scan_enable_net || ![scan_enable_copy $net $scan_enable_net]} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable_net
+  lappend copies [$net getName]
+}
+
+set removed 0
+set copies [lsort -unique $copies]
+while {[llength $copies]} {
+  set net [$block findNet [lindex $copies 0]]
+  set copies [lrange $copies 1 end]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq ""} {
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input ne $scan_enable_net} {
+    lappend copies [$input getName]
+  }
+}
+puts "scan_swap: $removed cells of scan_en copies removed"
+
 # Clock gates that synthesis inferred come with their test enable tied low. Each is opened by scan_en, as
 # the gates of the RTL are, so that the chains behind it shift.
 set opened 0
