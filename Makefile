@@ -201,9 +201,9 @@ EARLY = $(SYNTH_NETLIST)
 early: $(EARLY)
 	signoff run signoff/$(TOP).toml --early $(EARLY)
 
-# every revision from the checkout to GDS and the hand-off views, the base first, the metal revision on the
-# final revision's routed layout, the low-power revision and its speed grade in the base floorplan, the
-# 256-bin derivative in its own outline, the own checks of each routed layout and abstract, then each
+# every revision from the checkout to GDS and the hand-off views, the base first, then the final, metal and
+# low-power revisions and the speed grade in the base floorplan, the 256-bin derivative in its own
+# outline, the own checks of each routed layout and abstract, then each
 # revision's whole sign-off run (half an hour to an hour each, two side by side), which must end in
 # SIGNOFF PASS, or SIGNOFF OPEN for the speed grade's listed items.
 # SIGNOFF_FLAGS adds options to those runs, such as --release.
@@ -216,7 +216,8 @@ signoff: final views
 	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) restorer-final restorer-views
 	$(MAKE) $(addprefix restorer-,$(OWN_CHECKS))
-	$(MAKE) metal-synth metal-final metal-views metal-checks
+	$(MAKE) metal-final metal-views
+	$(MAKE) $(addprefix metal-,$(OWN_CHECKS))
 	$(MAKE) lowpower-final lowpower-views
 	$(MAKE) $(addprefix lowpower-,$(OWN_CHECKS)) sram-gate-test
 	$(MAKE) fast-final fast-views
@@ -241,15 +242,13 @@ versions:
 	@$(SIM_VERSION) 2>&1 | head -1
 	@$(EQUIV_VERSION) 2>&1 | tail -1
 
-# spare cell groups of every revision's routed layout, which must stand in the same places, and the spares
-# that the metal revision uses
+# spare cell groups of every revision's routed layout, which must stand in the same places
 spares: doc/spares.rst
 doc/spares.rst: $(BUILD)/final/final.def $(METAL_FINAL_DIR)/final.def $(LOW_DIR)/final/final.def $(FAST_DIR)/final/final.def \
 	$(BUILD)/floorplan/spares.txt scripts/spare_table.py
 	python3 scripts/spare_table.py $< --groups $(BUILD)/floorplan/spares.txt \
 		--same-as $(REV_DIR)/final/final.def --same-as $(METAL_FINAL_DIR)/final.def \
-		--same-as $(LOW_DIR)/final/final.def --same-as $(FAST_DIR)/final/final.def \
-		--used "metal revision=$(METAL_FINAL_DIR)/final.def" -o $@
+		--same-as $(LOW_DIR)/final/final.def --same-as $(FAST_DIR)/final/final.def -o $@
 
 # Two bad inputs: the final revision's layout with one spare cell no longer fixed, and with one moved
 SPARES_CASE = $(BUILD)/spares_case

@@ -17,10 +17,12 @@ those of the final revision to ``build/hawaiite_fex_restorer/handoff``, and
 ``build/hawaiite_fex_restorer_metal/handoff``, with the same file names.
 The figures in this note come from the base revision's views and from the
 layouts that runs whole6 and whole7 (base), rwhole2 and rwhole3 (final) and
-mwhole2 (metal) signed off, unless a line names another source. The base and
-final layouts are those built from commit ``dc30e1e``, and the metal
-revision's is built on the final one by the flow of commit ``fc9b6d7``, which
-release 1.2 keeps.
+mwhole2 (metal) signed off, unless a line names another source. Those
+layouts are of the sources before the five RTL corrections (design review,
+section Corrections to the released RTL), built by the flow of commit
+``e0d6c15``. The views that make builds now come from the corrected layouts,
+whose sign-off figures the README gives, and their figures differ in detail
+from those below.
 
 =====================  =================================================
 View                   File
@@ -502,8 +504,8 @@ through every chain of the routed netlist (``make lowpower-scan-shift``).
 The 60 spare flops are scan flops too, but they stand outside the chains,
 with ``SCE`` and ``SCD`` tied low. A register that a later change builds
 from one is not scanned unless the change also threads it into a chain. The
-metal revision's gates and repeaters lie in logic between scanned flops, so
-the scan patterns reach them as they reach the logic around them.
+gates and repeaters of a metal-only change lie in logic between scanned
+flops, so the scan patterns reach them as they reach the logic around them.
 
 Metal-only changes
 ------------------
@@ -534,14 +536,20 @@ and a rewired spare keeps both. An ``except`` is added only where a failure
 names a spare, with its reason. The sign-off command's help on logic
 (``signoff help logic``, sections frozen and equiv, rtl) gives the keys.
 
-Worked example: the metal revision
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Worked example: the restart rule in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The metal revision (``signoff/hawaiite_fex_restorer_metal.toml``) adds the
-restorer's restart rule and ``ID`` revision 3 to the final revision of
-release 1.1 (specification, sections Baseline restorer and Metal
-revision). ``make metal-final`` builds it from that release's routed
-database, which make rebuilds from the checkout.
+The restorer's restart rule and ``ID`` revision 3 (specification, sections
+Baseline restorer and Metal revision) were made once as a metal-only change
+of release 1.1's routed final revision. The metal revision is now laid out
+anew, because the base layers of every revision changed, and that change's
+scripts (``scripts/metal_eco_plan.py``, ``flow/eco_metal.tcl`` and the files
+it sources, ``scripts/splice_def.py``) stand outside the build. They run at
+commit ``e0d6c15``, where ``make metal-final`` builds the change from that
+release's routed database, with the figures below. The plan script finds
+the ``ID`` change by the gate that loads ``response_read_data[0]``, which
+synthesis of the current sources builds differently, so a new metal-only
+change must look for its own entry point.
 
 - Spares: 20 cells of 11 groups, listed in the document Spare cells. Each
   channel takes a NAND2 and an inverter beside its restorer, and its
@@ -563,12 +571,11 @@ database, which make rebuilds from the checkout.
 Revisions
 ---------
 
-All three revisions are signed off (runs whole6, rwhole2 and mwhole2). The
-final revision adds a baseline restorer to each channel and is laid out in
-the same outline, with the same pins, macro places and supply. The metal
-revision changes the final revision's wiring alone. The revisions differ at
-the ports in nothing, and the sign-off runs found the pins, their order and
-the outline unchanged, and in the metal revision every cell as well.
+The final revision adds a baseline restorer to each channel and is laid out
+in the same outline, with the same pins, macro places and supply, and so is
+the metal revision, which adds the restorer's restart rule. The revisions
+differ at the ports in nothing, and each sign-off configuration holds the
+pins, their order and the outline to the base revision's.
 
 In the register map they differ only in the restorer's registers and in the
 revision field of ``ID``. The registers of channel *N* are at ``0x0100 +
@@ -599,6 +606,6 @@ final revision into ``build/hawaiite_fex_restorer``. It applies the restorer
 patch to a copy of the sources there, synthesizes the copy and lays it out
 in the base revision's floorplan, which it reads back. ``make metal-final
 metal-views`` builds the metal revision into
-``build/hawaiite_fex_restorer_metal`` from the final revision's routed
-database, with the restart patch applied on top of the restorer patch. Each
-writes its hand-off views to a ``handoff`` folder in its build folder.
+``build/hawaiite_fex_restorer_metal`` the same way, with the restart patch
+applied on top of the restorer patch. Each writes its hand-off views to a
+``handoff`` folder in its build folder.

@@ -907,8 +907,7 @@ site on each side, because ``conb_1`` breaks the kit's npc.2 spacing beside
 some cells. The gates and tie cells are marked so that the optimizer
 neither sizes, moves nor removes them. The flop is fixed but not marked,
 because the layout tool's notes say that the clock tree builder stops on a
-flop marked that way. We have not tried it, and the metal revision uses no
-spare flop. Spares are
+flop marked that way. We have not tried it. Spares are
 found by their name prefix ``spare_`` (``spare_g07_nand2_2_1`` is the
 second NAND of group 7). The scan stitch and our chain check pass over
 them, so they stand outside the chains. The document Spare cells, which
@@ -918,48 +917,13 @@ holds the same groups in the same places.
 Metal revision
 ~~~~~~~~~~~~~~
 
-The metal revision is the final revision's routed layout with the
-restorer's restart rule (section Baseline restorer) and revision 3 in
-``ID``, made in spare cells and wiring alone. No cell is added, removed,
-moved or resized, fill included, and the document Spare cells lists the 20
-spares that it wires.
-
-In each channel the restorer takes the hit finder's hit through a tree of
-repeaters. The change cuts that tree where only the restorer's logic lies
-beyond it and drives those loads from a spare NAND2, whose inputs are the
-inverted hit (a spare inverter beside it) and bit 4 of the finder's arming
-count. That bit is 1 exactly when the count has reached 16, so the NAND2
-gives hit or arming. The arming count stands up to 1.3 mm from the
-restorer, so its copy is carried by spare buffers, or pairs of spare
-inverters, in hops of at most 450 um, chosen as the cheapest chain of
-groups around the macros. The first hop from the count's own flop is at most
-130 um, because that flop is a small one and also drives four loads of its
-own. The gaps between the middle row's macros are taken as closed, because
-they carry every route between the streets and have no tracks left.
-
-For ``ID``, the register bank's read word is loaded through an OAI21 gate
-into ``response_read_data[0]``. The change gates that gate's B1 input with
-a spare OAI21 and inverter, so that bit 0 is also set on a read of ``ID``.
-That gate is a small one and cannot drive a long wire, which is why the
-change enters at its input and not at its output.
-
-``scripts/metal_eco_plan.py`` finds these cells and nets on the routed
-netlist of the final revision. The restorer's loads are found by their
-fan-out, which must reach only the restorer's registers. The nets of the
-``ID`` change are found by their logic function on random register values,
-since synthesized names carry no meaning. The equivalence checks then prove
-the whole netlist against the new RTL. ``flow/eco_metal.tcl`` makes the
-edits and routes only the changed nets, on met1 and met2, while every other
-net stands as fixed shapes. ``scripts/splice_def.py`` puts the new wires
-into the edited layout.
-
-Each changed net is routed whole, so its old wires are removed, on every
-layer that they used. The change thus draws new shapes on li1 (the pads of
-new contacts), mcon, met1, via and met2, and removes old ones on those
-layers and on via2, met3, via3 and met4. met5 and via4, which carry the
-grid, stay as they are. Keeping the
-upper layers of the changed nets would need partial routes, which the flow
-does not make.
+The metal revision has the final revision's function with the restorer's
+restart rule (section Baseline restorer) and revision 3 in ``ID``. In each
+channel the restorer takes the hit finder's hit or the inverse of bit 4 of
+its arming count, which is 1 exactly when the count has reached 16. Its
+sources are the final revision's copy with ``eco/restart.patch`` applied,
+and it is synthesized and laid out anew in the base revision's floorplan,
+as the final revision is.
 
 Low-power revision
 ~~~~~~~~~~~~~~~~~~

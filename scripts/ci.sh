@@ -73,7 +73,8 @@ restorer_checks() {
     --early $restorer/place/placed.def --out build/signoff/ci_restorer_early
 }
 
-# Metal revision: the restart rule on the model and the RTL, and the copies on which its run must fail
+# Metal revision: the restart rule on the model and the RTL, the copies on which its run must fail, and
+# the flow through placement in the base floorplan
 metal_checks() {
   local metal=build/hawaiite_fex_restorer_metal
   step metal-model python3 -m pytest -q $metal/src/tests/test_model.py
@@ -82,6 +83,12 @@ metal_checks() {
     --only lock,design,bench --out build/signoff/ci_metal_function
   step restart-negative make restart-negative
   step bench-faults-negative make bench-faults-negative
+  step metal-place make metal-floorplan metal-place
+  step metal-check-place make metal-check-place metal-check-floorplan
+  step metal-equiv make metal-equiv FINAL_NETLIST=$metal/place/placed.v
+  step metal-sram-pins make metal-sram-pins
+  step metal-early signoff_partial build/ci/metal_early.log signoff/hawaiite_fex_restorer_metal.toml \
+    --early $metal/place/placed.def --out build/signoff/ci_metal_early
 }
 
 # Low-power revision, through placement in the base floorplan, and the faults of its new logic

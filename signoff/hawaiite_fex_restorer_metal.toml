@@ -1,33 +1,29 @@
-# hawaiite_fex, metal revision: the final revision's routed layout with the restorer's restart rule and ID
-# revision 3, made in spare cells and the metal and via layers of met2 and below (make metal-final). The
-# sources are the final revision's copy with eco/restart.patch applied on top (make metal-src).
+# hawaiite_fex, metal revision: the final revision's function with the restorer's restart rule and ID
+# revision 3. The sources are the final revision's copy with eco/restart.patch applied on top (make
+# metal-src), resynthesized and laid out in the base revision's floorplan.
 include = "signoff/hawaiite_fex.limits.toml"
 design = "build/hawaiite_fex_restorer_metal/design.json"
 
-# The routed change is proved against the new RTL synthesized on its own.
 [files]
 synth = "build/hawaiite_fex_restorer_metal/synth/synth.v"
 def = "build/hawaiite_fex_restorer_metal/final/final.def"
 gds = "build/hawaiite_fex_restorer_metal/final/final.gds"
 
-# Every cell, fill included, stands as in the final revision, and so do the wires and vias of the layers
-# listed, which are those the change must leave alone. The change routes on met1 and met2, but each changed
-# net is routed whole, so its old wires on via2 to met4 are removed and those masks change too.
+# The metal revision keeps the base revision's outline and pins, shapes and order.
 [frozen]
-start = "build/hawaiite_fex_restorer/final/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["via4", "met5"]
-reason = "a metal-only change: the base layers and the grid's via4 and met5 are kept"
+start = "build/hawaiite_fex/final/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the metal revision must fit the base revision's outline and pins"
 
 # The layout reads copies of the SRAM views with an antenna gate area on every input pin, because the
 # kit's LEF has none and the router would otherwise leave those nets unprotected.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/hawaiite_fex_restorer/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/hawaiite_fex_restorer_metal/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/hawaiite_fex_restorer/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/hawaiite_fex_restorer_metal/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # Setup margin at ss kept for a metal-only change, which reroutes the nets around it
 [[goal]]
