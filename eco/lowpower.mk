@@ -44,7 +44,8 @@ lowpower-%: $(LOW_DESIGN) $(REV_START)
 		FLOORPLAN_START=$(REV_START) BENCH_FILES="$(LOW_SRC)/tb/fex_tb_pkg.sv $(LOW_SRC)/tb/hawaiite_fex_tb.sv" \
 		BENCH_CASES=$(LOW_SRC)/tests/cases POWER_OPTIONS_workload=+restorer=on \
 		SYNTH_OPTIONS="$(LOWPOWER_SYNTH_OPTIONS)" SYNTH_SDC=constraints/func_gating.sdc \
-		REVISION_SETTINGS=flow/settings_lowpower.tcl REVISION_INPUTS=scripts/extract_corner.tcl \
+		REVISION_SETTINGS=flow/settings_lowpower.tcl \
+		REVISION_INPUTS="scripts/extract_corner.tcl tools/pnr_repair.tcl flow/eco_routed.tcl" \
 		SKEW_HELD_OFF="*u_hist_ram.u_sram/clk1" FROZEN_UTILIZATION_LOW=0.40 $*
 
 # The routed layout with the clock gates marked, for the README

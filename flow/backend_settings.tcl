@@ -47,8 +47,10 @@ set eco_setup_margin 0.25
 # 1 routes every signal net again after a round, 0 only those whose pins changed or moved. Routed alone
 # after a round, the base revision's nets across the middle row were led round a window RAM (a 190 um
 # hop became a 0.54 pF wire) and setup fell from -0.42 to -1.98 ns, so every net is routed again, and a
-# second round repairs what the first one's routes show.
-set eco_rounds 2
+# later round repairs what the round before it routed. A round runs only while setup, hold or a limit is
+# short. After two rounds the base revision kept 15 pins over the slew limit, most behind antenna
+# buffers on long wires, so up to three rounds run.
+set eco_rounds 3
 set eco_reroute_all 1
 
 # Global routing. The same share of tracks is kept back as the placer saw.

@@ -1,4 +1,4 @@
-# ECO on the routed design in small steps, for the speed grade and the 256-bin derivative
+# ECO on the routed design in small steps
 #
 # The round repairs only the limits, with the scan enable's tree included, and routes the changed nets
 # alone. Timing is then repaired on the routed design in small steps, each routed and extracted, and a step
@@ -63,4 +63,17 @@ proc after_eco_rounds {reports} {
     route_with_antenna_repair $reports
   }
   lappend summary "detours routed again: [llength $detours] nets"
+
+  # The last round and the detours' routes can still leave a pin over a limit (one slew pin in the speed
+  # grade), so up to two more rounds take the limits alone.
+  for {set extra 0} {$extra < 2} {incr extra} {
+    extract_corners $reports
+    if {![tcl::mathop::+ {*}[limit_violations]]} {
+      break
+    }
+    foreach line [timing_lines] {
+      lappend summary "before a limits round: $line"
+    }
+    eco_round $reports
+  }
 }

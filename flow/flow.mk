@@ -11,8 +11,8 @@ FLOORPLAN_DIR = $(LAYOUT_DIR)/floorplan
 PLACE_DIR = $(LAYOUT_DIR)/place
 OPENROAD ?= openroad
 
-# A later revision may add settings of its own to the stages after placement (REVISION_SETTINGS).
-REVISION_SETTINGS ?=
+# Each revision may add settings of its own to the stages after placement (REVISION_SETTINGS).
+REVISION_SETTINGS ?= flow/settings_base.tcl
 # A derivative names its top module (DESIGN_TOP) and its outline's settings (OUTLINE_SETTINGS).
 OUTLINE_SETTINGS ?=
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) RESULTS=$(LAYOUT_DIR) VIEWS=$(VIEWS_DIR)$(if $(REVISION_SETTINGS), \
@@ -76,7 +76,9 @@ $(FLOORPLAN_OUTPUTS) &: $(FLOORPLAN_DIR)/inputs.stamp
 place: $(PLACE_DIR)/placed.odb
 
 # A revision in an earlier floorplan places at the region limit, going on from the stitched places.
-PLACE_ENV = $(LAYOUT_ENV) $(if $(FLOORPLAN_START),FROZEN_FLOORPLAN=1)
+# PLACE_PADDING pads each cell by that many sites in global placement.
+PLACE_PADDING ?=
+PLACE_ENV = $(LAYOUT_ENV) $(if $(FLOORPLAN_START),FROZEN_FLOORPLAN=1)$(if $(PLACE_PADDING), PLACE_PADDING=$(PLACE_PADDING))
 
 $(PLACE_DIR)/inputs.stamp: FORCE $(FLOORPLAN_DIR)/floorplan.odb
 	@$(STAMP) $@ --text="$(PNR)" --text="$$($(PNR_VERSION))" --text="$(PLACE_ENV)" \

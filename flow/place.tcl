@@ -20,10 +20,17 @@ if {[info exists ::env(FROZEN_FLOORPLAN)]} {
   set timing_start -skip_initial_place
 }
 
-global_placement -density $place_density -random_seed $place_seed
+# A revision may pad each cell by sites on its west side in global placement. The placer then keeps room in
+# the pockets for the cells that this stage adds after it (port buffers, the reset tree and the scan
+# enable's repair), which filled the metal revision's west pockets to 56.1% and 55.5%.
+set padding {}
+if {[info exists ::env(PLACE_PADDING)]} {
+  set padding [list -pad_left $::env(PLACE_PADDING)]
+}
+global_placement -density $place_density -random_seed $place_seed {*}$padding
 source [file join $flow_dir scan_stitch.tcl]
 
-global_placement {*}$timing_start -timing_driven -density $place_density -random_seed $place_seed
+global_placement {*}$timing_start -timing_driven -density $place_density -random_seed $place_seed {*}$padding
 
 estimate_parasitics -placement
 

@@ -102,3 +102,104 @@ proc before_clock_tree {} {
   puts [format "before the tree: %d clock gates moved to their loads, %.0f um on average" $moved \
     [expr {$moved ? $distance / $moved / $::dbu : 0}]]
 }
+
+# Detours over the slew limit
+# A net from the template strip down to street 1 must go round the template RAM through its west gap. One
+# such net of 1,559 um, for a span of 496 um, kept 0.99 ns of slew behind a buf_12 through every round,
+# because the repair buffers along the straight span. We put a buffer where the routed wire lies farthest
+# from both of its ends, and route both halves again.
+set detour_buffer sky130_fd_sc_hd__buf_8
+
+proc farthest_route_point {net driver load} {
+  lassign [iterm_centre $driver] dx dy
+  lassign [iterm_centre $load] lx ly
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set best {}
+  set best_reach -1
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    foreach {x y} [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+      set reach [expr {min(abs($x - $dx) + abs($y - $dy), abs($x - $lx) + abs($y - $ly))}]
+      if {$reach > $best_reach} {
+        set best [list $x $y]
+        set best_reach $reach
+      }
+    }
+  }
+  return $best
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc buffer_detours {reports} {
+  upvar summary summary
+  with_case_lifted {
+    report_check_types -max_slew -violators -scene ss > $reports/slew_ss.rpt
+  }
+  set handle [open $reports/slew_ss.rpt]
+  set pins [regexp -all -inline -line {^\S+(?=\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\))} [read $handle]]
+  close $handle
+
+  set buffers {}
+  foreach pin $pins {
+    set net [$::block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 2 || [$net getWire] eq "NULL"} {
+      continue
+    }
+    lassign [lsort -command {apply {{a b} {expr {[$b isOutputSignal] - [$a isOutputSignal]}}}} $iterms] driver load
+    lassign [farthest_route_point $net $driver $load] x y
+    set buffer [insert_buffer -buffer_cell $::detour_buffer -net [$net getName] \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name detour_buffer \
+      -net_name detour_net]
+    lappend buffers [$::block findInst [get_full_name $buffer]]
+    lappend summary [format "detour of %s buffered at %.1f, %.1f um" [$net getName] \
+      [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  }
+  if {![llength $buffers]} {
+    return
+  }
+
+  # Only the new buffers move in legalisation.
+  remove_fillers
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {$inst ni $buffers && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach buffer $buffers {
+    foreach iterm [$buffer getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  filler_placement $::filler_cells
+  global_connect
+  set antennas [route_with_antenna_repair $reports]
+  lappend summary "detour buffers routed: router violations [router_violations $reports/drc.rpt], antenna violations $antennas"
+}
+
+rename after_eco_rounds repair_routed_in_steps
+proc after_eco_rounds {reports} {
+  upvar summary summary
+  repair_routed_in_steps $reports
+  extract_corners $reports
+  buffer_detours $reports
+}

@@ -33,10 +33,11 @@ proc extract_corners {folder} {
 # ECO
 # The separator's records cross from street 1 to the hit merge in street 2 through the gap west of channel
 # 1's window, whose tracks are full. Routed alone after a round, the nets that the round had buffered there
-# were led round the window, up to ten times their length, and stayed over the slew limit through a second
-# round. Routing every signal net again after the round left none over its limits.
-set eco_rounds 2
-set eco_reroute_all 1
+# were led round the window, up to ten times their length. Two rounds that routed every net again met the
+# flow's timing (+0.414 ns), but sign-off found 18 pins over the slew limit at ss, behind the antenna
+# buffers of the last routing (the worst 1.336 ns). The revision repairs the routed design in small steps,
+# as the speed grade and the derivative do, which route the detours again and repair the limits last.
+source [file join $flow_dir eco_routed.tcl]
 
 # Wire estimates before routing, fitted to that extraction (the capacitance in pF/um; resistance as before)
 set layer_rc(ss) {
