@@ -46,7 +46,7 @@ H256_MAKE = $(MAKE) DESIGN_JSON=$(H256_DESIGN) SDC_FUNC=$(H256_SRC)/constraints/
 	BENCH_FILES="$(H256_SRC)/tb/fex_tb_pkg.sv $(H256_SRC)/tb/hawaiite_fex_tb.sv" \
 	BENCH_CASES=$(H256_SRC)/tests/cases POWER_OPTIONS_workload=+restorer=on \
 	SYNTH_OPTIONS="$(LOWPOWER_SYNTH_OPTIONS)" REVISION_SETTINGS=flow/settings_h256.tcl \
-	REVISION_INPUTS="scripts/extract_corner.tcl flow/settings_lowpower.tcl flow/eco_routed.tcl tools/pnr_repair.tcl" SKEW_HELD_OFF="*u_hist_ram.u_sram/clk1"
+	REVISION_INPUTS="scripts/extract_corner.tcl flow/settings_lowpower.tcl flow/eco_routed.tcl flow/gates_at_loads.tcl tools/pnr_repair.tcl" SKEW_HELD_OFF="*u_hist_ram.u_sram/clk1"
 
 h256-%: $(H256_DESIGN)
 	$(H256_MAKE) BUILD=$(H256_DIR) OUTLINE_SETTINGS=flow/outline_h256.tcl $*

@@ -45,7 +45,7 @@ lowpower-%: $(LOW_DESIGN) $(REV_START)
 		BENCH_CASES=$(LOW_SRC)/tests/cases POWER_OPTIONS_workload=+restorer=on \
 		SYNTH_OPTIONS="$(LOWPOWER_SYNTH_OPTIONS)" SYNTH_SDC=constraints/func_gating.sdc \
 		REVISION_SETTINGS=flow/settings_lowpower.tcl \
-		REVISION_INPUTS="scripts/extract_corner.tcl tools/pnr_repair.tcl flow/eco_routed.tcl" \
+		REVISION_INPUTS="scripts/extract_corner.tcl tools/pnr_repair.tcl flow/eco_routed.tcl flow/gates_at_loads.tcl" \
 		SKEW_HELD_OFF="*u_hist_ram.u_sram/clk1" FROZEN_UTILIZATION_LOW=0.40 $*
 
 # The routed layout with the clock gates marked, for the README

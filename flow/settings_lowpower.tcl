@@ -5,6 +5,10 @@
 # and the stock rule on half of the tree's levels doubled the clock wiring's share of the streets and the
 # middle row's gaps. Only the trunk keeps the wider rule.
 set cts_options {-apply_ndr root_only}
+# Rebuilt after the RTL corrections, the tree came to 0.86 ns of skew at ss (0.93 ns in the derivative).
+# The latest register stood behind a group gate whose first net carried 0.40 pF of wire, so the gates move
+# to their loads as in the speed grade.
+source [file join $flow_dir gates_at_loads.tcl]
 
 # Extraction after routing
 # The layout tool's own extraction reads 7.8% more capacitance than sign-off's OpenROAD extraction with the
