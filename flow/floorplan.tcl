@@ -172,8 +172,13 @@ if {[info exists channel_street1]} {
   set middle_centre [expr {($middle_y + $middle_top) / 2.0}]
 } else {
   # Of the row counts that leave the north row's top edge within the halo below the core's, the one nearest
-  # the goal
-  set goal_rows [expr {round($core_height_goal / $row_height)}]
+  # the goal. A fixed outline gives the goal, and the core takes the rows and sites inside it.
+  if {[info exists block_outline]} {
+    lassign $block_outline outline_width outline_height
+    set goal_rows [expr {round(($outline_height - $die_margin - $core_y0) / $row_height)}]
+  } else {
+    set goal_rows [expr {round($core_height_goal / $row_height)}]
+  }
   set core_rows {}
   for {set step 0} {$step <= 8 && $core_rows eq {}} {incr step} {
     foreach rows [list [expr {$goal_rows - $step}] [expr {$goal_rows + $step}]] {
@@ -190,10 +195,18 @@ if {[info exists channel_street1]} {
   set north_top [sram_top_at_or_below $core_y1]
   set die_y1 [expr {max($core_y1, $north_top) + $die_margin}]
   set core_x0 [snap_up $die_margin $site_width]
-  set core_width [expr {round($core_area / ($core_y1 - $core_y0) / $site_width) * $site_width}]
+  if {[info exists block_outline]} {
+    set core_width [expr {round(($outline_width - $die_margin - $core_x0) / $site_width) * $site_width}]
+  } else {
+    set core_width [expr {round($core_area / ($core_y1 - $core_y0) / $site_width) * $site_width}]
+  }
   set core_x1 [expr {$core_x0 + $core_width}]
   set die_x1 [expr {$core_x1 + $die_margin}]
   set north_y [expr {$north_top - $hist_height}]
+  if {[info exists block_outline] && (abs($die_x1 - $outline_width) > 1e-3 || abs($die_y1 - $outline_height) > 1e-3)} {
+    error [format "floorplan: die %.2f x %.2f um is not the block's outline %.2f x %.2f um" $die_x1 $die_y1 \
+      $outline_width $outline_height]
+  }
 
   # The template RAM's second port has its read data on the top edge, so the RAM stands low enough for a
   # strip of rows above it, where that port's capture register goes. A shorter strip gets no taps.

@@ -38,6 +38,9 @@ set clock_rc_layer met4
 
 # Floorplan
 set utilization 0.44
+# The base revision's outline, sized at 44% for the first release and kept since. Sized from the corrected
+# RTL, which has 1.7% more cell area, the die grew to 2411.66 x 1601.20 um and every macro and pin moved.
+set block_outline {2397.40 1598.48}
 # The final revision adds logic in the same outline, which the plan expected to land near 48%.
 set final_utilization 0.48
 # Port buffers and the placer's repairs, as a share of the cell area, measured at placement
