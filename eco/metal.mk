@@ -67,5 +67,5 @@ metal-%: $(METAL_DESIGN) $(REV_START)
 		FLOORPLAN_START=$(REV_START) BENCH_FILES="$(METAL_SRC)/tb/fex_tb_pkg.sv $(METAL_SRC)/tb/hawaiite_fex_tb.sv" \
 		BENCH_CASES=$(METAL_SRC)/tests/cases POWER_OPTIONS_workload=+restorer=on \
 		REVISION_SETTINGS=flow/settings_metal.tcl REVISION_INPUTS="tools/pnr_repair.tcl flow/eco_routed.tcl" \
-		PLACE_PADDING=1 $*
+		PLACE_PADDING=3 $*
 

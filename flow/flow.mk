@@ -11,8 +11,9 @@ FLOORPLAN_DIR = $(LAYOUT_DIR)/floorplan
 PLACE_DIR = $(LAYOUT_DIR)/place
 OPENROAD ?= openroad
 
-# Each revision may add settings of its own to the stages after placement (REVISION_SETTINGS).
-REVISION_SETTINGS ?= flow/settings_base.tcl
+# Each revision may add settings of its own to the stages after placement (REVISION_SETTINGS). The base
+# revision's are flow/settings_base.tcl.
+REVISION_SETTINGS ?= $(if $(filter build/hawaiite_fex,$(BUILD)),flow/settings_base.tcl)
 # A derivative names its top module (DESIGN_TOP) and its outline's settings (OUTLINE_SETTINGS).
 OUTLINE_SETTINGS ?=
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) RESULTS=$(LAYOUT_DIR) VIEWS=$(VIEWS_DIR)$(if $(REVISION_SETTINGS), \
