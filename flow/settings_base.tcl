@@ -1,21 +1,20 @@
 # Layout settings of the base revision, read at the end of flow/backend_common.tcl
 
 # ECO
-# Each round that routes every net again repairs the limits on some nets and breaks them on others (15
-# pins over the slew limit after two rounds, 8 after three), so up to two more rounds repair the limits
-# alone and route only the nets that they change.
+# In the block's outline the base routes with 10,952 overflow, and each round that routes every net again
+# moves setup by up to 0.65 ns (+0.149, +0.185 and then -0.469 ns over three rounds). Rounds for the limits
+# alone that routed only the nets they changed then led those nets round the congestion (-1.344 ns). Two
+# such rounds take most of the limits, and the routed design is then repaired in small steps, as in the
+# low-power revision, each step routed and extracted and taken back if it loses.
+source [file join $flow_dir eco_routed.tcl]
+set eco_rounds 2
+set eco_reroute_all 1
+set eco_timing_repair 1
+
+rename after_eco_rounds repair_routed_in_steps
 proc after_eco_rounds {reports} {
   upvar summary summary
   set ::eco_reroute_all 0
   set ::eco_timing_repair 0
-  for {set extra 0} {$extra < 2} {incr extra} {
-    extract_corners $reports
-    if {![tcl::mathop::+ {*}[limit_violations]]} {
-      break
-    }
-    foreach line [timing_lines] {
-      lappend summary "before a limits round: $line"
-    }
-    eco_round $reports
-  }
+  repair_routed_in_steps $reports
 }
