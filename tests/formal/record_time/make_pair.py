@@ -17,6 +17,7 @@ GROUP = """    always_ff @(posedge clk) begin
 REGISTERS = ("record_time", "record_piled_up", "event_first_time")
 SUFFIX = "_mutant"
 RECORD = re.compile(r"^    assign record = [^;]*;\n", re.M)
+INTEGRAL = re.compile(r"^    assign record_integral = [^;]*;\n", re.M)
 RECORD_PORT = re.compile(r"^(\s*output\s+logic\s+\[63:0\]\s+)record,\n", re.M)
 TIME_PORT = re.compile(r"^(\s*output\s+logic\s+\[8:0\]\s+)event_first_time,\n", re.M)
 
@@ -26,7 +27,7 @@ def declaration(name):
 
 
 def renamed(text):
-    for name in REGISTERS:
+    for name in REGISTERS + ("record_integral",):
         text = re.sub(rf"\b{name}\b", name + SUFFIX, text)
     return text
 
@@ -50,18 +51,21 @@ def main():
     once(MODULE, text, "the module header")
     once(GROUP, text, "the record-time group")
     once(RECORD, text, "the record assignment")
+    once(INTEGRAL, text, "the record_integral assignment")
     once(RECORD_PORT, text, "the record port")
     once(TIME_PORT, text, "the event_first_time port")
-    for name in REGISTERS[:2]:
+    for name in REGISTERS[:2] + ("record_integral",):
         once(declaration(name), text, f"the declaration of {name}")
 
-    # The second group shares every other register only if nothing else reads the group.
+    # The second group shares every other register only if nothing else reads the group. The record's
+    # integral, which the group's pile-up flag selects, goes with the record.
     rest = text.replace(GROUP, "")
     rest = RECORD.sub("", rest)
+    rest = INTEGRAL.sub("", rest)
     rest = TIME_PORT.sub("", rest)
-    for name in REGISTERS[:2]:
+    for name in REGISTERS[:2] + ("record_integral",):
         rest = declaration(name).sub("", rest)
-    for name in REGISTERS:
+    for name in REGISTERS + ("record_integral",):
         uses = len(re.findall(rf"\b{name}\b", rest))
         if uses:
             sys.exit(f"make_pair: {name} is used {uses} more times in {args.source}")
@@ -73,9 +77,11 @@ def main():
     record_line = RECORD.search(text).group(0)
     mutant_line = renamed(record_line).replace("assign record =", f"assign record{SUFFIX} =")
     text = text.replace(record_line, record_line + mutant_line)
+    integral_line = INTEGRAL.search(text).group(0)
+    text = text.replace(integral_line, integral_line + renamed(integral_line))
     text = RECORD_PORT.sub(lambda match: match.group(0) + f"{match.group(1)}record{SUFFIX},\n", text)
     text = TIME_PORT.sub(lambda match: match.group(0) + renamed(match.group(0)), text)
-    for name in REGISTERS[:2]:
+    for name in REGISTERS[:2] + ("record_integral",):
         text = declaration(name).sub(lambda match: match.group(0) + renamed(match.group(0)), text)
 
     with open(args.output, "w") as handle:
