@@ -176,3 +176,27 @@ release-1.6-9d2adb9,signoff,0.419,,0.092,,0,,clean clone: make signoff with --re
 release-1.6-9d2adb9,signoff,0.603,,0.087,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (low-power revision)
 release-1.6-9d2adb9,signoff,0.228,,0.015,,0,,clean clone: make signoff with --release runs SIGNOFF PASS (speed grade at 10.0 ns; 31 checks)
 release-1.6-9d2adb9,signoff,0.267,,0.080,,0,,clean clone: make signoff with --release runs SIGNOFF FAIL (derivative; 27 passed; power ir and goals are the listed tool: rows)
+corr-base-larger-die,route,-0.421,-1.998,0.019,8523,0,,corrected RTL with the die sized from its cells (2411.66 x 1601.20 um); replaced by the block's outline
+corr-base-larger-die,eco,0.274,0.000,0.083,,0,,three rounds routing every net then a limits round; 0 pins in the flow; goal check failed the die area
+corr-base-larger-die-routed,eco,-1.041,-21.786,0.048,,0,,ECO in small steps alone; changed nets routed alone took detours; not taken
+corr-base,route,-0.789,-3.945,0.037,10952,0,,block's outline; 114 slew pins
+corr-base-rounds,eco,-0.982,-11.419,0.069,,0,,three full rounds (+0.149 +0.185 -0.469) then two limits rounds (-1.344); 7 slew pins; replaced
+corr-base,eco,0.241,0.000,0.074,,0,,two full rounds then repair in small steps; 0 pins in the flow's extraction
+corr-base-limits-trial,eco,-0.523,-3.177,0.076,,0,,limits repair on OpenROAD's extraction routing changed nets alone; 17 slew pins; not kept
+corr-final,route,0.015,0.000,-0.042,3473,0,,block's outline with one site of padding; 255 slew pins; north-west pocket 55.0%
+corr-final-rounds,eco,-0.785,-24.153,0.111,,0,,three full rounds (-1.602 -1.414 -0.785); 47 slew pins; replaced
+corr-final-steps,eco,-0.343,-1.174,0.026,,0,,repair in small steps reached +0.202 before its limits round; replaced
+corr-metal,route,0.412,0.000,0.053,4057,0,,three sites of padding; pockets 53.7% and 53.4%
+corr-metal,eco,0.390,0.000,0.053,,0,,repair in small steps; 0 pins
+corr-lowpower,route,0.535,0.000,-0.031,5306,0,,clock gates at their loads
+corr-lowpower,eco,0.428,0.000,0.056,,0,,repair in small steps; 0 pins; own skew 0.778 ns at ss
+corr-fast,route,-0.686,-2.396,-0.026,9961,0,,clock gates at their loads; 685 slew pins
+corr-fast,eco,0.078,0.000,0.026,,0,,repair in small steps stopped at +0.141; limits round; detour buffered; 0 pins; below the +0.20 goal
+corr-h256,route,-0.675,-1.869,-0.001,258,0,,own outline; clock gates at their loads
+corr-h256,eco,0.204,0.000,0.062,,0,,repair in small steps; 0 pins; own skew 0.809 ns at ss
+corr-base,signoff,0.341,,0.075,,0,,whole run with --record: SIGNOFF OPEN; electrical listed (2 slew pins at ss 0.793 and 0.786 ns)
+corr-final,signoff,0.227,,0.016,,0,,whole run with --record: SIGNOFF PASS (30 checks)
+corr-metal,signoff,0.653,,0.043,,0,,whole run with --record: SIGNOFF PASS (30 checks)
+corr-lowpower,signoff,0.428,,0.056,,0,,whole run with --record: SIGNOFF PASS (30 checks)
+corr-fast,signoff,0.080,,0.026,,0,,whole run with --record: SIGNOFF FAIL on goals alone (setup below +0.20 ns); listed afterwards
+corr-h256,signoff,0.203,,0.062,,0,,whole run with --record: SIGNOFF PASS (29 checks); power 96.64 mW and IR drop 0.40% measured under the standalone limits

@@ -5,110 +5,111 @@ hawaiite_fex,bench_idle_end_ns,306525
 hawaiite_fex,bench_idle_start_ns,6529
 hawaiite_fex,bench_workload_end_ns,534400
 hawaiite_fex,bench_workload_start_ns,420629
-hawaiite_fex,cell_area_um2,789943
+hawaiite_fex,cell_area_um2,811562
 hawaiite_fex,core_area_um2,3.7504e+06
 hawaiite_fex,die_area_um2,3.8322e+06
 hawaiite_fex,excepted_endpoints,275
 hawaiite_fex,exceptions,16
-hawaiite_fex,hold_slack_ns,0.094168
+hawaiite_fex,hold_slack_ns,0.075498
 hawaiite_fex,max_delays_ns,17.5
 hawaiite_fex,period_ns,12.5
-hawaiite_fex,power_mw,143.533
-hawaiite_fex,setup_slack_ns,0.52068
-hawaiite_fex,synth_cells,58471
-hawaiite_fex,timed_endpoints,50296
-hawaiite_fex,wire_length_um,3.76506e+06
+hawaiite_fex,power_mw,145.313
+hawaiite_fex,setup_slack_ns,0.340794
+hawaiite_fex,synth_cells,59456
+hawaiite_fex,timed_endpoints,50501
+hawaiite_fex,wire_length_um,4.0146e+06
 hawaiite_fex_fast,bench_channel_hits_per_kcycle,133
 hawaiite_fex_fast,bench_cycles,54849
 hawaiite_fex_fast,bench_idle_end_ns,246220
 hawaiite_fex_fast,bench_idle_start_ns,6229
 hawaiite_fex_fast,bench_workload_end_ns,519500
 hawaiite_fex_fast,bench_workload_start_ns,428280
-hawaiite_fex_fast,cell_area_um2,807610
+hawaiite_fex_fast,cell_area_um2,827618
 hawaiite_fex_fast,core_area_um2,3.7504e+06
 hawaiite_fex_fast,die_area_um2,3.8322e+06
 hawaiite_fex_fast,excepted_endpoints,275
 hawaiite_fex_fast,exceptions,16
-hawaiite_fex_fast,hold_slack_ns,0.015053
+hawaiite_fex_fast,hold_slack_ns,0.025609
 hawaiite_fex_fast,max_delays_ns,15
 hawaiite_fex_fast,period_ns,10
-hawaiite_fex_fast,power_mw,116.455
-hawaiite_fex_fast,setup_slack_ns,0.228438
-hawaiite_fex_fast,synth_cells,54211
-hawaiite_fex_fast,timed_endpoints,56896
-hawaiite_fex_fast,wire_length_um,3.94873e+06
+hawaiite_fex_fast,power_mw,116.977
+hawaiite_fex_fast,setup_slack_ns,0.079764
+hawaiite_fex_fast,synth_cells,55406
+hawaiite_fex_fast,timed_endpoints,57471
+hawaiite_fex_fast,wire_length_um,4.10952e+06
 hawaiite_fex_h256,bench_channel_hits_per_kcycle,133
 hawaiite_fex_h256,bench_cycles,47171
 hawaiite_fex_h256,bench_idle_end_ns,306525
 hawaiite_fex_h256,bench_idle_start_ns,6529
 hawaiite_fex_h256,bench_workload_end_ns,559413
 hawaiite_fex_h256,bench_workload_start_ns,445632
-hawaiite_fex_h256,cell_area_um2,802438
+hawaiite_fex_h256,cell_area_um2,804682
 hawaiite_fex_h256,core_area_um2,3.70513e+06
 hawaiite_fex_h256,die_area_um2,3.79959e+06
-hawaiite_fex_h256,excepted_endpoints,275
+hawaiite_fex_h256,excepted_endpoints,279
 hawaiite_fex_h256,exceptions,16
-hawaiite_fex_h256,hold_slack_ns,0.079549
+hawaiite_fex_h256,hold_slack_ns,0.061639
 hawaiite_fex_h256,max_delays_ns,17.5
 hawaiite_fex_h256,period_ns,12.5
-hawaiite_fex_h256,setup_slack_ns,0.266889
-hawaiite_fex_h256,synth_cells,51042
-hawaiite_fex_h256,timed_endpoints,56848
-hawaiite_fex_h256,wire_length_um,3.87142e+06
+hawaiite_fex_h256,power_mw,96.6428
+hawaiite_fex_h256,setup_slack_ns,0.203391
+hawaiite_fex_h256,synth_cells,51897
+hawaiite_fex_h256,timed_endpoints,57437
+hawaiite_fex_h256,wire_length_um,3.84036e+06
 hawaiite_fex_lowpower,bench_channel_hits_per_kcycle,133
 hawaiite_fex_lowpower,bench_cycles,47171
 hawaiite_fex_lowpower,bench_idle_end_ns,306525
 hawaiite_fex_lowpower,bench_idle_start_ns,6529
 hawaiite_fex_lowpower,bench_workload_end_ns,559413
 hawaiite_fex_lowpower,bench_workload_start_ns,445632
-hawaiite_fex_lowpower,cell_area_um2,804011
+hawaiite_fex_lowpower,cell_area_um2,811620
 hawaiite_fex_lowpower,core_area_um2,3.7504e+06
 hawaiite_fex_lowpower,die_area_um2,3.8322e+06
 hawaiite_fex_lowpower,excepted_endpoints,275
 hawaiite_fex_lowpower,exceptions,16
-hawaiite_fex_lowpower,hold_slack_ns,0.086647
+hawaiite_fex_lowpower,hold_slack_ns,0.056099
 hawaiite_fex_lowpower,max_delays_ns,17.5
 hawaiite_fex_lowpower,period_ns,12.5
-hawaiite_fex_lowpower,power_mw,98.6048
-hawaiite_fex_lowpower,setup_slack_ns,0.602608
-hawaiite_fex_lowpower,synth_cells,50930
-hawaiite_fex_lowpower,timed_endpoints,56896
-hawaiite_fex_lowpower,wire_length_um,3.95577e+06
+hawaiite_fex_lowpower,power_mw,98.8419
+hawaiite_fex_lowpower,setup_slack_ns,0.427997
+hawaiite_fex_lowpower,synth_cells,52010
+hawaiite_fex_lowpower,timed_endpoints,57471
+hawaiite_fex_lowpower,wire_length_um,4.00909e+06
 hawaiite_fex_restorer,bench_channel_hits_per_kcycle,133
 hawaiite_fex_restorer,bench_cycles,47171
 hawaiite_fex_restorer,bench_idle_end_ns,306525
 hawaiite_fex_restorer,bench_idle_start_ns,6529
 hawaiite_fex_restorer,bench_workload_end_ns,559413
 hawaiite_fex_restorer,bench_workload_start_ns,445632
-hawaiite_fex_restorer,cell_area_um2,853660
+hawaiite_fex_restorer,cell_area_um2,874973
 hawaiite_fex_restorer,core_area_um2,3.7504e+06
 hawaiite_fex_restorer,die_area_um2,3.8322e+06
 hawaiite_fex_restorer,excepted_endpoints,275
 hawaiite_fex_restorer,exceptions,16
-hawaiite_fex_restorer,hold_slack_ns,0.092772
+hawaiite_fex_restorer,hold_slack_ns,0.016215
 hawaiite_fex_restorer,max_delays_ns,17.5
 hawaiite_fex_restorer,period_ns,12.5
-hawaiite_fex_restorer,power_mw,151.577
-hawaiite_fex_restorer,setup_slack_ns,0.837229
-hawaiite_fex_restorer,synth_cells,61970
-hawaiite_fex_restorer,timed_endpoints,56356
-hawaiite_fex_restorer,wire_length_um,4.06756e+06
+hawaiite_fex_restorer,power_mw,152.732
+hawaiite_fex_restorer,setup_slack_ns,0.227059
+hawaiite_fex_restorer,synth_cells,62700
+hawaiite_fex_restorer,timed_endpoints,56861
+hawaiite_fex_restorer,wire_length_um,4.27536e+06
 hawaiite_fex_restorer_metal,bench_channel_hits_per_kcycle,133
 hawaiite_fex_restorer_metal,bench_cycles,47171
 hawaiite_fex_restorer_metal,bench_idle_end_ns,306525
 hawaiite_fex_restorer_metal,bench_idle_start_ns,6529
 hawaiite_fex_restorer_metal,bench_workload_end_ns,559413
 hawaiite_fex_restorer_metal,bench_workload_start_ns,445632
-hawaiite_fex_restorer_metal,cell_area_um2,853660
+hawaiite_fex_restorer_metal,cell_area_um2,861993
 hawaiite_fex_restorer_metal,core_area_um2,3.7504e+06
 hawaiite_fex_restorer_metal,die_area_um2,3.8322e+06
 hawaiite_fex_restorer_metal,excepted_endpoints,275
 hawaiite_fex_restorer_metal,exceptions,16
-hawaiite_fex_restorer_metal,hold_slack_ns,0.091913
+hawaiite_fex_restorer_metal,hold_slack_ns,0.043191
 hawaiite_fex_restorer_metal,max_delays_ns,17.5
 hawaiite_fex_restorer_metal,period_ns,12.5
-hawaiite_fex_restorer_metal,power_mw,151.591
-hawaiite_fex_restorer_metal,setup_slack_ns,0.419467
-hawaiite_fex_restorer_metal,synth_cells,61673
-hawaiite_fex_restorer_metal,timed_endpoints,56356
-hawaiite_fex_restorer_metal,wire_length_um,4.07218e+06
+hawaiite_fex_restorer_metal,power_mw,152.138
+hawaiite_fex_restorer_metal,setup_slack_ns,0.652893
+hawaiite_fex_restorer_metal,synth_cells,62348
+hawaiite_fex_restorer_metal,timed_endpoints,56861
+hawaiite_fex_restorer_metal,wire_length_um,4.14762e+06

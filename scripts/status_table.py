@@ -52,7 +52,7 @@ def pins_over(report):
     if not items:
         raise Missing(f"{report['name']}: no electrical items")
     for entry in items:
-        if entry["name"].startswith(("slew/", "capacitance/", "fanout/")):
+        if entry["name"].startswith(("slew/func/", "capacitance/func/", "fanout/func/")):
             total += int(first_number(entry["text"], r"^(\d+) pins? over"))
     return str(total)
 
@@ -85,7 +85,7 @@ def row_values(label, name, build):
         "Hold at ff, func (ns)": f"{figure(report, 'hold_slack_ns'):+.3f}",
         "Scan shift setup / hold (ns)": f"{figure(report, 'setup_slack_shift_ss_100C_1v60_ns'):+.3f} / "
                                         f"{figure(report, 'hold_slack_shift_ff_n40C_1v95_ns'):+.3f}",
-        "Pins over slew, load, fanout": pins_over(report),
+        "Pins over slew, load, fanout, func": pins_over(report),
         "IR drop VPWR / VGND": "{:.2f} / {:.2f} %".format(
             float(first_number(item(report, "ir", "drop/VPWR"), r"^([\d.]+) %")),
             float(first_number(item(report, "ir", "drop/VGND"), r"^([\d.]+) %"))),
