@@ -94,7 +94,8 @@ A branch of try 9 with hops up to 500 um took a way through a middle-row
 gap, which routed 1.5 mm and missed by 0.54 ns. That led to closing the gaps.
 
 ``make metal-picture`` draws the changed nets over the layout
-(``doc/images/metal_change_small.png``, shown in the README). The arming
+(``doc/images/metal_change_small.png``, which the README showed up to commit
+``e0d6c15``). The arming
 flags run up the west strip from the south-west pocket and street 2.
 
 The worst paths through the moved pins, on the flow's extraction:
