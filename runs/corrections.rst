@@ -278,6 +278,7 @@ differs in its bytes and was not compared further.
 What was not checked: the gate enables' slack and the cell counts for each
 tap count were not measured again. No release run from a clean clone was
 made. CI on a clean clone of ``f2d9a94`` passed 64 of 67 steps; the
-``restart-negative`` and ``record-time`` steps were mended in ``968733e``
-and pass when run alone, and ``restorer-check-place`` fails on the final
-revision's north-west pocket at 55.0%.
+``restart-negative`` and ``record-time`` steps were mended in ``968733e``.
+CI on a clean clone of ``d27c84e`` then passed 66 of 67 steps, and only
+``restorer-check-place`` fails, on the final revision's north-west pocket at
+55.0%.
