@@ -47,5 +47,5 @@ restorer-incremental-eco: $(REV_DESIGN) $(BUILD)/final/final.odb flow/eco_restor
 restorer-%: $(REV_DESIGN) $(REV_START)
 	$(MAKE) DESIGN_JSON=$(REV_DESIGN) BUILD=$(REV_DIR) FLOORPLAN_SCRIPT=flow/floorplan_frozen.tcl \
 		FLOORPLAN_START=$(REV_START) BENCH_FILES="$(REV_SRC)/tb/fex_tb_pkg.sv $(REV_SRC)/tb/hawaiite_fex_tb.sv" \
-		BENCH_CASES=$(REV_SRC)/tests/cases POWER_OPTIONS_workload=+restorer=on PLACE_PADDING=1 \
+		BENCH_CASES=$(REV_SRC)/tests/cases POWER_OPTIONS_workload=+restorer=on PLACE_PADDING=1 PLACE_DENSITY=0.51 \
 		REVISION_SETTINGS=flow/settings_final.tcl REVISION_INPUTS="tools/pnr_repair.tcl flow/eco_routed.tcl" $*

@@ -77,9 +77,11 @@ $(FLOORPLAN_OUTPUTS) &: $(FLOORPLAN_DIR)/inputs.stamp
 place: $(PLACE_DIR)/placed.odb
 
 # A revision in an earlier floorplan places at the region limit, going on from the stitched places.
-# PLACE_PADDING pads each cell by that many sites in global placement.
+# PLACE_PADDING pads each cell by that many sites in global placement, and PLACE_DENSITY sets the target
+# density.
 PLACE_PADDING ?=
-PLACE_ENV = $(LAYOUT_ENV) $(if $(FLOORPLAN_START),FROZEN_FLOORPLAN=1)$(if $(PLACE_PADDING), PLACE_PADDING=$(PLACE_PADDING))
+PLACE_DENSITY ?=
+PLACE_ENV = $(LAYOUT_ENV) $(if $(FLOORPLAN_START),FROZEN_FLOORPLAN=1)$(if $(PLACE_PADDING), PLACE_PADDING=$(PLACE_PADDING))$(if $(PLACE_DENSITY), PLACE_DENSITY=$(PLACE_DENSITY))
 
 $(PLACE_DIR)/inputs.stamp: FORCE $(FLOORPLAN_DIR)/floorplan.odb
 	@$(STAMP) $@ --text="$(PNR)" --text="$$($(PNR_VERSION))" --text="$(PLACE_ENV)" \

@@ -20,6 +20,13 @@ if {[info exists ::env(FROZEN_FLOORPLAN)]} {
   set timing_start -skip_initial_place
 }
 
+# A revision may set its own target density. The final revision places at 0.51, the region limit less the
+# floorplan's placement growth, so that the cells this stage adds after global placement leave its west
+# pockets below the limit.
+if {[info exists ::env(PLACE_DENSITY)]} {
+  set place_density $::env(PLACE_DENSITY)
+}
+
 # A revision may pad each cell by sites on its west side in global placement. The placer then keeps room in
 # the pockets for the cells that this stage adds after it (port buffers, the reset tree and the scan
 # enable's repair), which filled the metal revision's west pockets to 56.1% and 55.5%.
