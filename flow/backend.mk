@@ -9,7 +9,8 @@ ECO_DIR = $(LAYOUT_DIR)/eco
 FINAL_DIR = $(LAYOUT_DIR)/final
 HANDOFF_DIR = $(LAYOUT_DIR)/handoff
 # files that a revision's own settings read
-REVISION_INPUTS ?= $(if $(filter build/hawaiite_fex,$(BUILD)),flow/eco_routed.tcl tools/pnr_repair.tcl)
+REVISION_INPUTS ?= $(if $(filter build/hawaiite_fex,$(BUILD)),flow/eco_routed.tcl tools/pnr_repair.tcl \
+	flow/eco_openroad_limits.tcl)
 BACKEND_COMMON = $(LAYOUT_COMMON) flow/backend_settings.tcl flow/backend_common.tcl $(REVISION_SETTINGS) $(REVISION_INPUTS)
 KLAYOUT_PYTHON ?= python3
 

@@ -11,10 +11,16 @@ set eco_rounds 2
 set eco_reroute_all 1
 set eco_timing_repair 1
 
+# That repair reads the layout tool's extraction, and sign-off then found 2 far loads over the slew limit at
+# ss (0.793 and 0.786 ns against 0.75 ns). The base ends with rounds for the slew limit on OpenROAD's
+# extraction.
+source [file join $flow_dir eco_openroad_limits.tcl]
+
 rename after_eco_rounds repair_routed_in_steps
 proc after_eco_rounds {reports} {
   upvar summary summary
   set ::eco_reroute_all 0
   set ::eco_timing_repair 0
   repair_routed_in_steps $reports
+  repair_limits_on_openroad_extraction $reports
 }
