@@ -44,7 +44,8 @@ fast-base-runs: $(FAST_DESIGN)
 # do, with the speed grade's constraints, period and skew bound.
 FAST_MAKE = $(MAKE) FLOORPLAN_SCRIPT=flow/floorplan_frozen.tcl FLOORPLAN_START=$(REV_START) \
 	POWER_OPTIONS_workload=+restorer=on SDC_FUNC=$(FAST_SDC) SYNTH_SDC=$(FAST_SYNTH_SDC) \
-	BENCH_PERIOD_NS=$(FAST_PERIOD_NS) SKEW_LIMIT_NS=0.50 REVISION_INPUTS="scripts/extract_corner.tcl tools/pnr_repair.tcl flow/eco_routed.tcl flow/gates_at_loads.tcl" \
+	BENCH_PERIOD_NS=$(FAST_PERIOD_NS) SKEW_LIMIT_NS=0.50 REVISION_INPUTS="scripts/extract_corner.tcl tools/pnr_repair.tcl tools/pnr_period_price.tcl \
+	flow/eco_routed.tcl flow/gates_at_loads.tcl" \
 	SKEW_HELD_OFF="*u_hist_ram.u_sram/clk1" FROZEN_UTILIZATION_LOW=0.40
 
 fast-%: $(FAST_DESIGN) $(REV_START)

@@ -71,7 +71,7 @@ fast-fold-%: $(FOLD_NETLIST)
 	$(FAST_MAKE) DESIGN_JSON=$(FAST_DESIGN) BUILD=$(FOLD_DIR) LAYOUT_NETLIST=$(FOLD_NETLIST) TOOL_THREADS=4 \
 		BENCH_FILES="$(FAST_SRC)/tb/fex_tb_pkg.sv $(FAST_SRC)/tb/hawaiite_fex_tb.sv" BENCH_CASES=$(FAST_SRC)/tests/cases \
 		SYNTH_OPTIONS="$(FAST_SYNTH_OPTIONS)" REVISION_SETTINGS=$(FOLD_SETTINGS) \
-		REVISION_INPUTS="scripts/extract_corner.tcl tools/pnr_repair.tcl flow/eco_routed.tcl flow/gates_at_loads.tcl flow/settings_fast.tcl flow/settings_fold.tcl" $*
+		REVISION_INPUTS="scripts/extract_corner.tcl tools/pnr_repair.tcl tools/pnr_period_price.tcl flow/eco_routed.tcl flow/gates_at_loads.tcl flow/settings_fast.tcl flow/settings_fold.tcl" $*
 
 # Tree figures of a stage: each clock sink's arrival at ss, tt and ff with its longest clock net, the skew,
 # timing at the stage's corners, the folded enables at the gate pins, and setup at ss and hold at ff between

@@ -157,10 +157,27 @@ proc buffer_detours {reports} {
   lappend summary "detour buffers routed: router violations [router_violations $reports/drc.rpt], antenna violations $antennas"
 }
 
+# The repair in small steps stopped at +0.141 ns, where further steps cost more area than its default price
+# of period, with 84% of the cells' area still free in the core; at a price of 20% of area for 1% of the
+# period it goes on. The round for the limits and the detours' buffers then took setup to -0.134 ns, so
+# timing is repaired once more in small steps, as in the final revision.
+source [file join [file dirname $flow_dir] tools pnr_period_price.tcl]
+
 rename after_eco_rounds repair_routed_in_steps
 proc after_eco_rounds {reports} {
   upvar summary summary
+  price_period_in_area 20
   repair_routed_in_steps $reports
   extract_corners $reports
   buffer_detours $reports
+  extract_corners $reports
+  if {[worst_slack -max -scene ss] < $::eco_setup_margin} {
+    foreach line [timing_lines] {
+      lappend summary "before a second repair: $line"
+    }
+    remove_fillers
+    repair_on_routed_design $::eco_setup_margin $::rc_rules(ss)
+    filler_placement $::filler_cells
+    global_connect
+  }
 }
