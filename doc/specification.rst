@@ -485,21 +485,24 @@ Size
 ~~~~
 
 The plan sized the block at about 37,000 cells with five FIR taps, and made
-``FIR_TAPS`` the value that sets the size. The first full synthesis
-(``make cells``, slow corner, registers kept for scan) came out far larger:
+``FIR_TAPS`` the value that sets the size. Full synthesis (``make cells``,
+slow corner, registers kept for scan; cells include the nine SRAMs) comes
+out far larger:
 
 ========  ======  =========  ===========
 FIR_TAPS  Cells   Registers  Clock gates
 ========  ======  =========  ===========
-3         57,486  11,585     19
-5         59,458  11,901     19
-7         62,312  12,217     19
+3         59,465  11,911     19
+5         62,010  12,227     19
+7         64,204  12,543     19
 ========  ======  =========  ===========
 
 ``FIR_TAPS`` is therefore 3, the value nearest the plan, and the block
-stands about 55% over its planned size. Because two taps move only about
-2,000 cells, the tap count cannot close the gap. A synthesis that keeps the
-hierarchy shows where the cells are (3 taps):
+stands about 61% over its planned size (59,456 cells besides the SRAMs). Because two
+taps move only about 2,500 cells, the tap count cannot close the gap. A
+synthesis that kept the hierarchy, run on the RTL before the corrections
+of commit ``49bf988``, whose flat synthesis gave 57,486 cells, shows where
+the cells are (3 taps):
 
 ========================  ===========  ===========  =============
 Unit                      Cells        Registers    Planned cells
