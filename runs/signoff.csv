@@ -5,7 +5,7 @@ hawaiite_fex,bench_idle_end_ns,306525
 hawaiite_fex,bench_idle_start_ns,6529
 hawaiite_fex,bench_workload_end_ns,534400
 hawaiite_fex,bench_workload_start_ns,420629
-hawaiite_fex,cell_area_um2,811562
+hawaiite_fex,cell_area_um2,811592
 hawaiite_fex,core_area_um2,3.7504e+06
 hawaiite_fex,die_area_um2,3.8322e+06
 hawaiite_fex,excepted_endpoints,275
@@ -13,11 +13,11 @@ hawaiite_fex,exceptions,16
 hawaiite_fex,hold_slack_ns,0.075498
 hawaiite_fex,max_delays_ns,17.5
 hawaiite_fex,period_ns,12.5
-hawaiite_fex,power_mw,145.313
-hawaiite_fex,setup_slack_ns,0.340794
+hawaiite_fex,power_mw,145.314
+hawaiite_fex,setup_slack_ns,0.336989
 hawaiite_fex,synth_cells,59456
 hawaiite_fex,timed_endpoints,50501
-hawaiite_fex,wire_length_um,4.0146e+06
+hawaiite_fex,wire_length_um,4.01415e+06
 hawaiite_fex_fast,bench_channel_hits_per_kcycle,133
 hawaiite_fex_fast,bench_cycles,54849
 hawaiite_fex_fast,bench_idle_end_ns,246220
@@ -81,19 +81,19 @@ hawaiite_fex_restorer,bench_idle_end_ns,306525
 hawaiite_fex_restorer,bench_idle_start_ns,6529
 hawaiite_fex_restorer,bench_workload_end_ns,559413
 hawaiite_fex_restorer,bench_workload_start_ns,445632
-hawaiite_fex_restorer,cell_area_um2,874973
+hawaiite_fex_restorer,cell_area_um2,882725
 hawaiite_fex_restorer,core_area_um2,3.7504e+06
 hawaiite_fex_restorer,die_area_um2,3.8322e+06
 hawaiite_fex_restorer,excepted_endpoints,275
 hawaiite_fex_restorer,exceptions,16
-hawaiite_fex_restorer,hold_slack_ns,0.016215
+hawaiite_fex_restorer,hold_slack_ns,0.063406
 hawaiite_fex_restorer,max_delays_ns,17.5
 hawaiite_fex_restorer,period_ns,12.5
-hawaiite_fex_restorer,power_mw,152.732
-hawaiite_fex_restorer,setup_slack_ns,0.227059
+hawaiite_fex_restorer,power_mw,154.177
+hawaiite_fex_restorer,setup_slack_ns,0.259526
 hawaiite_fex_restorer,synth_cells,62700
 hawaiite_fex_restorer,timed_endpoints,56861
-hawaiite_fex_restorer,wire_length_um,4.27536e+06
+hawaiite_fex_restorer,wire_length_um,4.28008e+06
 hawaiite_fex_restorer_metal,bench_channel_hits_per_kcycle,133
 hawaiite_fex_restorer_metal,bench_cycles,47171
 hawaiite_fex_restorer_metal,bench_idle_end_ns,306525
