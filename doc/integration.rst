@@ -148,17 +148,20 @@ ring node. The two are asynchronous to each other. Each crossing between
 them goes through a two-flop synchronizer inside the block, and the chip
 need not relate the clocks. Each clock has a separate tree, balanced over
 registers, latches and SRAM clock pins. The skew measured by our check is
-within the specification's 0.625 ns in both revisions.
+within the specification's 0.625 ns in the final revision. In the base
+revision it is 0.694 ns at ss, between two SRAM clock pins, an open item;
+sign-off's setup and hold, which include it, pass.
 
 =========  ==================  ==================
 Clock      Base (ss/tt/ff)     Final (ss/tt/ff)
 =========  ==================  ==================
-clk        0.488/0.268/0.152   0.378/0.183/0.106
-ring_clk   0.045/0.027/0.027   0.025/0.021/0.023
+clk        0.694/0.370/0.218   0.483/0.212/0.123
+ring_clk   0.045/0.027/0.019   0.062/0.041/0.033
 =========  ==================  ==================
 
 These come from ``make clock-skew`` and ``make restorer-clock-skew`` on the
-layouts that runs whole6 and rwhole2 signed off.
+layouts rebuilt after the RTL corrections, which their whole sign-off runs
+passed.
 
 In the low-power revision ``clk`` also passes through 339 more clock gates,
 321 in front of register groups and 18 in front of the SRAM ports
@@ -173,10 +176,11 @@ port's clock, and the count plus one must reach the macro's write-data pins
 in the half cycle that follows, so a port clock that stands apart from the
 histogram's registers takes time from that half cycle. Port 1 of each
 histogram RAM has its select tied inactive, so its gate stays closed outside
-shift mode and that clock pin sees no edge. On the layout of run
-``lpwhole1`` the skew of ``clk`` is 0.554, 0.262 and 0.171 ns at ss, tt and
-ff (``make lowpower-clock-skew``), and the histogram loop has +1.597 ns of
-setup at ss.
+shift mode and that clock pin sees no edge. On the layout rebuilt
+after the RTL corrections the skew of ``clk`` is 0.778, 0.417 and 0.273 ns
+at ss, tt and ff (``make lowpower-clock-skew``), over the bound at ss, an
+open item; sign-off's setup and hold, which include it, pass. The histogram
+loop's slack was not measured again on that layout.
 
 Both resets are active low and asserted asynchronously. Each is released
 through a synchronizer in its own domain, and a domain leaves reset at the
@@ -296,14 +300,14 @@ came out unevenly slower than the tree was built for:
 ======  ================  ====================  ==========================
 Corner  ``clk`` (ns)      skew of ``clk`` (ns)  ``ring_clk`` (ns)
 ======  ================  ====================  ==========================
-ss      4.10 to 4.88      0.779                 2.13 to 2.20
-tt      2.22 to 2.60      0.379                 1.15 to 1.21
-ff      1.49 to 1.73      0.240                 0.78 to 0.83
+ss      4.37 to 5.26      0.892                 2.27 to 2.38
+tt      2.34 to 2.81      0.476                 1.21 to 1.25
+ff      1.58 to 1.88      0.300                 0.85 to 0.87
 ======  ================  ====================  ==========================
 
 The skew at ss is over the bound of 0.50 ns that the 100 MHz grade sets, an
-open item. Sign-off's setup and hold, which include it, pass with +0.228
-and +0.015 ns.
+open item. Sign-off's setup and hold, which include it, pass with +0.261
+and +0.026 ns.
 
 256-bin derivative
 ~~~~~~~~~~~~~~~~~~
@@ -326,8 +330,9 @@ west edge, the hit stream from 446.42 to 1144.10 um on the east edge and the
 south pins from 46.69 to 1376.09 um. A chip that takes the derivative in
 place of another revision must therefore route to these places. Its met5
 grid and the two pieces over its template RAM are given under Routing over
-the block. Its clock arrives at the registers from 4.53 to 5.15 ns at ss and
-from 1.64 to 1.85 ns at ff (skew 0.618 and 0.206 ns).
+the block. Its clock arrives at the registers from 4.53 to 5.34 ns at ss and
+from 1.65 to 1.91 ns at ff (skew 0.809 and 0.260 ns, over the bound at ss,
+an open item).
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~

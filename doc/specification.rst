@@ -434,7 +434,7 @@ final and metal revisions it reaches the data inputs of ``hit_valid``,
 ``skid_valid`` and, through their hold multiplexers, the 64 ``hit_data``
 flops. In the low-power revision and its speed grade it reaches
 ``hit_valid``, ``skid_valid`` and the enables of the two inferred gates of
-``hit_data``. At 10.0 ns those paths keep +0.98 ns to the gates and +2.08 ns
+``hit_data``. At 10.0 ns those paths keep +1.64 ns to the gates and +2.24 ns
 to the flops at ss (``make fast-gate-slack``). A record that finds its input FIFO
 full is dropped. The merge keeps a lost flag for each channel, sets it on
 each drop of a record of that channel (here or at the separator queue) and
@@ -1211,21 +1211,23 @@ The layout places every inferred gate at the centre of its registers and
 each SRAM port's gate at its macro's clock pin before the tree is built, and
 builds the tree from ``clkbuf_8`` and ``clkbuf_16`` alone. Its ECO repairs
 the limits, then timing on the routed design in small routed steps, then
-the limits again, and routes detours anew (record Layout of the speed
-grade).
+the limits again, routes detours anew and repairs timing once more in
+small steps (record Layout of the speed grade). The table's figures are
+those of the layouts rebuilt after the RTL corrections, from their whole
+sign-off runs and the own checks (record Corrections to the released RTL).
 
-==========================================  ================================  ===============================
-Figure                                      Revision 4 at 12.5 ns (lpwhole1)  Revision 5 at 10.0 ns (fwhole4)
-==========================================  ================================  ===============================
-setup at ss, goal +0.20 ns                  +0.603 ns                         +0.228 ns
-hold at ff                                  +0.087 ns                         +0.015 ns
-worst gate enable at ss                     +1.42 ns                          +0.605 ns
-workload power at tt, bound 130 mW          98.6 mW                           116.5 mW
-clock skew at ss / tt / ff, own check       0.554 / 0.262 / 0.171 ns          0.779 / 0.379 / 0.240 ns
-idle over workload, standard cells          6.15%                             6.11%
-utilization, routed                         50.07%                            50.29%
-sustained hits per channel per 1000 cycles  133                               133
-==========================================  ================================  ===============================
+==========================================  ===============================  ===============================
+Figure                                      Revision 4 at 12.5 ns            Revision 5 at 10.0 ns
+==========================================  ===============================  ===============================
+setup at ss, goal +0.20 ns                  +0.428 ns                        +0.261 ns
+hold at ff                                  +0.056 ns                        +0.026 ns
+worst gate enable at ss                     +1.386 ns                        +0.259 ns
+workload power at tt, bound 130 mW          98.8 mW                          117.0 mW
+clock skew at ss / tt / ff, own check       0.778 / 0.417 / 0.273 ns         0.892 / 0.476 / 0.300 ns
+idle over workload, standard cells          6.12%                            6.34%
+utilization, routed                         50.53%                           51.49%
+sustained hits per channel per 1000 cycles  133                              133
+==========================================  ===============================  ===============================
 
 The bench and its cases plan ring accesses in sample lines. Revision 5's
 copy of the bench counts those plans in ring cycles at its own period, and

@@ -282,3 +282,106 @@ made. CI on a clean clone of ``f2d9a94`` passed 64 of 67 steps; the
 CI on a clean clone of ``d27c84e`` then passed 66 of 67 steps, and only
 ``restorer-check-place`` fails, on the final revision's north-west pocket at
 55.0%.
+
+Second round: the pocket, the base's slew pins and the speed grade's goal
+-------------------------------------------------------------------------
+
+Three items stayed open after the runs above, and each was taken up in the
+flow.
+
+Final revision's pocket. ``flow/place.tcl`` now takes a target density from
+the environment, and the final revision sets 0.51 (``eco/restorer.mk``),
+the region limit less the floorplan's placement growth, with its one site
+of padding. The other revisions set none; the base placed again
+byte-identical (placed database, DEF, netlist and scan chains compared).
+The final revision's west pockets placed at 54.3% (north-west) and 54.1%
+(south-west), with +0.021 ns of setup at placement. It routed at -0.057 ns
+with 171 slew pins and 4,234 overflow, and its ECO ended::
+
+    before a second repair: worst setup slack ss -0.183 ns ... slew 0
+    after the round: worst setup slack ss 0.201 ns ... worst hold slack ff 0.099 ns ... slew 0
+
+Base revision's slew pins. The base's ECO now ends with up to three rounds
+on OpenROAD's extraction (``flow/eco_openroad_limits.tcl``): each reads the
+pins over the slew limit from the timer's report, puts one buf_8 halfway
+between the driver and the slow loads of each such net, moves only the new
+buffers in legalisation and routes only the split nets again. On the base
+it added two buffers in one round::
+
+    OpenROAD extraction, before limits round 1: worst setup slack ss 0.339 ns ... slew 2
+    buffer slew_limit_1_0 at 1539.62 1128.80 um splits net13216
+    buffer slew_limit_1_1 at 1448.54 1156.00 um splits net30456
+    OpenROAD extraction, before limits round 2: worst setup slack ss 0.335 ns ... worst hold slack ff 0.076 ns ... slew 0
+    after the round: worst setup slack ss 0.239 ns ... worst hold slack ff 0.084 ns ... slew 0
+
+The last line is the flow's own extraction, which reads the base's setup
+lower than sign-off does. Legalisation found no free site near the second
+buffer's halfway point and moved it 208.3 um (a warning of the layout
+tool); the net over the limit was still split, and no pin stayed over.
+
+Speed grade's goal. The repair in small steps had stopped at +0.141 ns
+because each further step cost more cell area than the layout tool's
+default price of the period allows. The speed grade now prices 1% of the
+period at 20% of cell area (``tools/pnr_period_price.tcl``) and repairs
+timing once more in small steps after the limits round and the detours'
+buffers, if setup is then below the flow's margin (``flow/settings_fast.tcl``).
+A trial of this ECO on the routed database, with 4 threads, gave +0.119 ns
+after the first repair, -0.134 ns after the limits round and the detours,
+and +0.259 / +0.026 ns after the second repair, with no pin over a limit,
+all on OpenROAD's extraction.
+
+Built from an empty build folder with 8 threads in each layout stage, the
+speed grade routed as before (-0.686 ns, 685 slew pins, 9,961 overflow),
+and its ECO gave the trial's figures::
+
+    before the last round: worst setup slack ss 0.119 ns ... slew 3
+    before a second repair: worst setup slack ss -0.134 ns ... slew 0
+    after the round: worst setup slack ss 0.259 ns ... worst hold slack ff 0.026 ns ... slew 0, capacitance 0, fanout 0
+
+The detailed routing after the detours' buffers took 3,789 s, most of it on
+a handful of spacing violations that the router cleared in its late
+iterations; the last routing reports no violation.
+
+Rebuild and sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+The checkout at commit ``9120aaf`` (flow of commit ``354e06c``) built every
+layout from an empty build folder: the base, final, metal, low-power and
+derivative layouts gave the same flow figures as above and as the runs
+before them. Each revision then had a whole run with ``--record``. The base,
+final, low-power and derivative runs rewrote their rows of
+``runs/signoff.csv`` with the same figures. The metal revision's first run
+ended in ERROR in its routing check, whose OpenROAD process the kernel's
+out-of-memory killer stopped while three whole runs, the speed grade's ECO
+and the base's own checks shared the machine; it was run again alone
+beside CI and the speed grade's run. The speed grade's goal row was removed
+from ``signoff/pending`` before its run. All six runs gave SIGNOFF PASS;
+the table is printed by ``scripts/status_table.py``::
+
+    ==================================  =====================  =====================  =====================  =====================  =====================  =====================
+    Result                              Base                   Final                  Metal                  Low-power              Speed grade            Derivative
+    ==================================  =====================  =====================  =====================  =====================  =====================  =====================
+    Verdict                             PASS                   PASS                   PASS                   PASS                   PASS                   PASS
+    Setup at ss, func (ns)              +0.337                 +0.260                 +0.653                 +0.428                 +0.261                 +0.203
+    Hold at ff, func (ns)               +0.075                 +0.063                 +0.043                 +0.056                 +0.026                 +0.062
+    Scan shift setup / hold (ns)        +4.360 / +0.075        +4.400 / +0.063        +4.267 / +0.043        +4.327 / +0.056        +4.363 / +0.026        +4.302 / +0.062
+    Pins over slew, load, fanout, func  0                      0                      0                      0                      0                      0
+    IR drop VPWR / VGND                 0.64 / 0.59 %          0.62 / 0.58 %          0.62 / 0.57 %          0.38 / 0.40 %          0.48 / 0.44 %          0.40 / 0.37 %
+    Workload power at tt (mW)           145.3                  154.2                  152.1                  98.8                   117.0                  96.6
+    Synthesized cells                   59,456                 62,700                 62,348                 52,010                 55,406                 51,897
+    Coverage lines / branches           99.2 / 96.8 %          99.1 / 96.4 %          99.1 / 96.4 %          99.1 / 96.4 %          99.1 / 96.4 %          99.1 / 96.4 %
+    Mutants all / control               29 of 30 / 19 of 20    29 of 30 / 19 of 20    29 of 30 / 19 of 20    30 of 30 / 19 of 20    30 of 30 / 19 of 20    30 of 30 / 19 of 20
+    Own: clock skew ss / tt / ff (ns)   0.694 / 0.370 / 0.218  0.483 / 0.212 / 0.123  0.372 / 0.216 / 0.124  0.778 / 0.417 / 0.273  0.892 / 0.476 / 0.300  0.809 / 0.436 / 0.260
+    Own: idle power ratio               4.67%                  4.21%                  4.42%                  6.12%                  6.34%                  6.16%
+    Own: largest region at placement    50.8%                  54.3%                  53.7%                  49.5%                  50.2%                  54.4%
+    ==================================  =====================  =====================  =====================  =====================  =====================  =====================
+
+The speed grade's run read::
+
+    SIGNOFF PASS hawaiite_fex_fast: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: ... power_mw=116.97 period_ns=10 setup_slack_ns=0.26093 hold_slack_ns=0.025863 ...
+
+The speed grade's own skew at ss is now 0.892 ns (0.908 ns on the layout
+before), still over its bound. CI on a clean clone of ``9120aaf`` with an
+empty ``HOME`` passed 67 of 67 steps in 22 minutes. The gate enables' slack
+was measured on the low-power revision and the speed grade only.

@@ -200,3 +200,11 @@ corr-metal,signoff,0.653,,0.043,,0,,whole run with --record: SIGNOFF PASS (30 ch
 corr-lowpower,signoff,0.428,,0.056,,0,,whole run with --record: SIGNOFF PASS (30 checks)
 corr-fast,signoff,0.080,,0.026,,0,,whole run with --record: SIGNOFF FAIL on goals alone (setup below +0.20 ns); listed afterwards
 corr-h256,signoff,0.203,,0.062,,0,,whole run with --record: SIGNOFF PASS (29 checks); power 96.64 mW and IR drop 0.40% measured under the standalone limits
+corr-final-d051,place,0.021,0.000,0.044,,,,target density 0.51 with one site of padding; pockets 54.3% and 54.1%
+corr-final-d051,route,-0.057,-0.086,0.058,4234,0,,171 slew pins
+corr-final-d051,eco,0.201,0.000,0.099,,0,,repair in small steps; -0.183 before the second repair; 0 pins
+corr-final-d051,signoff,0.260,,0.063,,0,,whole run with --record: SIGNOFF PASS (30 checks); 154.18 mW
+corr-base-split,eco,0.239,0.000,0.084,,0,,slew round on OpenROAD's extraction: 2 buffers split 2 nets; +0.335/+0.076 on that extraction; 0 pins
+corr-base-split,signoff,0.337,,0.075,,0,,whole run with --record: SIGNOFF PASS (29 checks) after its electrical row was removed; a first run failed on that stale row alone
+corr-fast-price-trial,eco,0.259,0.000,0.026,,0,,price of period 20% and a second repair on the earlier routed database; 4 threads; scratch; +0.119 then -0.134 before the second repair
+corr-fast-price,eco,0.259,0.000,0.026,,0,,production ECO from an empty build folder; +0.119 then -0.134 before the second repair; 0 pins; detours' routing took 3789 s

@@ -24,19 +24,19 @@ hawaiite_fex_fast,bench_idle_end_ns,246220
 hawaiite_fex_fast,bench_idle_start_ns,6229
 hawaiite_fex_fast,bench_workload_end_ns,519500
 hawaiite_fex_fast,bench_workload_start_ns,428280
-hawaiite_fex_fast,cell_area_um2,827618
+hawaiite_fex_fast,cell_area_um2,827599
 hawaiite_fex_fast,core_area_um2,3.7504e+06
 hawaiite_fex_fast,die_area_um2,3.8322e+06
 hawaiite_fex_fast,excepted_endpoints,275
 hawaiite_fex_fast,exceptions,16
-hawaiite_fex_fast,hold_slack_ns,0.025609
+hawaiite_fex_fast,hold_slack_ns,0.025863
 hawaiite_fex_fast,max_delays_ns,15
 hawaiite_fex_fast,period_ns,10
-hawaiite_fex_fast,power_mw,116.977
-hawaiite_fex_fast,setup_slack_ns,0.079764
+hawaiite_fex_fast,power_mw,116.973
+hawaiite_fex_fast,setup_slack_ns,0.260934
 hawaiite_fex_fast,synth_cells,55406
 hawaiite_fex_fast,timed_endpoints,57471
-hawaiite_fex_fast,wire_length_um,4.10952e+06
+hawaiite_fex_fast,wire_length_um,4.10401e+06
 hawaiite_fex_h256,bench_channel_hits_per_kcycle,133
 hawaiite_fex_h256,bench_cycles,47171
 hawaiite_fex_h256,bench_idle_end_ns,306525
