@@ -228,7 +228,10 @@ Address  Name              Type  Fields (default)
 0x0000   ID                RO    31:16 0x4658, 11:8 FIR_TAPS, 7:0 revision (0x01 to 0x06)
 0x0001   CTRL              RW    3:0 CH_EN (0), 4 SEP_EN (0), 5 HIST_READ_CLEAR (0)
 0x0002   SEP_CFG           RW    0 TWO_PASS (1)
-0x0003   SEP_KINV          RW    11:0 KINV, 4096/k (0x400)
+0x0003   SEP_KINV          RW    11:0 KINV (0x400), 4096/k_P, with k_P the I_P/A of a
+                                 single pulse: K/16 when the pulse is at or below
+                                 THRESHOLD by s[8], else read from kind-3 records of
+                                 single pulses (specification, section Separator)
 0x0004   HIST_CFG          RW    3:0 SHIFT (6)
 0x0005   REV_COUNT         RO    31:0 markers since reset, write clears
 0x0006   STATUS            RO    0 SEP_BUSY, the separator holds an event (queued or in
@@ -356,10 +359,10 @@ nothing. While the separator still drains its queue after ``SEP_EN`` is
 cleared, an access waits up to 4 core cycles (50 ns at 80 MHz, 40 ns at
 100 MHz) for the template RAM.
 Its response then leaves at most one ring cycle later than with the
-separator idle. An event whose pass 1 meets a template write uses the old or
-the new template in that pass. Pass 2 reads the second port without waiting,
-and a word that it reads in the cycle of a write to that word is undefined,
-so the template should be written while ``STATUS.SEP_BUSY`` is 0.
+separator idle. Pass 2 reads the RAM's second port without waiting, and the
+SRAM macro does not define a word that its second port reads in the cycle in
+which its first port writes that word. A template word that an event in the
+separator may read must therefore be written while ``STATUS.SEP_BUSY`` is 0.
 
 Resets
 ------

@@ -236,8 +236,9 @@ and forms:
 - the amplitude *A*, the largest of *s[1]* to *s[8]*;
 - the integral *I*, the sum of *s[1]* to *s[8]*, limited to 0 to 2^20 - 1;
 - the pile-up integral *I_P*, *I* plus *s[9]* to *s[e]*, where *s[8]* to
-  *s[e]* are all above ``THRESHOLD`` and *e* is at most 16 (*I_P* = *I*
-  when *s[8]* <= ``THRESHOLD``);
+  *s[e]* are all above ``THRESHOLD``, *e* is at most 16, and the run ends
+  before a sample at which a hit starts (*I_P* = *I* when *s[8]* <=
+  ``THRESHOLD``);
 - the first maximum *A1*, the first *s[i]* (*i* = 1 to 7) with
   *s[i]* > *s[i+1]*, or *A* if there is none;
 - the time *t* = CFD(*s*, *A* >> 1) and the first time *t1* = CFD(*s*,
@@ -245,9 +246,10 @@ and forms:
 
 The samples after *s[8]* reach the hit finder while it finishes the hit,
 one a cycle, and each is compared with ``THRESHOLD`` as it arrives. *I_P*
-therefore adds no cycle, and the record or event leaves as for any hit. A
-later hit starts only after a sample at or below ``THRESHOLD``, so no sample
-counts in two hits. *I_P* stays below 2^19. For example, two pulses of 4000
+therefore adds no cycle, and the record or event leaves as for any hit.
+Because the run ends before a sample at which a hit starts, no sample counts
+in two hits, also when a ``CH_THRESHOLD`` write inside the run raises the
+threshold. *I_P* stays below 2^19. For example, two pulses of 4000
 counts that rise over 2 samples and fall over 4, 5 samples apart, give
 *s[1]* to *s[11]* = 2000, 4000, 3000, 2000, 1000, 2000, 4000, 3000, 2000,
 1000 and 0, so *I* = 21000 and *I_P* = 24000.
@@ -332,7 +334,7 @@ An event carries the channel, the window index of *s[0]*, *A*, *A1*, *t1*,
 *I_P*, the revolution index of *s[0]* and the samples *s[1]* to *s[7]* that
 start a revolution. The separator reads the nine samples *s* back from the
 channel's window and computes, with ``Q = (I_P * KINV) >> 12`` (the integral
-in units of the amplitude of a single pulse, since KINV = 4096 / *k*)::
+in units of the amplitude of a single pulse, since KINV = 4096 / *k_P*)::
 
     pass 1:  A2 = min(65535, max(0, Q - A1))
              r[i] = s[i] - P(A1, t1, i)                for i = 0 to 8
@@ -341,6 +343,13 @@ in units of the amplitude of a single pulse, since KINV = 4096 / *k*)::
              A1 = min(65535, max(0, largest q[i]))
              t1 = CFD(q, A1 >> 1), unchanged if no crossing
              A2 = min(65535, max(0, Q - A1))
+
+Here *k_P* is the *I_P* / *A* of a single pulse. It equals *k* = K / 16
+when a single pulse is at or below ``THRESHOLD`` by *s[8]*, and otherwise
+it is read from kind-3 records of single pulses (``SEP_EN`` cleared and
+``CH_PILEUP`` 0, so that every hit is a pile-up). A pulse whose tail stays
+above ``THRESHOLD`` past *s[8]* has *k_P* > *k*, and a KINV taken from *k*
+then puts the difference into *A2*, and through pass 2 into *A1*.
 
 Pass 2 runs when ``SEP_CFG.TWO_PASS`` is set, and the largest pass count is
 therefore two. Each event uses one value of each setting: ``TWO_PASS`` as it
@@ -354,8 +363,9 @@ Because the products are exact, *r* and *q* need 19 bits. Clearing
 ``SEP_EN`` stops new events from entering the queue, and the events already
 queued are finished and leave as separated records.
 
-In the example of the section Hit finder, *Q* = (24000 x 1365) >> 12 = 7998
-with K = 48, and the separator gives *A1* = 4000 and *A2* = 3998. The
+In the example of the section Hit finder, a single pulse ends by *s[6]*, so
+*k_P* = *k* = 3 with K = 48, KINV = 1365, *Q* = (24000 x 1365) >> 12 = 7998,
+and the separator gives *A1* = 4000 and *A2* = 3998. The
 eight-sample *I* would give *Q* = 6998 and *A2* = 2998, because the later
 pulse's fall lies beyond *s[8]*.
 
