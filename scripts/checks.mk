@@ -294,3 +294,13 @@ ir-drop-negative: $(IR_INPUTS)
 		|| { cat $(IR_DIR)/case.txt; echo "the IR drop check failed for another reason"; exit 1; }
 	@echo "the IR drop check fails SRAMs at a thousand times their power, as it should:"
 	@grep "^FAIL" $(IR_DIR)/case.txt
+
+# Setup, hold and clock to output at the pins, read from the hand-off Liberty models as they stand (integration
+# notes, section What the timing models contain). A model that is missing or lacks an arc stops it.
+.PHONY: pin-timing
+pin-timing: scripts/pin_timing.py
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/pin_timing.py $(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+		> $(CHECK_DIR)/pin_timing.txt.new
+	mv $(CHECK_DIR)/pin_timing.txt.new $(CHECK_DIR)/pin_timing.txt
+	@cat $(CHECK_DIR)/pin_timing.txt
