@@ -15,14 +15,10 @@ is in the specification.
 those of the final revision to ``build/hawaiite_fex_restorer/handoff``, and
 ``make metal-final metal-views`` those of the metal revision to
 ``build/hawaiite_fex_restorer_metal/handoff``, with the same file names.
-The figures in this note come from the base revision's views and from the
-layouts that runs whole6 and whole7 (base), rwhole2 and rwhole3 (final) and
-mwhole2 (metal) signed off, unless a line names another source. Those
-layouts are of the sources before the five RTL corrections (design review,
-section Corrections to the released RTL), built by the flow of commit
-``e0d6c15``. The views that make builds now come from the corrected layouts,
-whose sign-off figures the README gives, and their figures differ in detail
-from those below.
+The figures in this note are those of the layouts that ``make`` builds
+from commit ``9120aaf`` on (flow of commit ``354e06c``), which whole runs
+with ``--record`` signed off, and of the views and own checks built from
+them, unless a line names another source.
 
 =====================  =================================================
 View                   File
@@ -90,7 +86,8 @@ chip can cross it on met5 from west to east but not from north to south.
 The signal pins are those described above.
 
 The bands of each revision's abstract are listed below in um, as the
-abstract's session prints them for the layouts of release 1.5. Pitch and
+abstract's session prints them (``make views`` and the ``restorer-``,
+``metal-``, ``lowpower-`` and ``fast-`` targets of that name). Pitch and
 gap are measured between neighbouring straps, which alternate between VGND
 and VPWR. The south band runs from the south edge to the first strap
 (VGND) and the north band from the last strap (VPWR) to the north edge.
@@ -148,23 +145,22 @@ ring node. The two are asynchronous to each other. Each crossing between
 them goes through a two-flop synchronizer inside the block, and the chip
 need not relate the clocks. Each clock has a separate tree, balanced over
 registers, latches and SRAM clock pins. The skew measured by our check is
-within the specification's 0.625 ns in the final revision. In the base
+within the specification's 0.625 ns in the final and metal revisions. In the base
 revision it is 0.694 ns at ss, between two SRAM clock pins, an open item;
 sign-off's setup and hold, which include it, pass.
 
-=========  ==================  ==================
-Clock      Base (ss/tt/ff)     Final (ss/tt/ff)
-=========  ==================  ==================
-clk        0.694/0.370/0.218   0.483/0.212/0.123
-ring_clk   0.045/0.027/0.019   0.062/0.041/0.033
-=========  ==================  ==================
+=========  ==================  ==================  ==================
+Clock      Base (ss/tt/ff)     Final (ss/tt/ff)    Metal (ss/tt/ff)
+=========  ==================  ==================  ==================
+clk        0.694/0.370/0.218   0.483/0.212/0.123   0.372/0.216/0.124
+ring_clk   0.045/0.027/0.019   0.062/0.041/0.033   0.162/0.097/0.059
+=========  ==================  ==================  ==================
 
-These come from ``make clock-skew`` and ``make restorer-clock-skew`` on the
-layouts rebuilt after the RTL corrections, which their whole sign-off runs
-passed.
+These come from ``make clock-skew``, ``make restorer-clock-skew`` and
+``make metal-clock-skew``.
 
-In the low-power revision ``clk`` also passes through 339 more clock gates,
-321 in front of register groups and 18 in front of the SRAM ports
+In the low-power revision ``clk`` also passes through 342 more clock gates,
+324 in front of register groups and 18 in front of the SRAM ports
 (specification, section Low-power revision). A group gate takes the gated
 clock of its unit, or the free clock for the channels' revolution index and
 the timebase's marker count. Each SRAM port gate takes the free clock inside
@@ -176,11 +172,10 @@ port's clock, and the count plus one must reach the macro's write-data pins
 in the half cycle that follows, so a port clock that stands apart from the
 histogram's registers takes time from that half cycle. Port 1 of each
 histogram RAM has its select tied inactive, so its gate stays closed outside
-shift mode and that clock pin sees no edge. On the layout rebuilt
-after the RTL corrections the skew of ``clk`` is 0.778, 0.417 and 0.273 ns
-at ss, tt and ff (``make lowpower-clock-skew``), over the bound at ss, an
-open item; sign-off's setup and hold, which include it, pass. The histogram
-loop's slack was not measured again on that layout.
+shift mode and that clock pin sees no edge. The skew of ``clk`` is 0.778,
+0.417 and 0.273 ns at ss, tt and ff (``make lowpower-clock-skew``), over the
+bound at ss, an open item; sign-off's setup and hold, which include it,
+pass. The histogram loop's slack has not been measured on this layout.
 
 Both resets are active low and asserted asynchronously. Each is released
 through a synchronizer in its own domain, and a domain leaves reset at the
@@ -340,17 +335,17 @@ Clock insertion delay
 The chip's clock tree must allow for the delay from each clock pin to the
 block's sinks. The timing models carry it as the earliest and latest clock
 tree paths. Our clock check gives the insertion delay of every sink for a
-rising edge at the pin, without derates (``make clock-skew`` and ``make
-restorer-clock-skew``):
+rising edge at the pin, without derates (``make clock-skew`` and its
+``restorer-`` and ``metal-`` targets):
 
-======  ==============  ==============  ==============  ==============
-Corner  Base ``clk``    Base            Final ``clk``   Final
-                        ``ring_clk``                    ``ring_clk``
-======  ==============  ==============  ==============  ==============
-ss      3.76 to 4.24    2.02 to 2.06    4.44 to 4.81    1.83 to 1.85
-tt      2.06 to 2.32    1.11 to 1.13    2.43 to 2.62    1.01 to 1.03
-ff      1.36 to 1.51    0.73 to 0.76    1.62 to 1.72    0.66 to 0.69
-======  ==============  ==============  ==============  ==============
+======  ==============  ==============  ==============  ==============  ==============  ==============
+Corner  Base ``clk``    Base            Final ``clk``   Final           Metal ``clk``   Metal
+                        ``ring_clk``                    ``ring_clk``                    ``ring_clk``
+======  ==============  ==============  ==============  ==============  ==============  ==============
+ss      3.92 to 4.62    2.47 to 2.51    4.35 to 4.83    2.09 to 2.15    4.36 to 4.73    1.90 to 2.06
+tt      2.15 to 2.52    1.37 to 1.40    2.39 to 2.60    1.15 to 1.19    2.42 to 2.63    1.04 to 1.14
+ff      1.42 to 1.64    0.91 to 0.93    1.57 to 1.69    0.76 to 0.79    1.61 to 1.73    0.69 to 0.75
+======  ==============  ==============  ==============  ==============  ==============  ==============
 
 All figures are in ns. The on-chip variation derates of the timing
 analysis are not in them.
@@ -367,32 +362,62 @@ capacitances and the 0.75 ns transition limit. Because the internal tree
 delays the capture, the sample inputs need a long hold and allow a negative
 setup at the pin.
 
+The tables below are printed by ``make pin-timing``, ``make
+restorer-pin-timing`` and ``make metal-pin-timing`` from each revision's
+three models.
+
 ===============================  ===============  ===============  ===============
-At the pins (ns)                 ss               tt               ff
+Base, at the pins (ns)           ss               tt               ff
 ===============================  ===============  ===============  ===============
-``adc_ch*_data`` setup / hold    -1.28 / 3.80     -0.71 / 2.13     -0.46 / 1.37
-``hit_ready`` setup / hold       0.12 / 2.80      -0.01 / 1.63     -0.02 / 1.07
-``ring_in_*`` setup / hold       0.88 / 1.80      0.43 / 1.02      0.27 / 0.65
-``scan_in`` setup / hold         0.24 / 3.69      0.13 / 2.06      0.08 / 1.33
-``hit_*`` clock to output        5.03 to 6.48     2.74 to 3.52     1.80 to 2.26
-``ring_out_*`` clock to output   3.21 to 6.25     1.70 to 3.29     1.12 to 2.08
-``scan_out`` clock to output     5.17 to 7.86     2.80 to 4.22     1.84 to 2.72
+``adc_ch*_data`` setup / hold    -1.35 / 3.79     -0.76 / 2.09     -0.48 / 1.35
+``hit_ready`` setup / hold       0.56 / 2.98      0.18 / 1.74      0.09 / 1.13
+``ring_in_*`` setup / hold       0.72 / 1.58      0.35 / 0.95      0.22 / 0.59
+``scan_in`` setup / hold         0.27 / 3.67      0.11 / 2.04      0.08 / 1.30
+``hit_*`` clock to output        5.03 to 6.69     2.74 to 3.64     1.81 to 2.34
+``ring_out_*`` clock to output   4.40 to 6.31     2.38 to 3.39     1.56 to 2.16
+``scan_out`` clock to output     5.38 to 9.32     2.91 to 4.98     1.91 to 3.16
 ===============================  ===============  ===============  ===============
 
-Setup and hold are the largest over the models' range of input transitions,
-and clock to output is into 15 fF over the range of clock transitions. The
+===============================  ===============  ===============  ===============
+Final, at the pins (ns)          ss               tt               ff
+===============================  ===============  ===============  ===============
+``adc_ch*_data`` setup / hold    -1.57 / 4.00     -0.84 / 2.23     -0.55 / 1.45
+``hit_ready`` setup / hold       0.38 / 3.22      0.13 / 1.85      0.08 / 1.20
+``ring_in_*`` setup / hold       1.73 / 1.31      0.93 / 0.78      0.60 / 0.46
+``scan_in`` setup / hold         -0.17 / 3.89     -0.15 / 2.15     -0.13 / 1.39
+``hit_*`` clock to output        5.59 to 6.87     3.04 to 3.73     1.99 to 2.40
+``ring_out_*`` clock to output   4.45 to 5.92     2.42 to 3.18     1.59 to 2.02
+``scan_out`` clock to output     5.75 to 9.29     3.09 to 4.98     2.02 to 3.17
+===============================  ===============  ===============  ===============
+
+===============================  ===============  ===============  ===============
+Metal, at the pins (ns)          ss               tt               ff
+===============================  ===============  ===============  ===============
+``adc_ch*_data`` setup / hold    -1.39 / 4.21     -0.84 / 2.35     -0.56 / 1.53
+``hit_ready`` setup / hold       0.27 / 3.27      0.07 / 1.93      0.04 / 1.25
+``ring_in_*`` setup / hold       2.45 / 1.39      1.34 / 0.79      0.87 / 0.48
+``scan_in`` setup / hold         -0.78 / 4.13     -0.56 / 2.30     -0.42 / 1.49
+``hit_*`` clock to output        5.42 to 7.03     2.99 to 3.86     1.97 to 2.49
+``ring_out_*`` clock to output   4.24 to 5.96     2.27 to 3.22     1.48 to 2.05
+``scan_out`` clock to output     6.08 to 7.73     3.31 to 4.24     2.17 to 2.73
+===============================  ===============  ===============  ===============
+
+Setup and hold are the largest over the models' range of input and clock
+transitions, and clock to output is into 15 fF over the range of clock
+transitions, for every pin of the group. The
 resets and the marker appear only as setup checks, from their bounds.
 
 The models leave out the following:
 
 - Shift mode. They are made in functional mode, where ``test_mode`` and
   ``scan_en`` are held low and have no arcs. Shift timing was signed off on
-  the block (+4.194 ns setup at ss in run whole6, +4.399 ns in rwhole2).
+  the block (+4.360 ns setup at ss in the base revision, +4.400 ns in the
+  final revision, in the whole runs of the layouts of commit ``9120aaf``).
 - Exceptions of the constraints that name ``-through`` or ``-to`` points. A
   model may therefore be tighter than the constraints of the block.
 - Power. The models have no power data (see Power below).
-- The outline. Their area (3,590,400 um2) is not the die, whose size is in
-  the abstract.
+- The outline. Their area (3,591,260 um2 in the base revision's models) is
+  not the die, whose size is in the abstract.
 
 The kit's SRAMs have typical views only (TT, 1.8 V, 25 C), and these stand
 behind the ss and ff models as they did at sign-off, with twice the cells'
@@ -423,12 +448,11 @@ gives.
 ==========================================  ==============  ==============  ==============  ==============  ==============  ==========================
 Figure                                      Base            Final           Metal           Low-power       Revision 5      Source
 ==========================================  ==============  ==============  ==============  ==============  ==============  ==========================
-Workload power at tt, SRAMs included        143.5 mW        151.6 mW        151.6 mW        98.6 mW         116.5 mW        runs whole7, rwhole3,
-                                                                                                                            mwhole2, lpwhole1, fwhole2
-Static IR drop at that power, worst rail    0.62%           0.59%           0.59%           0.38%           0.48%           the same runs
-Workload, standard cells and clock tree     74.25 mW        82.24 mW        82.25 mW        55.95 mW        72.20 mW        own check
-Idle, standard cells and clock tree         3.44 mW         3.72 mW         3.72 mW         3.44 mW         4.41 mW         own check
-Idle over workload, standard cells          4.63%           4.52%           4.52%           6.15%           6.11%           own check (limit 15%)
+Workload power at tt, SRAMs included        145.3 mW        154.2 mW        152.1 mW        98.8 mW         117.0 mW        sign-off whole runs
+Static IR drop at that power, worst rail    0.64%           0.62%           0.62%           0.40%           0.48%           the same runs
+Workload, standard cells and clock tree     75.86 mW        84.97 mW        82.92 mW        56.20 mW        72.60 mW        own check
+Idle, standard cells and clock tree         3.54 mW         3.58 mW         3.66 mW         3.44 mW         4.60 mW         own check
+Idle over workload, standard cells          4.67%           4.21%           4.42%           6.12%           6.34%           own check (limit 15%)
 ==========================================  ==============  ==============  ==============  ==============  ==============  ==========================
 
 Revision 5's power is at 100 MHz, so its workload draws 25% more edges a
@@ -441,16 +465,11 @@ per 1000 cycles (133 in the final revision, with the restorer on). In idle
 synchronizers, the handshake and the ring node run. Our check takes its
 activity from a zero-delay simulation of the routed netlist, with each
 register started from a defined value and no net unknown. It counts no
-glitches and leaves out the SRAMs. The standard-cell figures of the sign-off
-power check on the same workloads are 74.36 mW (base) and 82.40 mW (final),
-0.1% and 0.2% above ours.
-
-The metal revision's idle ratio is its own check on its own layout and
-netlist. Its 20 wired spares add 0.011 mW to the workload (82.249 against
-82.238 mW) and 0.002 mW to idle (3.719 against 3.717 mW). The arming flags
-that they carry change only at a restart, and the hit that they pass drove
-the same loads before. The ratio stays at 4.52%. Spares that stay on
-their ties do not toggle in any revision.
+glitches and leaves out the SRAMs. Each revision's figures are its own
+check's on its own layout and netlist (``make idle-ratio`` and the
+``restorer-``, ``metal-``, ``lowpower-`` and ``fast-`` targets of the same
+name). No revision uses a spare cell, and spares that stay on their ties do
+not toggle.
 
 The low-power revision gates its register groups and the clocks of its SRAM
 ports (specification, section Low-power revision). Its sign-off
@@ -460,28 +479,30 @@ specification estimates that the group gates save about 19 mW of
 standard-cell power and the port gates about 26.5 mW of the SRAMs' Liberty
 power. The sign-off figure shows the second saving because the kit's
 Liberty charges a deselected port's edge like an access, and how much of it
-a real macro gives is not known. Its sign-off run ``lpwhole1`` measured
-98.6 mW (56.0 mW of standard cells, 6.6 mW of the SRAMs' Liberty power and
-36 mW for the SRAMs) and a static IR drop of 0.38% on each rail, and ``make
-lowpower-idle-ratio`` gives an idle ratio of 6.15% (3.442 of 55.950 mW at
-tt), under the same 15% limit. The ratio rose from the metal revision's
-4.52% because the workload's standard-cell power fell by a third while idle
-stayed near 3.4 mW, since in idle the front gates were closed already. In
-idle the front gates are closed, so the group gates behind them take no
-edges, while the gates on the free clock and the 18 port gates add their
-clock pins.
+a real macro gives is not known. Its sign-off run measured 98.8 mW and a
+static IR drop of 0.38% on VPWR and 0.40% on VGND. The own power check on
+the same workload gives 56.20 mW of standard cells and 6.56 mW of the SRAMs'
+Liberty power, which with 36 mW for the SRAMs make the same 98.8 mW. ``make
+lowpower-idle-ratio`` gives an idle ratio of 6.12% (3.438 of 56.203 mW at
+tt), under the same 15% limit. The ratio is higher than the metal
+revision's 4.42% because the workload's standard-cell power is a third
+lower while idle stays about the same (3.44 against 3.66 mW). In idle the
+front gates are closed in both revisions, so in the low-power revision the
+group gates behind them take no edges, while the gates on the free clock
+and the 18 port gates add their clock pins.
 
 Test
 ----
 
 Full scan uses eight chains, shifted at 20 MHz in shift mode. Chain *n* runs
 from ``scan_in[n]`` to ``scan_out[n]``. In the base revision the chains hold
-1479 or 1480 flops each, 11,835 in all, and in the final revision 1630 or
-1631, 13,047 in all. The metal revision keeps the final revision's chains,
-because its change uses no flop. Our check shifts a walking one through each
-chain of each routed netlist and saw it come out after a number of cycles
-equal to the chain length. A full load therefore takes 1480 cycles (74 us at 20 MHz),
-or 1631 in the final revision.
+1488 or 1489 flops each, 11,911 in all, and in the final and metal revisions
+1647 or 1648, 13,183 in all. Each revision's chains are stitched by location
+on its own placement. Our check (``make scan-shift`` and its ``restorer-``
+and ``metal-`` targets) shifts a walking one through each chain of each
+routed netlist and saw it come out after a number of cycles equal to the
+chain length. A full load therefore takes 1489 cycles (74.45 us at 20 MHz),
+or 1648 (82.4 us) in the final and metal revisions.
 
 For shifting, the tester sets ``test_mode`` and ``scan_en`` high, holds
 ``rst_n`` and ``ring_rst_n`` high and pulses ``clk`` and ``ring_clk`` from one
@@ -496,15 +517,15 @@ ends on the first stage of a synchronizer.
 In functional mode each ``scan_out`` follows the last flop of its chain and
 toggles with it, and the chip may leave it open.
 
-In the low-power revision the 321 clock gates that synthesis inferred and
+In the low-power revision the 324 clock gates that synthesis inferred and
 the 18 SRAM port gates take ``scan_en`` on their test enable too. Synthesis
 leaves the inferred gates' test enable tied low, and the layout flow joins
 it to ``scan_en`` when it swaps the flops for scan flops, so every gate is
 open in shift mode and the registers behind it shift. The revision is
 synthesized and placed anew, so its chains are stitched again by location
-on its own placement. They hold the final revision's 13,047 flops in chains
-of 1630 or 1631. On the layout of run ``lpwhole1`` a walking one passes
-through every chain of the routed netlist (``make lowpower-scan-shift``).
+on its own placement. They hold the final revision's 13,183 flops in chains
+of 1647 or 1648, and a walking one passes through every chain of the routed
+netlist (``make lowpower-scan-shift``).
 
 The 60 spare flops are scan flops too, but they stand outside the chains,
 with ``SCE`` and ``SCD`` tied low. A register that a later change builds

@@ -548,9 +548,9 @@ A later RTL change needs a reason from a report, a review or a failing test,
 and the final revision must fit this outline and these pins.
 
 The final revision is the frozen RTL with the patch in ``eco/`` applied to a
-copy (``make restorer-src``). It synthesizes to 61,979 cells (13,047
-registers), 6.0% more cells than the base, where the plan expected about
-8%. Most of the difference is the restorer's delay line, 840 flops in the
+copy (``make restorer-src``). It synthesizes to 62,709 cells with the
+SRAMs (13,183 registers), 5.5% more cells than the base's 59,465, where the
+plan expected about 8%. Most of the difference is the restorer's delay line, 840 flops in the
 four channels.
 
 Wrappers
@@ -951,8 +951,8 @@ port's clock runs only in the cycles in which the port is selected. The
 processing, every cycle of this document and the register map are those of
 the metal revision.
 
-The revision synthesizes to 50,939 cells against 61,682 for the metal
-revision's RTL, with the same 13,047 registers. The difference is mostly
+The revision synthesizes to 52,019 cells with the SRAMs against 62,357 for
+the metal revision's RTL, with the same 13,183 registers. The difference is mostly
 the hold multiplexers that the gates replace.
 
 Register groups
@@ -976,12 +976,12 @@ count, which run on the free clock.
 Groups of fewer than 8 bits keep their multiplexers. A gate's clock pin
 takes about as much energy in a cycle as a flop's (table below), and its
 output more when it opens, so a small group that loads often gains nothing.
-Synthesis reports 321 gates over 8,064 bits, and no gate for 255 bits in
+Synthesis reports 324 gates over 8,152 bits, and no gate for 283 bits in
 small sets and for 34 bits whose enable comes late or is untimed. Those bits
 include the hit finder's arming count, hit position and quotient bits, the
 separator's stage flags and the hit merge's pointers and counts. Synthesis
-also gated the restorer's average in channels 0, 2 and 3, but not in
-channel 1.
+also gated the restorer's average in channels 1 and 3, but not in
+channels 0 and 2.
 
 The register bank keeps the gates of its RTL, and synthesis leaves
 ``u_regs`` out of the inference. Its configuration and counter registers
@@ -1034,7 +1034,7 @@ buffer, and the histogram's ring request and hold register.
 ==================  =====  =====  ===========================================================
 Unit                Gates  Flops  Enables
 ==================  =====  =====  ===========================================================
-Hit finder (4)      64     1,288  Step 1 loads the event group (amplitude, first maximum,
+Hit finder (4)      68     1,400  Step 1 loads the event group (amplitude, first maximum,
                                   integral, base time, window index and marks) with the
                                   divisor of *t*, step 2 the divisor of *t1*, and step 8 the
                                   record group (time, pile-up flag and *t1*). A hit's start
@@ -1050,7 +1050,7 @@ Histogram (4)       28     572    Each FIFO entry loads when a record is written
                                   granted. A ring request loads its address and direction,
                                   and the hold register loads on a request and at the capture
                                   of the read data.
-Restorer (3)        3      72     The average, in channels 0, 2 and 3, which loads when it
+Restorer (2)        2      48     The average, in channels 1 and 3, which loads when it
                                   accumulates and while the restorer is disabled.
 Channel (4)         4      68     The revolution index, which counts until it saturates and
                                   restarts at a marker, on the free clock.
@@ -1069,7 +1069,7 @@ Hit merge           85     2,665  Each entry of the channel, separator and outpu
                                   buffer when a record leaves the output FIFO while the port
                                   holds one, and the arbiter's priority and the output write
                                   pointer on each move.
-All                 321    8,064
+All                 324    8,152
 ==================  =====  =====  ===========================================================
 
 SRAM ports
@@ -1118,7 +1118,7 @@ Estimated saving
 
 The estimate was made on the revision's first synthesis, whose groups held
 at most 16 bits (581 gates, 577 of them counted below). The revision as
-built holds up to 32 bits a gate and has 321 gates, so the gates' own
+built holds up to 32 bits a gate and has 324 gates, so the gates' own
 clock pins take less than counted here. The measured figure follows the
 estimate.
 

@@ -385,3 +385,41 @@ The speed grade's own skew at ss is now 0.892 ns (0.908 ns on the layout
 before), still over its bound. CI on a clean clone of ``9120aaf`` with an
 empty ``HOME`` passed 67 of 67 steps in 22 minutes. The gate enables' slack
 was measured on the low-power revision and the speed grade only.
+
+Views and own checks of the delivered layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The integration notes took their insertion delays, timing at the pins,
+power, scan chains and met5 bands from the layouts before the corrections.
+To give the figures of the delivered layouts, a checkout whose layout
+inputs are those of commit ``9120aaf`` (flow of commit ``354e06c``) built the base,
+final, metal, low-power, speed grade and derivative layouts again from an
+empty build folder, with 8 threads in each layout stage and at most two
+layouts side by side. Each ECO ended at the flow figures of the rebuild
+above (setup at ss / hold at ff: base +0.239 / +0.084 ns, final +0.201 /
++0.099, metal +0.390 / +0.053, low-power +0.428 / +0.056, speed grade
++0.259 / +0.026, derivative +0.204 / +0.062, no pin over a limit), and the
+own checks gave the same skew and idle ratios as the status table. No
+sign-off run was made on them. From these layouts:
+
+- ``make views`` and the ``restorer-``, ``metal-``, ``lowpower-``,
+  ``fast-`` and ``h256-`` targets wrote the hand-off views; every abstract
+  check passed, and the met5 bands printed by the abstract sessions equal
+  the notes' table and the derivative's paragraph;
+- ``make pin-timing`` (new, ``scripts/pin_timing.py``) printed the timing
+  at the pins of the base, final and metal models;
+- ``make clock-skew`` and its ``restorer-``, ``metal-``, ``fast-`` and
+  ``h256-`` targets gave the insertion delays (base 0.694 ns of skew at ss,
+  final 0.483, metal 0.372, speed grade 0.892, derivative 0.809);
+- ``make idle-ratio`` and its four other targets gave the standard-cell
+  power of the workload and of idle;
+- ``make scan-shift`` gave chains of 1488 or 1489 flops in the base
+  revision (11,911) and 1647 or 1648 in the final, metal and low-power
+  revisions (13,183);
+- the pin tables written from the base, final, metal, low-power and
+  derivative DEFs equal ``doc/pins.rst`` and ``doc/pins_h256.rst``.
+
+The low-power revision's synthesis reports 324 inferred gates over 8,152
+bits (321 over 8,064 in the document Clock gates before), so that document
+was written again from its netlist and the specification's Low-power
+revision section takes its counts.

@@ -208,3 +208,9 @@ corr-base-split,eco,0.239,0.000,0.084,,0,,slew round on OpenROAD's extraction: 2
 corr-base-split,signoff,0.337,,0.075,,0,,whole run with --record: SIGNOFF PASS (29 checks) after its electrical row was removed; a first run failed on that stale row alone
 corr-fast-price-trial,eco,0.259,0.000,0.026,,0,,price of period 20% and a second repair on the earlier routed database; 4 threads; scratch; +0.119 then -0.134 before the second repair
 corr-fast-price,eco,0.259,0.000,0.026,,0,,production ECO from an empty build folder; +0.119 then -0.134 before the second repair; 0 pins; detours' routing took 3789 s
+corr-views-base,eco,0.239,0.000,0.084,,0,,rebuilt from an empty build folder with the layout inputs of 9120aaf for the views and own checks; same figures as corr-base-split
+corr-views-final,eco,0.201,0.000,0.099,,0,,rebuilt from an empty build folder with the layout inputs of 9120aaf; same figures as before
+corr-views-metal,eco,0.390,0.000,0.053,,0,,rebuilt from an empty build folder with the layout inputs of 9120aaf; same figures as before
+corr-views-lowpower,eco,0.428,0.000,0.056,,0,,rebuilt from an empty build folder with the layout inputs of 9120aaf; same figures as before
+corr-views-fast,eco,0.259,0.000,0.026,,0,,rebuilt from an empty build folder with the layout inputs of 9120aaf; same figures as corr-fast-price
+corr-views-h256,eco,0.204,0.000,0.062,,0,,rebuilt from an empty build folder with the layout inputs of 9120aaf; same figures as before
